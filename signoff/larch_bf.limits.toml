@@ -81,3 +81,8 @@ output_ns = [0.0, 8.3]
 [[goal]]
 figure = "bench_instant_cycles"
 max = 8
+
+# Outline at RTL freeze: 3,059.04 x 1,499.40 um at 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 4590000

@@ -35,3 +35,8 @@ name = "lane_clk*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.6]
+
+# Outline at RTL freeze: 724.80 x 1,243.62 um at 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 902000
