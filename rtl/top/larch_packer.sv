@@ -28,6 +28,7 @@ module larch_packer #(
 );
 
   localparam int BEAM_BITS = (BEAMS > 4) ? 3 : 2;
+  localparam int BEAM_SLOTS = 2 ** BEAM_BITS;
   localparam int LAST_SAMPLE = 15;
   localparam int SCALE_OFFSET = 17;
   localparam int MAX_SHIFT = 26;
@@ -58,6 +59,8 @@ module larch_packer #(
   logic [51:0]          fetch_data;
   logic [3:0]           fetch_exp;
   logic [5:0]           shift_sum;
+  logic [BEAM_SLOTS-1:0][3:0] exponent_slots;  // one per beam count value, zero past BEAMS
+  logic [BEAM_SLOTS-1:0][3:0] history_slots;
   logic                 scale_clk;
   logic                 scale_valid;
   logic                 scale_header;
@@ -164,12 +167,14 @@ module larch_packer #(
     .gated_clk   (access_clk)
   );
 
+  assign exponent_slots = (4*BEAM_SLOTS)'(block_exponent[buffer]);
+
   always_ff @(posedge access_clk) begin
     access_header <= header_next;
     access_buffer <= buffer;
     access_beam <= 3'(beam);
     access_last <= last_sample;
-    access_block_exp <= block_exponent[buffer][beam];
+    access_block_exp <= exponent_slots[beam];
   end
 
   // FETCH
@@ -194,7 +199,8 @@ module larch_packer #(
   // shifts by s - 1, adds one and halves; from s = 27 on the result is 0,
   // so the shift stops at 26.
   assign fetch_data = fetch_buffer ? block_data1 : block_data0;
-  assign fetch_exp = history_data[4*fetch_beam +: 4];
+  assign history_slots = (4*BEAM_SLOTS)'(history_data);
+  assign fetch_exp = history_slots[fetch_beam[BEAM_BITS-1:0]];
   assign shift_sum = 6'(fetch_block_exp) + 6'(SCALE_OFFSET - 1) - 6'(fetch_exp);
 
   larch_clock_gate u_scale_gate (
