@@ -35,9 +35,9 @@ mkdir -p build/ci
 
 # FUNCTION
 step bench_larch_bf signoff_step build/ci/bench_larch_bf.log signoff/larch_bf.toml \
-  --only lock,design,bench,mutants --out build/signoff/ci_larch_bf
+  --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_bf
 step bench_larch_lane signoff_step build/ci/bench_larch_lane.log signoff/larch_lane.toml \
-  --only lock,design,bench,mutants --out build/signoff/ci_larch_lane
+  --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_lane
 step lint make lint
 step reset_xcheck tools/xcheck.sh
 step reset_xcheck_fails tests/checks/test_xcheck.sh
