@@ -69,8 +69,10 @@ foreach lane $lanes {
 
 # SRAM PLACES
 # The block buffers sit on the south edge either side of the stream pins,
-# mirrored so that their pins face north into the packer; the history sits
-# at the east end of that row with the normalizer beside it.
+# mirrored so that their pins face north into the packer. The history sits at
+# the west end of that row, beside the packer that reads it. At the east end
+# it drew the normalizer and the packer's exponent reads across the centre,
+# and global routing overflowed six times as much.
 set stream_gap 80.0
 set centre [expr {$margin_x + $width / 2}]
 set sram_gap 40.0
@@ -78,7 +80,7 @@ place_macro -macro_name [[lindex $block_buffers 0] getName] -orientation MX -exa
   -location "[expr {$centre - $stream_gap / 2 - $buffer_width}] $margin_y"
 place_macro -macro_name [[lindex $block_buffers 1] getName] -orientation MX -exact \
   -location "[expr {$centre + $stream_gap / 2}] $margin_y"
-set history_x [expr {$centre + $stream_gap / 2 + $buffer_width + $sram_gap}]
+set history_x [expr {$centre - $stream_gap / 2 - $buffer_width - $sram_gap - $history_width}]
 place_macro -macro_name [$history getName] -orientation MX -exact -location "$history_x $margin_y"
 foreach sram $srams {
   $sram setPlacementStatus LOCKED
@@ -177,12 +179,12 @@ place_pin -pin_name core_clk -layer Metal3 -location "0 [expr {$margin_y + 10.08
 place_pin -pin_name core_rst_n -layer Metal3 -location "0 [expr {$margin_y + 12.6}]" -force_to_die_boundary
 
 # SOUTH PINS
-# Configuration in the west half, stream and slot between the block buffers,
-# test ports east of the history.
-set west_end [expr {[um [[[lindex $block_buffers 0] getBBox] xMin]] - $macro_halo}]
+# Configuration west of the history, stream and slot between the block
+# buffers, test ports east of them.
+set west_end [expr {$history_x - $macro_halo}]
 set_io_pin_constraint -pin_names [ports_with_prefix {s_axil cfg_phase}] -region bottom:$margin_x-$west_end
 set_io_pin_constraint -pin_names [ports_with_prefix {m_axis slot}] \
   -region bottom:[expr {$centre - $stream_gap / 2}]-[expr {$centre + $stream_gap / 2}]
 set_io_pin_constraint -pin_names [ports_with_prefix {scan test_mode}] \
-  -region bottom:[expr {$history_x + $history_width + $macro_halo}]-[expr {$margin_x + $width}]
+  -region bottom:[expr {[um [[[lindex $block_buffers 1] getBBox] xMax]] + $macro_halo}]-[expr {$margin_x + $width}]
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4}

@@ -90,7 +90,8 @@ set antennas [check_antennas -report_file $build/reports/global_route_antennas.r
 
 # STRIP CENTRE
 # Where the level holds partitions, the east-west routes that cross the die's
-# centre line below them, by layer, against the tracks there.
+# centre line below them, by layer, against the tracks there that no macro
+# blocks.
 if {[llength $partitions]} {
   set block [ord::get_db_block]
   set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
@@ -121,12 +122,32 @@ if {[llength $partitions]} {
         }
       }
     }
+    set blocked {}
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {![[$inst getMaster] isBlock] || [$box xMin] > $centre || [$box xMax] < $centre} {
+        continue
+      }
+      foreach obstruction [[$inst getMaster] getObstructions] {
+        if {[$obstruction getTechLayer] eq $layer} {
+          lappend blocked [list [$box yMin] [$box yMax]]
+          break
+        }
+      }
+    }
     set tracks 0
     set grid [$block findTrackGrid $layer]
     foreach y [$grid getGridY] {
-      if {$y >= $strip_low && $y <= $strip_high} {
-        incr tracks
+      if {$y < $strip_low || $y > $strip_high} {
+        continue
       }
+      set free 1
+      foreach span $blocked {
+        if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+          set free 0
+        }
+      }
+      incr tracks $free
     }
     set usable [expr {$tracks * (1.0 - [dict get $adjustments [$layer getName]])}]
     puts $channel [format "%-8s %6d %8d %8.0f %6.1f%%" [$layer getName] $nets $tracks $usable [expr {100.0 * $nets / max($usable, 1)}]]
