@@ -63,7 +63,9 @@ empty = [layout.cell(index).name for index in top.called_cells()
 if empty:
     sys.exit(f"empty cells in the layout: {', '.join(sorted(empty)[:10])}")
 
+# Without time stamps a rebuilt layout is byte for byte the same.
 save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(gds_path, save)
 print(f"{gds_path}: {design}, {len(top.called_cells())} cells below it, {len(srams)} SRAM masters, {len(partition_gds)} partition layouts")
