@@ -21,7 +21,9 @@ draw = QT_QPA_PLATFORM=offscreen taskset -c $(CPUS) $(IMAGE_TOOL) -exit -no_spla
 # $(call lint_rtl,TOP,FILES,LOG): elaboration under the chip rules, at the
 # size of the package among the files. The kit's SRAM models are trusted
 # files; the clock-gate cell is a black box, since its model's latch
-# primitive is not built.
+# primitive is not built. Any warning fails lint. SV-276 is a read that can
+# pass the end of an array, which simulates as x while the netlist may give
+# any value, so it gets a line of its own.
 KIT_VERILOG  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 LINT_SRAMS   = $(sort $(shell grep -oh 'RM_IHPSG13_[A-Za-z0-9_]*' $(wildcard rtl/common/*.sv)))
@@ -29,7 +31,12 @@ LINT_MODELS  = $(KIT_VERILOG)/sg13g2_udp.v $(KIT_VERILOG)/sg13g2_stdcell.v \
   $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(foreach sram,$(LINT_SRAMS),$(SRAM_VERILOG)/$(sram).v)
 lint_rtl = $(SYNTH_TOOL) lint --top $1 --rules chip --blackbox sg13g2_slgcp_1 \
-  $(foreach model,$(LINT_MODELS),--ours $(model)) $2 > $3 2>&1 || { tail -40 $3; exit 1; }
+  $(foreach model,$(LINT_MODELS),--ours $(model)) $2 > $3 2>&1 || { tail -40 $3; exit 1; }; \
+  if grep '^Warning' $3; then \
+    if grep -q '^Warning: \[SV-276\]' $3; then echo "lint failed: a read can pass the end of an array"; fi; \
+    echo "lint failed: warnings in $3"; \
+    exit 1; \
+  fi
 
 # $(call prove,LEVEL,NETLIST,CLOCKS,LIBERTY,DIR): equivalence of a netlist with
 # the RTL, from the reference and hints of the level's synthesis. The checker
