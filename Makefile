@@ -258,14 +258,13 @@ early: $(BUILD)/$(LEVEL)/placed.def $(if $(PARTITIONS_$(LEVEL)),$(VIEWS))
 	signoff run signoff/$(LEVEL).toml --early $<
 
 # Elaboration of both levels at every accepted size, each from the package
-# of that size.
+# of that size. A warning fails it.
 LINT_BEAMS := 3 4 5
 LINT_FILES := $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv))
 lint: $(foreach beams,$(LINT_BEAMS),$(call package_for,$(beams),$(BUILD)/lint))
 	@mkdir -p $(BUILD)/lint
 	@$(foreach beams,$(LINT_BEAMS),echo "lint larch_bf BEAMS=$(beams)"; \
-	  $(call lint_rtl,larch_bf,$(patsubst $(CONFIG_PACKAGE),$(call package_for,$(beams),$(BUILD)/lint),$(LINT_FILES)),$(BUILD)/lint/larch_bf_$(beams).log); \
-	  grep -h Warning $(BUILD)/lint/larch_bf_$(beams).log || true;)
+	  $(call lint_rtl,larch_bf,$(patsubst $(CONFIG_PACKAGE),$(call package_for,$(beams),$(BUILD)/lint),$(LINT_FILES)),$(BUILD)/lint/larch_bf_$(beams).log);)
 
 # Synthesis, floorplan and global placement of the partition, failing on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro

@@ -39,6 +39,7 @@ step bench_larch_bf signoff_step build/ci/bench_larch_bf.log signoff/larch_bf.to
 step bench_larch_lane signoff_step build/ci/bench_larch_lane.log signoff/larch_lane.toml \
   --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_lane
 step lint make lint
+step lint_fails tests/checks/test_lint.sh
 step reset_xcheck tools/xcheck.sh
 step reset_xcheck_fails tests/checks/test_xcheck.sh
 
