@@ -41,6 +41,10 @@ lint_rtl = $(SYNTH_TOOL) lint --top $1 --rules chip --blackbox sg13g2_slgcp_1 \
 # $(call prove,LEVEL,NETLIST,CLOCKS,LIBERTY,DIR): equivalence of a netlist with
 # the RTL, from the reference and hints of the level's synthesis. The checker
 # wants a real folder and its inputs one folder below it.
+# Under golden_x: free the netlist has to match every value of an x in the
+# reference, so a failed run also lists the reference's x findings. At the
+# top a read past the end of an array ended as no answer, with advice to name
+# a reset that did not help.
 prove = rm -rf $5 && mkdir -p $5/in && \
   cp $(BUILD)/$1/synth/reference.v $(BUILD)/$1/synth/reference.v.boxes $5/in/ && \
   cp -r $(BUILD)/$1/synth/hints $5/in/hints && cp $2 $5/in/netlist.v && \
@@ -48,5 +52,6 @@ prove = rm -rf $5 && mkdir -p $5/in && \
   libs=$$(for lib in $4; do printf "'%s', " $$(realpath $$lib); done | sed 's/, $$//') && \
   sed -e 's/@TOP@/$1/' -e "s/@CLOCKS@/$$clocks/" -e "s|@LIBS@|$$libs|" -e 's/@THREADS@/$(THREADS)/' \
     tools/equivalence/job.yaml.in > $5/job.yaml && \
-  cd "$$(realpath $5)" && taskset -c $(CPUS) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }; \
+  cd "$$(realpath $5)" && taskset -c $(CPUS) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || \
+    { tail -5 run.log; grep -E '^(x|undriven|full_case|parallel_case) ' $(abspath $(BUILD)/$1/synth/reference.findings); exit 1; }; \
   grep -h Verdict run.log
