@@ -185,7 +185,7 @@ EQUIV_LIBS_$1 := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdce
   $$(foreach sram,$$(LINT_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$$(sram)_slow_1p08V_125C.lib) \
   $$(filter %_slow.lib,$$(PARTITION_VIEWS_$1))
 
-$$(B_$1)/equivalence.pass: $$(B_$1)/5_global_place.odb tools/equivalence/job.yaml.in
+$$(B_$1)/equivalence.pass: $$(B_$1)/5_global_place.odb $$(B_$1)/synth.v tools/equivalence/job.yaml.in tools/tools.mk
 	$$(call prove,$1,$$(B_$1)/5_global_place.v,$$(CLOCKS_$1),$$(EQUIV_LIBS_$1),$$(B_$1)/equivalence)
 	@touch $$@
 
