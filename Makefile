@@ -242,8 +242,8 @@ equivalence: $(BUILD)/$(LEVEL)/equivalence.pass
 # from the repository's root). Every step runs, and any failure fails the
 # target.
 SIGNOFF_SCRIPTS ?= scripts/flat_timing.sh scripts/clock_tree.sh scripts/gray_buses.sh scripts/utilization.sh \
-  scripts/ir_drop.sh tools/scan_shift.sh tools/xcheck.sh
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(VIEWS)
+  scripts/ir_drop.sh scripts/compare_model.sh tools/scan_shift.sh tools/xcheck.sh
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(VIEWS) handoff
 	@failed=""; \
 	for level in $(LEVELS); do \
 	  taskset -c $(CPUS) signoff run signoff/$$level.toml -j $(THREADS) || failed="$$failed signoff/$$level.toml"; \
@@ -279,6 +279,8 @@ ci-flow: $(BUILD)/larch_lane/checks.pass
 ci:
 	@mkdir -p $(BUILD)
 	bash scripts/ci.sh
+
+include handoff.mk
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

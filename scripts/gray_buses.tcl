@@ -59,6 +59,19 @@ set path $::env(LARCH_GRAY_REPORT)
 file mkdir [file dirname $path]
 set channel [open $path w]
 puts $channel "Gray pointer buses of the routed top, corner $corner, inputs $::env(LARCH_INPUTS)"
+set inputs [list "top netlist" $::env(LARCH_TOP_NETLIST) "partition netlist" $::env(LARCH_LANE_NETLIST) \
+  "top SPEF" $::env(LARCH_TOP_SPEF) "partition SPEF" $::env(LARCH_LANE_SPEF)]
+foreach file [concat [sdc_files $::env(LARCH_SDC)] [sdc_files $::env(LARCH_LANE_SDC)]] {
+  lappend inputs SDC $file
+  set sdc_channel [open $file]
+  foreach {match helper} [regexp -all -line -inline {^source\s+(/\S+)} [read $sdc_channel]] {
+    lappend inputs "SDC helper" $helper
+  }
+  close $sdc_channel
+}
+foreach {kind file} $inputs {
+  puts $channel [format "  %-18s %s  %s" $kind [lindex [exec sha256sum $file] 0] $file]
+}
 puts $channel "Arrival at the first synchronizer stage's D pin from the launch clock's edge at its source pin (ns)."
 puts $channel "Limits: every bit at most $arrival_limit ns, spread (largest less smallest arrival) at most $spread_limit ns.\n"
 puts $channel [format "%-8s %-6s %4s  %-10s %9s %9s  %s" instance bus bit clock latency arrival "launch register"]
@@ -72,6 +85,7 @@ foreach entry $summary {
   set verdict [expr {$latest <= $arrival_limit + 1e-9 && $spread <= $spread_limit + 1e-9 ? "PASS" : "FAIL"}]
   puts $channel [format "%-8s %-6s %-10s %9.3f %9.3f  %s" $instance $bus $clock $latest $spread $verdict]
 }
+puts $channel ""
 close $channel
 
 foreach entry $summary {

@@ -108,3 +108,12 @@ reason = "scan flops and chains are inserted after placement"
 
 [power]
 workload = "test=protocol,seed=1"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/larch_lane.lef"
+built = "build/handoff/larch_lane.lef"
+
+[[rebuilt]]
+committed = "views/larch_lane_*.lib"
+built = "build/handoff/larch_lane_*.lib"

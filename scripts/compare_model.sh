@@ -1,0 +1,33 @@
+#!/bin/bash
+source "$(dirname "$0")/signoff_inputs.sh"
+
+# The hand-off's netlists and parasitics, which the models were written on,
+# so that a difference is the model's own and not the extraction's.
+views=$(option views build/handoff)
+for file in larch_bf.v larch_lane.v; do
+  [ -f "$views/$file" ] || cannot_run "missing $views/$file"
+done
+source[larch_lane]="handoff@$(sha256sum < "$views/larch_lane.v" | cut -c1-8)"
+source[larch_bf]="handoff@$(sha256sum < "$views/larch_bf.v" | cut -c1-8)"
+mkdir -p "$scratch/model"
+
+# Tolerance on every arc. Paths inside the top agree within 5 ps; those that
+# start or end in a partition go through its own timing view, which differs
+# from its netlist by up to about 40 ps.
+tolerance=$(option tolerance-ps 50)
+
+flat_sessions=()
+model_sessions=()
+for corner in $(option corners "slow fast"); do
+  settings="LARCH_MODEL=$(option model-$corner $views/larch_bf_$corner.lib) \
+    LARCH_TOP_NETLIST=$views/larch_bf.v LARCH_LANE_NETLIST=$views/larch_lane.v \
+    LARCH_TOP_SPEF=$views/larch_bf_$corner.spef LARCH_LANE_SPEF=$views/larch_lane_$corner.spef \
+    LARCH_SDC=constraints/larch_bf.func.sdc LARCH_LANE_SDC=constraints/larch_lane.func.sdc LARCH_TOLERANCE_PS=$tolerance"
+  flat_sessions+=("sta scripts/compare_model.tcl $corner model_flat_$corner LARCH_VIEW=flat $settings \
+    LARCH_FIGURES=$scratch/model/flat_$corner.txt")
+  model_sessions+=("sta scripts/compare_model.tcl $corner model_$corner LARCH_VIEW=model $settings \
+    LARCH_FIGURES=$scratch/model/model_$corner.txt LARCH_FLAT_FIGURES=$scratch/model/flat_$corner.txt \
+    LARCH_REPORT=$scratch/model/compare_$corner.rpt")
+done
+run_sessions "${flat_sessions[@]}" || exit 1
+run_sessions "${model_sessions[@]}"
