@@ -11,7 +11,7 @@ LEVELS    := larch_lane larch_bf
 include tools/tools.mk
 
 .PHONY: all synth floorplan place global_place cts global_route route finish eco gds views image image_routed \
-  early lint equivalence ci-flow ci signoff clean FORCE
+  early lint equivalence gatesim ci-flow ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -252,6 +252,13 @@ signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(VIEWS) handoff
 	  $$script || failed="$$failed $$script"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# The top's bench on the synthesized netlists of both levels, at the
+# package's size or another (BEAMS=3 or 5), in a build folder of that size.
+# The partition's timing views of that size come from its own layout there.
+gatesim:
+	$(MAKE) synth LEVEL=larch_bf BEAMS=$(BEAMS) BUILD=$(BUILD)/beams$(BEAMS)
+	THREADS=$(THREADS) taskset -c $(CPUS) tools/gatesim.sh $(BUILD)/beams$(BEAMS)
 
 # Constraints and taps of the placed level against the sign-off limits.
 early: $(BUILD)/$(LEVEL)/placed.def $(if $(PARTITIONS_$(LEVEL)),$(VIEWS))

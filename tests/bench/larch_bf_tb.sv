@@ -12,7 +12,9 @@ module larch_bf_tb;
   localparam int MARKS = 64;
   localparam int EPOCHS = 64;
   localparam int HEADERS = 256;
-  localparam bit [31:0] ID_VALUE = 32'h4C42_0104;
+  localparam int BEAMS = larch_config_pkg::BEAMS;
+  localparam int BANKS = (BEAMS + 1) / 2;
+  localparam bit [31:0] ID_VALUE = {16'h4C42, 8'h01, 8'(BEAMS)};
   localparam bit [31:0] CASE_MAGIC = 32'h4C42_CA5E;
   localparam int CASE_WORDS = 80;
   // A weight access waits for a free bank cycle, which a backlog in the buffers
@@ -429,14 +431,14 @@ module larch_bf_tb;
   // An epoch is the beam set and half in force from instant ep_lo on. The exact
   // instant of a slot strobe taken in traffic is found from the stream, within
   // ep_lo to ep_hi.
-  bit [31:0] wmem [4][2][256];
-  bit wloaded [4][2][256];
+  bit [31:0] wmem [4][BANKS][256];
+  bit wloaded [4][BANKS][256];
   int ep_count = 0;
   longint ep_lo [EPOCHS];
   longint ep_hi [EPOCHS];
   int ep_half [EPOCHS];
   int ep_set [EPOCHS];
-  bit [31:0] ep_words [EPOCHS][4][2][8];
+  bit [31:0] ep_words [EPOCHS][4][BANKS][8];
   bit ep_complete [EPOCHS];
   bit arm = 1'b0;
   int cur_half = 0;
@@ -463,7 +465,7 @@ module larch_bf_tb;
     /*verilator unroll_disable*/
     for (int lane = 0; lane < 4; lane++) begin
       /*verilator unroll_disable*/
-      for (int bank = 0; bank < 2; bank++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
         /*verilator unroll_disable*/
         for (int j = 0; j < 8; j++) begin
           ep_words[ep_count][lane][bank][j] = wmem[lane][bank][weight_index(half, beam_set, j >> 2, j & 3)];
@@ -487,8 +489,8 @@ module larch_bf_tb;
     ep_words[e][lane][bank][index & 7] = wmem[lane][bank][index];
     ep_complete[e] = 1'b1;
     /*verilator unroll_disable*/
-    for (int j = 0; j < 64; j++) begin
-      if (!wloaded[j / 16][(j / 8) % 2][weight_index(ep_half[e], ep_set[e], (j / 4) % 2, j % 4)]) ep_complete[e] = 1'b0;
+    for (int j = 0; j < 32 * BANKS; j++) begin
+      if (!wloaded[j / (8 * BANKS)][(j / 8) % BANKS][weight_index(ep_half[e], ep_set[e], (j / 4) % 2, j % 4)]) ep_complete[e] = 1'b0;
     end
   endtask
 
@@ -499,7 +501,7 @@ module larch_bf_tb;
 
   // BLOCK MODEL
   int shifts [16];
-  bit [31:0] expect_words [4][10];
+  bit [31:0] expect_words [BEAMS][10];
   bit model_fault = 1'b0;
 
   task automatic compute_shifts(longint marker, int block);
@@ -539,9 +541,9 @@ module larch_bf_tb;
 
   task automatic compute_block(longint marker, int block, int seq, bit disc, int unresolved, longint switch_at);
     longint first;
-    longint m_re [4][16];
-    longint m_im [4][16];
-    int m_exp [4][16];
+    longint m_re [BEAMS][16];
+    longint m_im [BEAMS][16];
+    int m_exp [BEAMS][16];
     int xi [16];
     int xq [16];
     int i;
@@ -577,7 +579,7 @@ module larch_bf_tb;
         xq[a] = window(q, shifts[a]);
       end
       /*verilator unroll_disable*/
-      for (int beam = 0; beam < 4; beam++) begin
+      for (int beam = 0; beam < BEAMS; beam++) begin
         /*verilator unroll_disable*/
         for (int lane = 0; lane < 4; lane++) begin
           acc_re = 0;
@@ -610,7 +612,7 @@ module larch_bf_tb;
       end
     end
     /*verilator unroll_disable*/
-    for (int beam = 0; beam < 4; beam++) begin
+    for (int beam = 0; beam < BEAMS; beam++) begin
       block_exp = 0;
       /*verilator unroll_disable*/
       for (int k = 0; k < 16; k++) begin
@@ -665,7 +667,7 @@ module larch_bf_tb;
       /*verilator unroll_disable*/
       for (int lane = 0; lane < 4; lane++) begin
         /*verilator unroll_disable*/
-        for (int bank = 0; bank < 2; bank++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
           /*verilator unroll_disable*/
           for (int index = 0; index < 256; index++) begin
             wmem[lane][bank][index] = weight_word(int'(case_mem[base + 4]), case_mem[base + 5], lane, bank, index);
@@ -690,10 +692,10 @@ module larch_bf_tb;
       compute_block(longint'(case_mem[base + 2]), int'(case_mem[base + 3]), int'(case_mem[base + 8]),
                     case_mem[base + 9][0], -1, 0);
       /*verilator unroll_disable*/
-      for (int beam = 0; beam < 4; beam++) begin
+      for (int beam = 0; beam < BEAMS; beam++) begin
         /*verilator unroll_disable*/
         for (int j = 0; j < 10; j++) begin
-          if (expect_words[beam][j] != case_mem[base + 25 + 10 * beam + j]) begin
+          if (beam < 4 && expect_words[beam][j] != case_mem[base + 25 + 10 * beam + j]) begin
             fails++;
             $display("ERROR model case %0d: beam %0d word %0d is %h, reference %h", c, beam, j,
                      expect_words[beam][j], case_mem[base + 25 + 10 * beam + j]);
@@ -711,7 +713,7 @@ module larch_bf_tb;
     /*verilator unroll_disable*/
     for (int lane = 0; lane < 4; lane++) begin
       /*verilator unroll_disable*/
-      for (int bank = 0; bank < 2; bank++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
         /*verilator unroll_disable*/
         for (int index = 0; index < 256; index++) begin
           wmem[lane][bank][index] = 32'd0;
@@ -725,7 +727,7 @@ module larch_bf_tb;
   bit monitor_on = 1'b0;
   bit [31:0] pkt [10];
   int pkt_count = 0;
-  bit [31:0] grp [4][10];
+  bit [31:0] grp [BEAMS][10];
   int grp_count = 0;
   longint grp_cycle = 0;
   bit stall_pending = 1'b0;
@@ -755,7 +757,7 @@ module larch_bf_tb;
   int saturated_blocks = 0;
 
   function automatic bit groups_equal();
-    for (int beam = 0; beam < 4; beam++) begin
+    for (int beam = 0; beam < BEAMS; beam++) begin
       for (int j = 0; j < 10; j++) begin
         if (grp[beam][j] != expect_words[beam][j]) return 1'b0;
       end
@@ -766,7 +768,7 @@ module larch_bf_tb;
   task automatic report_difference(longint first);
     int shown;
     shown = 0;
-    for (int beam = 0; beam < 4; beam++) begin
+    for (int beam = 0; beam < BEAMS; beam++) begin
       for (int j = 0; j < 10; j++) begin
         if (grp[beam][j] != expect_words[beam][j] && shown < 6) begin
           $display("  block at instant %0d beam %0d word %0d: expected %h, seen %h", first, beam, j,
@@ -862,7 +864,7 @@ module larch_bf_tb;
     top = 0;
     seq = int'(grp[0][0][31:16]);
     disc = grp[0][0][7];
-    for (int beam = 0; beam < 4; beam++) begin
+    for (int beam = 0; beam < BEAMS; beam++) begin
       if (grp[beam][0][6:4] != 3'(beam) || grp[beam][0][15:8] != 8'd0 || grp[beam][0][31:16] != 16'(seq)
           || grp[beam][0][7] != disc) begin
         `TB_ERROR(("%0.1f ns ERROR stream: header %h of packet %0d in block seq %0d (beam order 0 to 3, same seq and discontinuity, [15:8] zero)",
@@ -978,7 +980,7 @@ module larch_bf_tb;
 
   // Hand values of the largest-exponent case: see the model's self-test.
   task automatic check_largest(longint first);
-    for (int beam = 0; beam < 4; beam++) begin
+    for (int beam = 0; beam < BEAMS; beam++) begin
       if (int'(grp[beam][0][3:0]) > largest_x) largest_x = int'(grp[beam][0][3:0]);
     end
     exponent_blocks++;
@@ -991,7 +993,7 @@ module larch_bf_tb;
       end
       2'd3: begin
         saturated_blocks++;
-        if (grp[3][0][3:0] != 4'd15 || !all_samples(3, 0, 255)) begin
+        if (BEAMS > 3 && (grp[BEAMS > 3 ? 3 : 0][0][3:0] != 4'd15 || !all_samples(3, 0, 255))) begin
           `TB_ERROR(("%0.1f ns ERROR largest exponents: beam 3 of block at %0d is not X = 15 with 0 + j255 (saturated partial sums)",
                      $realtime, first))
         end
@@ -1047,7 +1049,7 @@ module larch_bf_tb;
             if (pkt[0][6:4] != 3'(grp_count)) begin
               `TB_ERROR(("%0.1f ns ERROR stream: packet of beam %0d where beam %0d was due", $realtime, pkt[0][6:4], grp_count))
               grp_count = 0;
-            end else if (grp_count == 3) begin
+            end else if (grp_count == BEAMS - 1) begin
               grp_count = 0;
               check_group();
             end else begin
@@ -1315,7 +1317,7 @@ module larch_bf_tb;
       lane = int'(addr[13:12]);
       bank = int'(addr[11:10]);
       index = int'(addr[9:2]);
-      if (bank < 2) begin
+      if (bank < BANKS) begin
         for (int b = 0; b < 4; b++) begin
           if (strb[b]) wmem[lane][bank][index][8 * b +: 8] = data[8 * b +: 8];
         end
@@ -1327,7 +1329,7 @@ module larch_bf_tb;
   endtask
 
   function automatic bit [31:0] mirror_read(bit [15:0] addr);
-    if (addr >= 16'h8000 && addr < 16'hC000 && addr[11:10] < 2'd2) begin
+    if (addr >= 16'h8000 && addr < 16'hC000 && int'(addr[11:10]) < BANKS) begin
       return wmem[int'(addr[13:12])][int'(addr[11:10])][int'(addr[9:2])];
     end
     return 32'd0;
@@ -1338,7 +1340,7 @@ module larch_bf_tb;
     /*verilator unroll_disable*/
     for (int lane = 0; lane < 4; lane++) begin
       /*verilator unroll_disable*/
-      for (int bank = 0; bank < 2; bank++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
         /*verilator unroll_disable*/
         for (int j = 0; j < 8; j++) begin
           index = weight_index(half, beam_set, j >> 2, j & 3);
@@ -2329,9 +2331,9 @@ module larch_bf_tb;
     for (int j = 0; j < 8; j++) begin
       check_weight(j % 4, j / 4, weight_index(j % 2, (j % 2) ? 9 : 5, j / 4, j % 4));
     end
-    axi_write(weight_address(1, 2, 5), 32'hDEAD_BEEF, 4'hF);
+    if (BANKS < 3) axi_write(weight_address(1, 2, 5), 32'hDEAD_BEEF, 4'hF);
     axi_write(weight_address(1, 3, 250), 32'h1234_5678, 4'hF);
-    expect_read(weight_address(1, 2, 5), 32'hFFFF_FFFF, 32'd0, "bank 2");
+    if (BANKS < 3) expect_read(weight_address(1, 2, 5), 32'hFFFF_FFFF, 32'd0, "bank 2");
     expect_read(weight_address(1, 3, 250), 32'hFFFF_FFFF, 32'd0, "bank 3");
 
     // Armed swap in a gap: the switch instant is known exactly.
@@ -2695,7 +2697,7 @@ module larch_bf_tb;
 
     // Weight window, both banks of every partition, byte by byte
     for (int lane = 0; lane < 4; lane++) begin
-      for (int bank = 0; bank < 2; bank++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
         index = (lane * 2 + bank) * 37 % 128 + 128;
         if (lane == 0 && bank == 0) index = 128;
         if (lane == 3 && bank == 1) index = 255;
@@ -2708,8 +2710,8 @@ module larch_bf_tb;
       end
     end
     for (int lane = 0; lane < 4; lane++) begin
-      axi_write(weight_address(lane, 2 + lane % 2, lane * 60), 32'hFFFF_FFFF, 4'hF);
-      expect_read(weight_address(lane, 2 + lane % 2, lane * 60), 32'hFFFF_FFFF, 32'd0, "missing bank");
+      axi_write(weight_address(lane, BANKS < 3 ? 2 + lane % 2 : 3, lane * 60), 32'hFFFF_FFFF, 4'hF);
+      expect_read(weight_address(lane, BANKS < 3 ? 2 + lane % 2 : 3, lane * 60), 32'hFFFF_FFFF, 32'd0, "missing bank");
     end
     check_weight(0, 0, 128);
     check_weight(3, 1, 255);
