@@ -97,6 +97,12 @@ a hunt that the top holds for a long fault still drains the buffer. A marker
 toggle seen in the cycle of a hunt is kept; the hunt forgets only the marker
 already held.
 
+A hunt acts from the ``core_clk`` edge at which ``dsk_hunt`` is sampled high,
+whatever the state. The first available word is discarded in the cycle that
+this edge begins, and discarding goes on at one word a cycle as described for
+Hunt. If the three reads of a release are still under way, the discards follow
+them, and the read pointer still moves by one word a cycle.
+
 On each ``dsk_go`` the reader releases the instant at ``head``: it moves
 ``head`` by 3 at once and reads the three words over the next three cycles.
 A go that meets ``dsk_ready`` low, a hunt in the same cycle, or a reader in
@@ -109,7 +115,12 @@ following instant. The read pointer that goes back to the writer follows the
 words actually read or discarded.
 
 ``dsk_fault`` is high while the lane side of the partition is in reset, and
-while the buffer holds more than 192 words.
+while the buffer holds more than 192 words. It is registered, so at each
+``core_clk`` edge it shows the fill of the cycle before, counting the words
+whose write pointer has reached the core side. With only idle words at the lane
+pins from 100 ns before a hunt until ``dsk_fault`` falls, a buffer of F words
+(F above 192) at the edge t that samples ``dsk_hunt`` keeps ``dsk_fault`` high
+through edge t + F - 192, and ``dsk_fault`` is low from edge t + F - 191 on.
 
 Deskew combine (top)
 --------------------
@@ -314,10 +325,24 @@ address at once. The reader then hunts. The writer starts again only after it
 has seen the read side leave reset, through a two-flop synchronizer, so no
 partial Gray capture and no stale toggle is ever used.
 
-The minimum length covers that chain with all clocks running: two lane cycles
-and two core cycles for the synchronizers' release, and one more of each for
-the writer's restart handshake, 3 x 20 ns + 3 x 7.518 ns = 82.6 ns, rounded up
-to 100 ns.
+We number the rising edges of ``lane_clk`` from the rise of ``lane_rst_n``.
+The lane-side synchronizer releases at edge 2. The read side leaves reset at
+the second ``core_clk`` edge and reports it at the third, and the writer
+samples that report through its synchronizer at lane edges 3 and 4 and runs
+from edge 5. The first lane word that the partition takes is therefore the one
+sampled at the pins at edge 5, and the words at edges 1 to 4 are dropped. In
+general the first word taken is the one at the later of lane edge 5 and the
+third lane edge after the third ``core_clk`` edge. At its specified period
+``core_clk`` gives its third edge within 3 x 7.518 ns = 22.6 ns, before lane
+edge 3 at 40 ns or later, so only a stopped ``core_clk`` delays the first
+word. When ``core_rst_n`` rises later than ``lane_rst_n`` at the partition's
+ports, the same count starts from ``core_rst_n``. A release closer to a
+``lane_clk`` edge than the synchronizer's recovery time may take effect one
+edge later.
+
+The minimum length covers that chain with all clocks running. The read side's
+three core cycles (22.6 ns) pass within the lane side's first two, so the chain
+is five lane cycles, 5 x 20 ns = 100 ns.
 
 A lane reset alone leaves the core domain running. The top sees ``dsk_fault``
 and hunts, so every lane realigns on the next common marker, and the
