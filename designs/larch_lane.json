@@ -46,7 +46,8 @@
     ],
     "plusargs": [
       "+test=protocol +seed=1",
-      "+test=protocol +seed=2"
+      "+test=protocol +seed=2",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/spec.rst",

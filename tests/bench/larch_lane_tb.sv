@@ -689,13 +689,17 @@ module larch_lane_tb;
   // WEIGHT PORT
   // An access holds wgt_req until wgt_ack and then a few cycles more, checking
   // that ack and read data hold; ack must fall once req has fallen.
-  task automatic weight_access(bit we, int bank, int address, bit [31:0] data, bit [3:0] strb, output bit [31:0] read_data);
+  // With at_once set, the caller is already at the drive time of a cycle.
+  task automatic weight_access(bit we, int bank, int address, bit [31:0] data, bit [3:0] strb, output bit [31:0] read_data,
+                               input bit at_once = 1'b0);
     int waited;
     int extra;
     bit [31:0] held;
     read_data = 32'd0;
-    @(posedge core_clk);
-    #(DRIVE_NS);
+    if (!at_once) begin
+      @(posedge core_clk);
+      #(DRIVE_NS);
+    end
     wgt_we = we;
     wgt_bank = 2'(bank);
     wgt_addr = 8'(address);
@@ -737,7 +741,7 @@ module larch_lane_tb;
     if (wgt_ack !== 1'b0) begin
       `TB_ERROR(("%0.1f ns ERROR wgt_ack still high 4 cycles after wgt_req fell", $realtime))
     end
-    if (we) begin
+    if (we && bank < 2) begin
       for (int b = 0; b < 4; b++) begin
         if (strb[b]) wmem[bank][address][8 * b +: 8] = data[8 * b +: 8];
       end
@@ -783,7 +787,7 @@ module larch_lane_tb;
   endtask
 
   // RESETS
-  task automatic core_reset(real length);
+  task automatic assert_core_reset();
     core_rst_n = 1'b0;
     last_reset = cycle;
     expect_underflow = 1'b0;
@@ -795,11 +799,19 @@ module larch_lane_tb;
     strobe_pending = 1'b0;
     active_half = 0;
     active_set = 0;
-    #(length);
+  endtask
+
+  task automatic release_core_reset();
     @(posedge core_clk);
     #(DRIVE_NS);
     core_rst_n = 1'b1;
     last_reset = cycle;
+  endtask
+
+  task automatic core_reset(real length);
+    assert_core_reset();
+    #(length);
+    release_core_reset();
   endtask
 
   task automatic lane_reset(real length);
@@ -892,6 +904,31 @@ module larch_lane_tb;
     wait_releases(20);
   endtask
 
+  // DRAIN AFTER A HUNT
+  // Called with the lane idle and a hunt about to start. From the edge t that
+  // samples the hunt one word leaves the buffer a cycle, so dsk_fault is high
+  // at edge t + fill - 192 and low at the next.
+  task automatic drain_after_hunt(int fill);
+    longint sampled;
+    while (dsk_hunt !== 1'b1) begin
+      @(posedge core_clk);
+      #(DRIVE_NS + 0.1);
+    end
+    sampled = cycle + 1;
+    while (cycle < sampled + fill - 191) begin
+      @(posedge core_clk);
+      #(SAMPLE_NS);
+      if (cycle <= sampled + fill - 192 && dsk_fault !== 1'b1) begin
+        `TB_ERROR(("%0.1f ns ERROR dsk_fault low %0d cycles after a hunt into %0d words, expected high for %0d", $realtime,
+                   cycle - sampled, fill, fill - 192))
+      end
+      if (cycle == sampled + fill - 191 && dsk_fault !== 1'b0) begin
+        `TB_ERROR(("%0.1f ns ERROR dsk_fault high %0d cycles after a hunt into %0d words, expected low", $realtime,
+                   cycle - sampled, fill))
+      end
+    end
+  endtask
+
   // FULL BUFFER
   // The master holds before instant g, whose first word leaves the read
   // pointer at `position`; every word before it has been read or discarded
@@ -941,7 +978,8 @@ module larch_lane_tb;
     end
     hold_at = -1;
     fault_hunts = 1'b1;
-    wait_ns(1000.0);
+    drain_after_hunt(256);
+    wait_ns(500.0);
     quota = -1;
     wait_aligned();
     wait_releases(40);
@@ -979,6 +1017,45 @@ module larch_lane_tb;
     wait_releases(40);
   endtask
 
+  // FIRST WORD AFTER A LANE RESET
+  // The lane sends idle words through a reset of the minimum length, released
+  // `offset` ns after a lane_clk edge, and then starts a new run of instants
+  // whose first marker is sampled at lane edge `lane_edge` after the release. The
+  // writer takes words from the fifth edge on, so the reader releases from that
+  // marker when lane_edge is 5 and from the next one when it is 4.
+  task automatic first_lane_word(int lane_edge, real offset);
+    longint m;
+    longint expected;
+    m = ((next_word / 3) / MARKER_PERIOD + 2) * MARKER_PERIOD;
+    lane_hold = 1'b1;
+    $display("%0.1f ns: lane reset, marker %0d at lane edge %0d after the release", $realtime, m, lane_edge);
+    lane_rst_n = 1'b0;
+    spoil_recent_gos();
+    wait_ns(100.0);
+    @(posedge lane_clk);
+    #(offset);
+    lane_rst_n = 1'b1;
+    first_instant = m;
+    next_word = 3 * m;
+    t_origin = $realtime - 300.0;
+    repeat (lane_edge - 2) @(posedge lane_clk);
+    #(lane_period / 2.0);
+    lane_hold = 1'b0;
+    @(posedge lane_clk);
+    #(LANE_DRIVE_NS + 1.0);
+    if (marker_sent_for != m) begin
+      `TB_ERROR(("%0.1f ns ERROR bench: marker %0d not sent at lane edge %0d", $realtime, m, lane_edge - 1))
+    end
+    if (lane_edge < 5) realign_after = $realtime;
+    expected = (lane_edge < 5) ? m + MARKER_PERIOD : m;
+    wait_aligned();
+    if (base != expected) begin
+      `TB_ERROR(("%0.1f ns ERROR first release after a lane reset from marker %0d, expected %0d (marker at lane edge %0d)",
+                 $realtime, base, expected, lane_edge))
+    end
+    wait_releases(24);
+  endtask
+
   task automatic start_lane();
     first_instant = 3 * MARKER_PERIOD - 40 + rnd_range(0, 20);
     t_origin = $realtime + 100.0;
@@ -986,7 +1063,160 @@ module larch_lane_tb;
     src_run = 1'b1;
   endtask
 
+  // CORE RESET WITH core_clk STOPPED
+  // The reset is asserted in the middle of a partial-sum burst, with AGC shifts
+  // away from their start value and no clock edge until every port has been
+  // read, so the port registers must clear without one. Once the reset ends,
+  // no partial sum may follow until a new go, and a weight access made in the
+  // first cycle is served.
+  task automatic core_reset_clock_stopped();
+    longint start;
+    int index;
+    bit [31:0] unused;
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      #(SAMPLE_NS);
+    end while (!(psum_valid === 1'b1 && psum_beam === 3'd0 && stat_agc_shift !== 8'hAA) && cycle < start + 20000);
+    if (psum_valid !== 1'b1 || psum_beam !== 3'd0 || stat_agc_shift === 8'hAA) begin
+      `TB_ERROR(("%0.1f ns ERROR bench: no partial sum of beam 0 under AGC shifts other than aa", $realtime))
+    end
+    $display("%0.1f ns: core reset with core_clk stopped, stat_agc_shift %h", $realtime, stat_agc_shift);
+    @(negedge core_clk);
+    core_hold = 1'b1;
+    wait_ns(2.0);
+    assert_core_reset();
+    wait_ns(30.0);
+    if (dsk_ready !== 1'b0 || dsk_fault !== 1'b1 || psum_valid !== 1'b0 || wgt_ack !== 1'b0 || wgt_rdata !== 32'd0
+        || stat_overflow !== 1'b0 || stat_underflow !== 1'b0 || stat_aligned !== 1'b0 || stat_agc_shift !== 8'hAA) begin
+      `TB_ERROR(("%0.1f ns ERROR core reset asserted with core_clk stopped: dsk_ready %b dsk_fault %b psum_valid %b wgt_ack %b wgt_rdata %h stat_overflow %b stat_underflow %b stat_aligned %b stat_agc_shift %h; expected 0 1 0 0 0 0 0 0 aa",
+                 $realtime, dsk_ready, dsk_fault, psum_valid, wgt_ack, wgt_rdata, stat_overflow, stat_underflow,
+                 stat_aligned, stat_agc_shift))
+    end
+    core_hold = 1'b0;
+    wait_ns(100.0);
+    release_core_reset();
+    index = weight_index(1, 9, 0, 3);
+    weight_access(1'b1, 1, index, rnd(), 4'hF, unused, 1'b1);
+    weight_check(1, index);
+  endtask
+
+  // WEIGHT REQUEST DURING A CORE RESET
+  // A write request raised in reset and withdrawn in the cycle in which the
+  // reset ends never meets the port out of reset: no acknowledge, no write.
+  task automatic request_during_reset();
+    int index;
+    index = weight_index(0, 10, 1, 2);
+    weight_write(0, index, rnd(), 4'hF);
+    $display("%0.1f ns: core reset with a weight write request held through it", $realtime);
+    assert_core_reset();
+    wait_ns(20.0);
+    wgt_we = 1'b1;
+    wgt_bank = 2'd0;
+    wgt_addr = 8'(index);
+    wgt_wdata = ~wmem[0][index];
+    wgt_strb = 4'hF;
+    wgt_req = 1'b1;
+    wait_ns(100.0);
+    release_core_reset();
+    wgt_req = 1'b0;
+    repeat (40) begin
+      @(posedge core_clk);
+      #(SAMPLE_NS);
+      if (wgt_ack !== 1'b0) begin
+        `TB_ERROR(("%0.1f ns ERROR wgt_ack high after a request that ended with the core reset", $realtime))
+      end
+    end
+    weight_check(0, index);
+  endtask
+
+  // BANKS THAT THE PARTITION DOES NOT HAVE
+  task automatic missing_banks();
+    bit [31:0] data;
+    int index;
+    index = weight_index(0, 11, 0, 1);
+    weight_write(0, index, rnd(), 4'hF);
+    weight_write(1, index, rnd(), 4'hF);
+    for (int bank = 2; bank < 4; bank++) begin
+      weight_write(bank, index, rnd(), 4'hF);
+      weight_access(1'b0, bank, index, 32'd0, 4'd0, data);
+      if (data !== 32'd0) begin
+        `TB_ERROR(("%0.1f ns ERROR weight bank %0d, which the partition does not have, reads %h", $realtime, bank, data))
+      end
+    end
+    weight_check(0, index);
+    weight_check(1, index);
+  endtask
+
+  // HOLD TIMEOUT
+  // With gos held after a hunt, the reader holds at the next marker until more
+  // than 64 words wait behind its head, then drops that marker and hunts. The
+  // first release afterwards comes from the marker after it.
+  task automatic hold_timeout();
+    longint m;
+    longint start;
+    m = marker_ahead(2000.0);
+    while ($realtime < word_due(3 * m) - 1500.0) @(posedge core_clk);
+    $display("%0.1f ns: hunt with gos held, marker %0d next", $realtime, m);
+    hold_go = 1'b1;
+    @(posedge core_clk);
+    force_hunt = 1'b1;
+    @(posedge core_clk);
+    #(DRIVE_NS);
+    force_hunt = 1'b0;
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      #(SAMPLE_NS);
+    end while (!(dsk_ready === 1'b1 && dsk_marker === 1'b1) && cycle < start + 2000);
+    if (dsk_ready !== 1'b1 || dsk_marker !== 1'b1 || next_word > 3 * m + 64) begin
+      `TB_ERROR(("%0.1f ns ERROR reader not holding at marker %0d after a hunt", $realtime, m))
+    end
+    while (next_word < 3 * m + 72) @(posedge core_clk);
+    wait_ns(SETTLE_NS);
+    @(posedge core_clk);
+    #(SAMPLE_NS);
+    if (dsk_ready !== 1'b0 || dsk_marker !== 1'b0) begin
+      `TB_ERROR(("%0.1f ns ERROR dsk_ready %b, dsk_marker %b with more than 64 words behind a held marker, expected 0 0",
+                 $realtime, dsk_ready, dsk_marker))
+    end
+    realign_after = marker_time(m) + 1.0;
+    hold_go = 1'b0;
+    wait_aligned();
+    if (base <= m) begin
+      `TB_ERROR(("%0.1f ns ERROR release from marker %0d after its hold timed out", $realtime, base))
+    end
+  endtask
+
   // TESTS
+  task automatic test_reset_edges();
+    bit [3:0] positions;
+    power_up();
+    load_set(0, 0, sample_seed + 32'd10);
+    start_lane();
+    wait_aligned();
+    wait_releases(40);
+    core_reset_clock_stopped();
+    wait_aligned();
+    wait_releases(24);
+    request_during_reset();
+    wait_aligned();
+    wait_releases(24);
+    missing_banks();
+    hold_timeout();
+    wait_releases(24);
+    first_lane_word(4, 3.0);
+    first_lane_word(5, 3.0);
+    first_lane_word(4, 14.0);
+    first_lane_word(5, 14.0);
+    positions = 4'd0;
+    fill_buffer(positions, 1'b0);
+    $display("%0.1f ns: %0d releases, %0d partial sums checked", $realtime, releases, psum_checks);
+    if (psum_checks < 300) begin
+      `TB_ERROR(("%0.1f ns ERROR bench: too few checks of the partial sums", $realtime))
+    end
+  endtask
+
   task automatic test_protocol();
     longint reset_cycle;
     bit [3:0] positions;
@@ -1079,6 +1309,7 @@ module larch_lane_tb;
     clocks_on = 1'b1;
     case (test_name)
       "protocol": test_protocol();
+      "reset_edges": test_reset_edges();
       default: begin
         `TB_ERROR(("ERROR unknown test %s", test_name))
       end

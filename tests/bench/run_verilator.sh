@@ -66,7 +66,7 @@ if [ $# -eq 0 ]; then
   verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
     --top-module larch_lane_tb -Mdir "$build/lane_obj" "${lane_files[@]}" > "$build/lane_build.log" 2>&1 \
     || { grep -E '%Error' "$build/lane_build.log" | head -20; exit 1; }
-  for run in "+test=protocol +seed=1" "+test=protocol +seed=2"; do
+  for run in "+test=protocol +seed=1" "+test=protocol +seed=2" "+test=reset_edges"; do
     name=lane,$(echo "$run" | tr -d '+' | tr ' ' ',')
     # shellcheck disable=SC2086
     "$build/lane_obj/Vlarch_lane_tb" $run +period_ns=7.518 > "$build/$name.log" 2>&1 || true
