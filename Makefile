@@ -242,7 +242,7 @@ equivalence: $(BUILD)/$(LEVEL)/equivalence.pass
 # from the repository's root). Every step runs, and any failure fails the
 # target.
 SIGNOFF_SCRIPTS ?= scripts/flat_timing.sh scripts/clock_tree.sh scripts/gray_buses.sh scripts/utilization.sh \
-  scripts/ir_drop.sh scripts/compare_model.sh tools/scan_shift.sh tools/xcheck.sh
+  scripts/ir_drop.sh scripts/scan_enable.sh scripts/compare_model.sh tools/scan_shift.sh tools/xcheck.sh
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(VIEWS) handoff
 	@failed=""; \
 	for level in $(LEVELS); do \
