@@ -105,7 +105,9 @@ reset of the buffer, underflow by ``core_rst_n``).
 Deskew timing at the partition. If ``dsk_go`` is high at the partition's port
 in cycle t, ``dsk_ready`` and ``dsk_marker`` describe the next instant from
 cycle t+2 on, and the instant's partial sums appear from cycle t+24, beam 0
-first, one beam per cycle.
+first, one beam per cycle. Two gos must be at least 8 core cycles apart, as
+the top's deskew combine keeps them. The partition's behaviour after a closer
+go is not specified.
 
 Weight access. The top raises ``wgt_req`` with the other ``wgt_*`` inputs
 stable. The partition does the access in a cycle in which the bank is not
