@@ -55,3 +55,7 @@ prove = rm -rf $5 && mkdir -p $5/in && \
   cd "$$(realpath $5)" && taskset -c $(CPUS) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || \
     { tail -5 run.log; grep -E '^(x|undriven|full_case|parallel_case) ' $(abspath $(BUILD)/$1/synth/reference.findings); exit 1; }; \
   grep -h Verdict run.log
+
+# $(call untagged,FILE): the file without the router's provenance line, which
+# names the tool. The hand-off views carry a header of their own instead.
+untagged = grep -v -e '^\# generated-by: ' -e '^/\* generated-by: ' $1
