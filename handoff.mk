@@ -28,7 +28,7 @@ $(TOP_VIEWS_DIR)/larch_bf.lef: $(TOP_VIEWS_DIR)/larch_bf_slow.lib
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS_DIR)/larch_bf_$(corner).lib)
 
 # $(call with_header,LINE,SOURCE,TARGET)
-with_header = mkdir -p $(dir $3) && { echo '$1'; cat $2; } > $3.new && mv $3.new $3
+with_header = mkdir -p $(dir $3) && { echo '$1'; $(call untagged,$2); } > $3.new && mv $3.new $3
 
 # LEVEL VIEWS
 # $(call handoff_rules,LEVEL,VIEWS FOLDER,VIEW SCRIPT). Abstracts and timing
