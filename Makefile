@@ -240,13 +240,13 @@ equivalence: $(BUILD)/$(LEVEL)/equivalence.pass
 # Both levels to GDS, ECOs included, then the sign-off of each level and the
 # project's own scripts (SIGNOFF_SCRIPTS: executables without arguments, run
 # from the repository's root). Every step runs, and any failure fails the
-# target.
+# target. SIGNOFF_ARGS go to each sign-off run (--record renews runs/signoff.csv).
 SIGNOFF_SCRIPTS ?= scripts/flat_timing.sh scripts/clock_tree.sh scripts/gray_buses.sh scripts/utilization.sh \
   scripts/ir_drop.sh scripts/scan_enable.sh scripts/compare_model.sh tools/scan_shift.sh tools/xcheck.sh
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(VIEWS) handoff
 	@failed=""; \
 	for level in $(LEVELS); do \
-	  taskset -c $(CPUS) signoff run signoff/$$level.toml -j $(THREADS) || failed="$$failed signoff/$$level.toml"; \
+	  taskset -c $(CPUS) signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff/$$level.toml"; \
 	done; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $$script || failed="$$failed $$script"; \
