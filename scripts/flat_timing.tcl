@@ -79,6 +79,26 @@ if {$mode eq "func"} {
   need [expr {[llength $stages] == 8 * 9}] "expected 72 Gray first-stage D pins, found [llength $stages]"
   lassign [worst_path "Gray pointer buses" max -to $stages] slack path
   figure $check "$mode $corner gray_setup_slack" $slack >= 0.0 ns $path
+
+  # PORT BUDGETS
+  # Each group of ports against the budget that the constraints give it,
+  # setup and hold.
+  foreach {group direction pattern} {
+    lane_inputs  from {lane*_data* lane*_k*}
+    m_axis_out   to   {m_axis_tdata* m_axis_tvalid m_axis_tlast}
+    m_axis_ready from {m_axis_tready}
+    slot_inputs  from {slot_*}
+    s_axil_in    from {s_axil_*}
+    s_axil_out   to   {s_axil_*}
+    cfg_phase    to   {cfg_phase}
+  } {
+    set ports [get_ports $pattern]
+    need [expr {[llength $ports] > 0}] "no ports $pattern"
+    foreach {delay name} {max setup min hold} {
+      lassign [worst_path "Ports $group" $delay -$direction $ports] slack path
+      figure $check "$mode $corner ${group}_${name}_slack" $slack >= 0.0 ns $path
+    }
+  }
 }
 
 finish
