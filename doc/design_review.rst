@@ -85,7 +85,8 @@ First review
      - medium
      - Pair adders next to the partition pairs; one AND-OR read-data bus;
        Metal5 straps only over SRAMs.
-     - global route of the top, congestion at the centre in runs/
+     - global route of the top, congestion at the centre (runs 02 and 07;
+       the history moved to the west end in run 07)
    * - R10
      - 5.0 ns outside on every partition port left 9.04 ns for the deskew
        loop against 7.27 ns.

@@ -8,54 +8,73 @@ four beams as block-floating-point packets on a 32-bit AXI4-Stream port at
 routed hard macro at BEAMS = 4. Its top ``larch_bf`` holds four placements
 of the lane partition ``larch_lane`` (``u_lane0`` to ``u_lane3``).
 
-Figures from a run name it as in the run table. Timing is at the slow
-corner (1.08 V, 125 C) with 5% OCV unless noted. The design is not signed
-off yet, and its open items stand in ``signoff/pending``.
+Both levels are signed off: one ``make signoff`` gave SIGNOFF PASS at
+``larch_lane`` and ``larch_bf`` with every own check passing (run 08, release
+v1.0). Figures name their run as in the run table, and come from run 08 unless
+noted. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV unless noted.
 
 Hand-off
 --------
 
-Both levels are built from a clean checkout with
-``make gds LEVEL=larch_bf``, which runs the partition first, writes its views
-and then builds the top. ``make views`` writes the partition's views alone.
-Outputs land under ``build/``:
+``make handoff`` builds every view of both levels from a clean checkout into
+``build/handoff/``, and ``make signoff`` builds it before it signs off. The
+folder's ``SHA256SUMS`` lists every file.
 
-======================  ===================================  ====================================
-View                    Top (``build/larch_bf/``)            Partition (``build/larch_lane/``)
-======================  ===================================  ====================================
-GDS                     ``final.gds``, partitions merged     ``final.gds``
-LEF abstract            to come                              ``views/larch_lane.lef``
-Liberty                 to come                              ``views/larch_lane_{slow,typ,fast}.lib``
-Netlist                 ``final.v``                          ``final.v``, ``views/larch_lane.v``
-SPEF                    ``final.spef``                       ``final.spef``
-DEF                     ``final.def``                        ``final.def``
-SDC, func and shift     ``constraints/larch_bf.*.sdc``       ``constraints/larch_lane.*.sdc``
-Gray-bus report         ``reports/gray_buses.rpt``           in the top's report
-======================  ===================================  ====================================
+======================  ======================================  ==============================
+View                    Top                                     Partition
+======================  ======================================  ==============================
+GDS                     ``larch_bf.gds``, partitions merged     ``larch_lane.gds``
+LEF abstract            ``larch_bf.lef``                        ``larch_lane.lef``
+Liberty                 ``larch_bf_{slow,typ,fast}.lib``        ``larch_lane_{slow,typ,fast}.lib``
+Netlist                 ``larch_bf.v``                          ``larch_lane.v``
+SPEF                    ``larch_bf_{slow,fast}.spef``           ``larch_lane_{slow,fast}.spef``
+SDC, func and shift     ``larch_bf.{func,shift}.sdc``           ``larch_lane.{func,shift}.sdc``
+Gray-bus report         ``gray_buses.rpt``, slow and fast       in the top's report
+======================  ======================================  ==============================
 
+- The abstracts and timing models of both levels are also committed in
+  ``views/``, and each sign-off run checks them against the ones it has just
+  built (sign-off check ``rebuilt``).
 - The Liberty corners are the kit's slow (1.08 V, 125 C), typ (1.20 V, 25 C)
-  and fast (1.32 V, -40 C, SRAM models at -55 C). The partition's models are
-  written on its extracted parasitics, without the SDC's driving cell.
-- ``final.spef`` is the nominal extraction, and the copies under
-  ``parasitics/`` scale capacitance by 1.12 (slow) and 0.88 (fast). The top's
-  SPEF and netlist hold the partitions as instances, so flat timing takes
-  both levels' files.
-- The SDC files source the sign-off installation's port-budget procedures
-  (``/opt/signoff/sdc.tcl``), which refer each budget to the mean clock
-  arrival of the routed layout. They read only where that file is present.
-
-A hand-off target that adds the top's abstract, its timing models and
-resolved SDC files is to come. The Gray-bus report comes from
-``scripts/gray_buses.sh``.
+  and fast (1.32 V, -40 C). Each model is written in a session of its own
+  corner, on that corner's extraction, from constraints without the driving
+  cell of the inputs.
+- The top's model covers all 339 signal ports. Its arcs refer to
+  ``core_clk`` and ``lane_clk0`` to ``lane_clk3``. ``cfg_clk`` is generated
+  inside, so the ``s_axil_*`` arcs refer to ``core_clk`` at its pin. The
+  model holds the resets as recovery and removal checks; the 5.0 ns bound
+  from each reset pin to its synchronizers cannot be written in Liberty, and
+  the chip's constraints must carry it.
+- The top's model was compared with flat timing of the routed hierarchy on the
+  same extraction (``scripts/compare_model.sh``). Ports timed within the top
+  agree within 7.4 ps at the slow corner and 2.4 ps at the fast one. Lane and
+  scan ports, whose paths run through a partition's timing view, differ by up
+  to 34.9 ps on setup, 31.6 ps on hold (the model optimistic) and 41.0 ps on
+  clock-to-output at the slow corner, 13.7 ps at the fast one. Hold at the
+  lane and scan ports from the model is an estimate, and the chip should keep
+  50 ps of hold margin there or time the block flat.
+- The top's abstract has its 339 signal pins on their edges and layers as
+  placed and the VDD and VSS straps on TopMetal2 as supply pins. It obstructs
+  Metal1 to TopMetal1 over the whole die. TopMetal2 carries only the straps,
+  so it has no obstruction, and the chip's grid can reach the straps' ends
+  across the margin.
+- The SPEF files are the flow's own extraction with capacitance scaled by
+  1.12 (slow) and 0.88 (fast), the same scaling that sign-off applies to the
+  kit's nominal rules. The top's SPEF and netlist hold the partitions as
+  instances, so flat timing takes both levels' files (``read_spef -path``
+  for each partition).
+- The SDC files are resolved on the routed level, with each port budget
+  referred to a register of its clock tree.
 
 Layout as built
 ---------------
 
-The die is 3,059.04 x 1,499.40 um (4.59 mm2), run 05. The partitions stand in a row
+The die is 3,059.04 x 1,499.40 um (4.59 mm2). The partitions stand in a row
 along the north, each 724.80 x 1,243.62 um and R0, at x = 20.16, 784.80,
 1,549.44 and 2,314.08 um and y = 223.02 um, with plain channels of 39.84 um.
 The top's own logic and its three SRAMs fill a strip 204.12 um tall along
-the south.
+the south: the history at x = 428-665 um, block buffer 0 at 705-1,490 um and
+block buffer 1 at 1,570-2,354 um, all on the south edge (run 07).
 
 The top has 152 pins on the north edge, 185 on the south edge and 2 on the
 west edge, all signal pins on Metal2 and Metal4 (north and south) or Metal3
@@ -69,9 +88,9 @@ Pins                                            Edge   x or y (um)
 ``lane2_*``, ``lane_clk2``                      N      x 2,256.96 to 2,265.60
 ``lane3_*``, ``lane_clk3``                      N      x 3,021.60 to 3,030.24
 ``core_clk``, ``core_rst_n``                    W      y 28.98, 31.50
-``s_axil_*``, ``cfg_phase``                     S      x 20.64 to 694.56
-``m_axis_*``, ``slot_*``                        S      x 1,490.40 to 1,569.12
-``scan_*``, ``test_mode``                       S      x 2,641.44 to 3,035.04
+``s_axil_*``, ``cfg_phase``                     S      x 20.64 to 418.08
+``m_axis_*``, ``slot_*``                        S      x 1,490.40 to 1,519.20
+``scan_*``, ``test_mode``                       S      x 2,364.00 to 3,036.96
 ==============================================  =====  ======================
 
 - Each lane's 38 pins lie over the pin slot at the east end of its
@@ -79,16 +98,16 @@ Pins                                            Edge   x or y (um)
   the partition's pins. Each data, K-flag and reset pin has one buffer in a
   row of cells along the north edge beside it; the lane clocks run
   unbuffered.
-- The AXI4-Lite group sits west of block buffer 0, the stream and slot group
-  in the 80 um gap between the two block buffers at the centre, and the test
-  ports east of the exponent history.
+- The AXI4-Lite group sits west of the exponent history, the stream and slot
+  group in the 80 um gap between the two block buffers at the centre, and the
+  test ports east of block buffer 1.
 
 Signals route on Metal1 to Metal5 at both levels. Metal5 also carries supply
 straps over the SRAMs, TopMetal1 the straps of both levels and TopMetal2 the
 top's supply pins. The partition's abstract obstructs Metal1 to TopMetal1
-over its whole area. Until the top's abstract exists, the chip should plan
-no routing over the block. The three channels carry soft placement
-blockages, and rows stop 10 um short of every SRAM and partition.
+over its whole area, and the top's abstract obstructs Metal1 to TopMetal1
+over the whole block. The three channels carry soft placement blockages, and
+rows stop 10 um short of every SRAM and partition.
 
 Power connection
 ~~~~~~~~~~~~~~~~
@@ -96,13 +115,11 @@ Power connection
 The block has one supply, VDD with VSS, at 1.20 V nominal, and the SRAMs'
 array supply joins VDD inside. The supply pins are the top's TopMetal2
 straps, 10 um wide in VDD and VSS pairs 6 um apart, a pair every 75.6 um,
-which run east-west over the whole core (run 05). They reach the rails through the TopMetal1 straps
-below and the partitions' TopMetal1 supply pins by vias.
+which run east-west over the whole core. They reach the rails through the
+TopMetal1 straps below and the partitions' TopMetal1 supply pins by vias.
 
 The chip's grid must connect every strap at both its east and west end,
-across the 20.16 um margin on TopMetal2, as the top's IR figure below
-assumes. The strap width is part of the open IR item, so the supply pins may
-still change.
+across the 20.16 um margin on TopMetal2, as the IR figures below assume.
 
 Clocks
 ------
@@ -125,16 +142,21 @@ The ``core_clk`` insertion must be balanced with the framer and the fabric
 on the same root. The specification's limits are 5.1 ns of insertion and
 0.8 ns of skew across the block, counted from the pin:
 
-==========================================  ======================  ==========  =====
-Sinks                                       Insertion (ns)          Skew (ns)   Run
-==========================================  ======================  ==========  =====
-All ``core_clk`` sinks, both levels, flat   2.466 latest            0.467       04
-Top's own ``core_clk`` registers            2.21 mean, 2.35 latest  0.34        02
-``cfg_clk`` registers                       2.24 mean               0.08        02
-``lane_clkN`` sinks, flat                   0.673 latest            0.203       04
-==========================================  ======================  ==========  =====
+==========================================  ===================  ==========  ==========
+Sinks                                       Insertion (ns)       Skew (ns)   Corner
+==========================================  ===================  ==========  ==========
+All ``core_clk`` sinks, both levels, flat   2.506 latest         0.446       slow
+All ``core_clk`` sinks, both levels, flat   1.644 latest         0.321       typ
+All ``core_clk`` sinks, both levels, flat   1.167 latest         0.256       fast
+Top's ``core_clk`` port registers           2.141 mean           0.055       slow
+``cfg_clk`` registers                       2.327 latest         0.062       slow
+Partition's ``core_clk`` port registers     1.076 mean           0.049       slow
+``lane_clkN`` sinks, flat                   0.678 latest         0.203       slow
+==========================================  ===================  ==========  ==========
 
-The earliest ``core_clk`` sink sees the edge about 2.0 ns after the pin. The
+The earliest ``core_clk`` sink sees the edge 2.059 ns after the pin at the
+slow corner. The figures count from the pin, partitions' registers included
+(``scripts/clock_tree.sh``, run 08). The
 lane clocks are asynchronous to ``core_clk`` and to one another. Each runs
 straight from its pin into its partition's own tree (cap 4.6 ns, 0.5 ns).
 The 0.6 ns setup uncertainty of a lane clock covers PHY period jitter up to
@@ -154,22 +176,25 @@ Interface timing
 The budgets below are the chip's side of each port. For ports on
 ``core_clk`` and ``cfg_clk`` they count from the mean clock arrival at the
 block's port registers, so the chip's registers at the far end should be
-clocked at that arrival (about 2.2 ns after the pin, run 02). Any skew
-between the two is the chip's. Outputs are timed into 20 fF.
+clocked at that arrival (2.14 ns after the pin at the slow corner, run 08).
+Any skew between the two is the chip's. Outputs are timed into 20 fF. The
+last column gives the worst slack of each group in flat timing (slow corner
+for setup, the worse corner for hold).
 
-===================================  ============  ===========  ======  =========================
-Ports                                Clock         Outside max  min     Chip's side
-===================================  ============  ===========  ======  =========================
-``laneN_data``, ``laneN_k``          lane_clkN     8.0 ns       1.0 ns  changes only 1.0 to 8.0 ns
-                                     at the pin                         after the edge at the pins
-``m_axis_tdata/tvalid/tlast``        core_clk      3.4 ns       0.0 ns  wire and setup in 3.4 ns
-``m_axis_tready``                    core_clk      4.1 ns       0.0 ns  launch and wire in 4.1 ns
-``slot_strobe``, ``slot_beam_set``   core_clk      3.8 ns       0.0 ns  launch and wire in 3.8 ns
-``s_axil_*`` inputs                  cfg_clk       8.3 ns       0.0 ns  launch and wire in 8.3 ns
-``s_axil_*`` outputs                 cfg_clk       8.3 ns       0.0 ns  wire and setup in 8.3 ns
-``cfg_phase``                        core_clk      5.5 ns       0.0 ns  wire and setup in 5.5 ns
-``scan_in``, ``scan_out``            chain clock   2.0 ns       0.0 ns  both modes
-===================================  ============  ===========  ======  =========================
+===================================  ============  ===========  ======  ===============================
+Ports                                Clock         Outside max  min     Slack setup / hold (ns)
+===================================  ============  ===========  ======  ===============================
+``laneN_data``, ``laneN_k``          lane_clkN     8.0 ns       1.0 ns  +10.938 / +0.859
+                                     at the pin
+``m_axis_tdata/tvalid/tlast``        core_clk      3.4 ns       0.0 ns  +1.756 / +0.167
+``m_axis_tready``                    core_clk      4.1 ns       0.0 ns  +0.318 / +0.191
+``slot_strobe``, ``slot_beam_set``   core_clk      3.8 ns       0.0 ns  +2.069 / +0.205
+``s_axil_*`` inputs                  cfg_clk       8.3 ns       0.0 ns  +4.114 / +0.170
+``s_axil_*`` outputs                 cfg_clk       8.3 ns       0.0 ns  +4.455 / +0.186
+``cfg_phase``                        core_clk      5.5 ns       0.0 ns  +1.036 / +0.160
+``scan_in``, ``scan_out``            chain clock   2.0 ns       0.0 ns  shift mode, within the figures
+                                                                        below
+===================================  ============  ===========  ======  ===============================
 
 - The lane window is referred to ``lane_clkN`` at the block's pin, so it
   includes any skew between the PHY's clock and data routes. The lane pins
@@ -181,8 +206,10 @@ Ports                                Clock         Outside max  min     Chip's s
   5.0 ns from its pin to its synchronizers.
 - ``scan_en`` and ``test_mode`` are static and must be 0 in functional mode.
 
-In run 04 every timing check of the sign-off passed at both levels, port
-budgets included, in both modes at the slow and fast corners.
+In run 08 every timing check of the sign-off passed at both levels, port
+budgets included, in both modes at the slow, typical and fast corners. Flat
+timing of both levels gave +0.318 ns setup and +0.053 ns hold in ``func``,
+and +3.992 ns and +0.053 ns in ``shift``.
 
 Resets
 ------
@@ -198,6 +225,11 @@ least 100 ns with the clocks running (specification, section Resets).
 - ``laneN_rst_n`` clears lane N's writer, elastic buffer and reader, in both
   domains, and nothing else. The core keeps running, the top sees the lane's
   fault and hunts, and configuration, weights and stream are untouched.
+- After ``laneN_rst_n`` rises, with ``core_clk`` running, the first lane word
+  that the block takes is the one at the fifth rising edge of ``lane_clkN``;
+  the words at edges 1 to 4 are dropped (specification, section Resets). The
+  100 ns minimum equals those five lane cycles at 50 MHz, so a PHY whose
+  recovered clock runs slow should hold the reset longer.
 
 While the logic behind a port is in reset, the port accepts nothing. The
 AXI4-Lite ready signals and ``m_axis_tvalid`` are low, slot strobes are
@@ -261,11 +293,21 @@ Bits                       Chain                                       Flops
 13                         top, ``core_clk``                           1,075
 =========================  ==========================================  ===========
 
+The lengths are those that the scan shift simulation of the routed netlists
+counted through every chain (run 08).
+
 - In shift every clock pin, the four lane clocks included, runs at 20 MHz
   in phase, with ``scan_en`` and ``test_mode`` at 1 and every reset held
   high. One load of the longest chain takes 1,076 x 50 ns = 53.8 us.
 - ``scan_en`` holds every clock gate open, so ``cfg_clk`` equals
   ``core_clk`` in shift. ``test_mode`` bypasses every reset synchronizer.
+- ``scan_en`` reaches the 11,200 scan multiplexers and clock-gate enables of
+  both levels through a deep buffer tree, which neither mode times because
+  both hold it constant. Launched at a shift clock edge, its latest arrival is
+  8.218 ns at the slow corner and 3.319 ns at the fast one, with 41.3 ns of
+  slack to the next edge at 20 MHz (``scripts/scan_enable.sh``). The tester
+  must therefore allow one shift-clock cycle after ``scan_en`` changes before
+  the next clock edge, and no more.
 - Chain 12 passes from its ``cfg_clk`` flops to its ``core_clk`` flops
   through the lockup latch ``scan_lockup_12``. No chain mixes lane and core
   clocks, and no chain ends on a synchronizer's first stage.
@@ -279,21 +321,38 @@ of its own.
 Power
 -----
 
-In run 04 the sign-off's power check on the bench's workload, at the
-typical corner (1.20 V, 25 C), gave 18.1 mW for each partition and 13.2 mW
-for the top's own cells, about 86 mW (71 mA) for the block.
+In run 08 the sign-off's power check on the bench's workload, at the typical
+corner (1.20 V, 25 C), gave 20.8 mW for each partition and 96.5 mW for the
+block with its four partitions, about 80 mA.
 
 The static IR-drop limit of 3.0% is divided between the levels, since their
 drops add:
 
-==================  ==============  =================  ==============================
-Level               Limit           Measured (run 04)  Basis
-==================  ==============  =================  ==============================
-``larch_lane``      2.0% (24 mV)    0.07%              sign-off, workload power
-``larch_bf``        1.0% (12 mV)    0.39% VDD,         estimate, default activity,
-                                    0.39% VSS          with the partitions (run 05)
-Both levels         3.0% (36 mV)    0.48% VDD          own script, both levels
-==================  ==============  =================  ==============================
+==================  ==============  ========================  ==============================
+Level               Limit           VDD / VSS (run 08)        Basis
+==================  ==============  ========================  ==============================
+``larch_lane``      2.0% (24 mV)    0.075% / 0.072%           sign-off, workload power
+``larch_bf``        1.0% (12 mV)    0.303% / 0.307%           estimate, own script, with the
+                                                              partitions' workload power
+``larch_bf`` alone  1.0%            0.092% / 0.087%           sign-off, the top's own cells
+Both levels         3.0% (36 mV)    0.403% / 0.377%           estimate, the two added
+==================  ==============  ========================  ==============================
 
-The estimate feeds each TopMetal2 strap at both ends and takes nearly twice
-the workload power, so it is pessimistic.
+Estimates
+---------
+
+These figures rest on an abstract or on a model that does not match the
+kit's cells, and are estimates wherever they appear:
+
+- Timing of the top in sign-off: the partitions are timed through their
+  timing views (an abstract), so paths inside a partition are left out there.
+  Flat timing of both netlists (``scripts/flat_timing.sh``) covers them.
+- Arcs of the top's timing model on lane and scan ports (see Hand-off).
+- IR drop of the top with its partitions and of both levels together: each
+  partition's power is spread over its area as an estimate, since the top sees
+  only its abstract.
+- Every fast-corner figure that involves an SRAM (hold into and out of the
+  SRAMs, fast-corner insertion and skew where an SRAM clock pin is a sink):
+  the kit characterizes its SRAMs' fast models at -55 C, the cells at -40 C.
+- No figure rests on a typical-only SRAM model: every SRAM has slow, typical
+  and fast Liberty in the kit.

@@ -194,21 +194,27 @@ Die coordinates, x from the west edge:
   1,980-2,270 and 2,744-3,035 um.
 - The pair adder of ``u_lane0`` and ``u_lane1`` sits between their port rows
   (about x = 740-1,215 um), and that of ``u_lane2`` and ``u_lane3`` between
-  theirs (about 2,270-2,744 um). The final adder, the deskew combine, the slot
-  registers and the packer sit at the centre, x = 1,530 um.
+  theirs (about 2,270-2,744 um). The deskew combine and the slot registers
+  sit at the centre, x = 1,530 um, and the packer between the history and the
+  centre (its registers' median at x = 1,025 um in run 07).
 - Block buffer 0 spans x = 705-1,490 um and buffer 1 x = 1,570-2,354 um, both
   MX on the south edge. The 80 um gap between them, under the centre channel,
   holds the 35 ``m_axis_*`` pins and the 5 ``slot_*`` pins.
-- The 256x16 history sits MX at the east end of that row (x = 2,394-2,631 um)
-  with the normalizer beside it, since the west end holds the AXI4-Lite
-  logic. The scan and test pins sit east of it. At 196.56 um the strip cannot
+- The 256x16 history sits MX at the west end of that row (x = 428-665 um),
+  40 um west of buffer 0, on the packer's side of the centre. At the east end
+  (x = 2,394-2,631 um, up to run 06) it drew the normalizer east and the
+  packer's exponent reads back across the centre, and global routing
+  overflowed 2,646 against 416 now (run 07). At 196.56 um the strip cannot
   stack it over a buffer (196.56 - 118.78 - 64.36 = 13.4 um would remain).
+- The two block buffers cannot be stacked either, pins facing across a
+  channel, which would put both pins of every data bit at one x. The upper
+  one would cover Metal1 to Metal4 under the pin rows of ``u_lane1`` and
+  ``u_lane2``, and global routing overflowed 8,226 (run 07).
 - The AXI4-Lite slave, its registers, the ``cfg_clk`` divider and the reset
-  synchronizers sit west of x = 470 um, near ``core_clk`` and ``core_rst_n`` on
-  the west edge at the south-west corner. The 114 ``s_axil_*`` pins,
-  ``cfg_phase``, ``scan_en``, ``test_mode`` and the scan bits of ``u_lane0``,
-  ``u_lane1`` and chain 12 lie on the south edge there. The scan bits of
-  ``u_lane2``, ``u_lane3`` and chain 13 lie east of buffer 1.
+  synchronizers sit near ``core_clk`` and ``core_rst_n`` on the west edge at
+  the south-west corner. The 114 ``s_axil_*`` pins and ``cfg_phase`` lie on the
+  south edge west of the history (x = 20.6-418.1 um). The scan and test pins
+  lie east of buffer 1 (x = 2,364-3,037 um).
 - Each lane's 38 pins sit on the north edge directly above its partition's slot
   and reach the partition's pins through the 20 um margin.
 
@@ -251,6 +257,14 @@ That is 69% of the usable tracks. Adding the partial sums in pairs next to the
 partitions and gathering the read data on one AND-OR bus keep it there. With
 both east partial sums (2 x 56) and two read-data returns crossing, the count
 would be 388, 88% before any local net.
+
+As built (run 07), 453 nets cross the centre line at global route, more than
+the 302 counted above, since repair buffers, the stream's entries and local
+nets near the stream pins cross too. Routed, Metal3 carries a wire on 46% of
+its tracks across the centre and Metal5 on 38%. Over buffer 0 at
+x = 1,400 um, where Metal3 keeps only the tracks above the buffer, Metal3 uses
+58% of those and Metal5 43% (``scripts/strip_usage.py``). The busiest band is
+the top 20 um of the strip, under the partitions' pin rows.
 
 Clocks
 ------

@@ -308,14 +308,14 @@ equals ``core_clk``.
 Resets
 ------
 
-======================  ===========================================  =========
+======================  ============================================  =========
 Reset                   Clears                                        Minimum
-======================  ===========================================  =========
+======================  ============================================  =========
 ``core_rst_n``          the core and cfg domains of both levels, and  100 ns
                         the lane side of every elastic buffer
 ``laneN_rst_n``         lane N's writer and the whole state of its    100 ns
                         elastic buffer and reader, in both domains
-======================  ===========================================  =========
+======================  ============================================  =========
 
 Both resets are asserted asynchronously and released synchronously in each
 domain that they reach, through two-flop reset synchronizers. A reset of
@@ -377,3 +377,10 @@ meet timing after routing at the slow and fast corners, the bench passes and
 covers 98% of the lines and 94% or more of the branches, and the mutant bars
 are met at both levels. A later RTL change needs a reason from a report, a
 review or a failing test.
+
+One change came after the freeze. Lint at BEAMS = 3 reported two reads in the
+packer that could pass the end of an array (the block exponents and the
+exponent history, indexed by a beam counter wider than the beam count). Both
+tables are now padded with zeros to the counter's range. The logic at
+BEAMS = 4 is unchanged, and the equivalence proof of the top, which the
+undefined read had left undecided, now passes.

@@ -119,3 +119,33 @@ paths or report lines, the cause and what followed.
      - 0
      - 0 (deck)
      - 218,075
+   * - `07 routing room in the strip <07_strip_congestion.rst>`_
+     - e43db87
+     - larch_bf
+     - GDS after ECO stage
+     - +0.254 (flow)
+     - 0
+     - +0.061 (flow)
+     - 416 (global)
+     - 0 (router)
+     - 216,033
+   * - `08 closure, one make signoff <08_closure.rst>`_
+     - v1.0
+     - larch_lane
+     - make signoff: PASS
+     - +0.088
+     - 0
+     - +0.059
+     - 0
+     - 0 (deck)
+     - 286,167
+   * - 08
+     - v1.0
+     - larch_bf
+     - make signoff: PASS
+     - +0.510
+     - 0
+     - +0.070
+     - 0
+     - 0 (deck)
+     - 216,033

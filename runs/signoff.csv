@@ -1,18 +1,18 @@
 name,figure,value
 larch_bf,bench_instant_cycles,8
-larch_bf,cell_area_um2,218075
+larch_bf,cell_area_um2,216033
 larch_bf,core_area_um2,4.41216e+06
 larch_bf,die_area_um2,4.58672e+06
-larch_bf,excepted_endpoints,26
+larch_bf,excepted_endpoints,24
 larch_bf,exceptions,12
-larch_bf,hold_slack_ns,0.110597
+larch_bf,hold_slack_ns,0.070216
 larch_bf,max_delays_ns,5
 larch_bf,period_ns,7.518
-larch_bf,power_mw,96.6092
-larch_bf,setup_slack_ns,0.246653
+larch_bf,power_mw,96.4754
+larch_bf,setup_slack_ns,0.509996
 larch_bf,synth_cells,7372
-larch_bf,timed_endpoints,10279
-larch_bf,wire_length_um,1.35734e+06
+larch_bf,timed_endpoints,10278
+larch_bf,wire_length_um,1.27292e+06
 larch_lane,bench_instant_cycles,8
 larch_lane,cell_area_um2,286167
 larch_lane,core_area_um2,781731
@@ -22,7 +22,7 @@ larch_lane,exceptions,24
 larch_lane,hold_slack_ns,0.058844
 larch_lane,max_delays_ns,9
 larch_lane,period_ns,7.518
-larch_lane,power_mw,20.7942
+larch_lane,power_mw,20.8169
 larch_lane,setup_slack_ns,0.087767
 larch_lane,synth_cells,15174
 larch_lane,timed_endpoints,9919
