@@ -46,6 +46,7 @@ step reset_xcheck_fails tests/checks/test_xcheck.sh
 # FLOW THROUGH PLACEMENT
 step flow_larch_lane make ci-flow
 step early_larch_bf make early LEVEL=larch_bf
+step equivalence_larch_bf make equivalence LEVEL=larch_bf
 step floorplan_larch_lane python3 scripts/check_floorplan.py build/larch_lane/placed.def
 step floorplan_larch_bf python3 scripts/check_floorplan.py build/larch_bf/placed.def
 step floorplan_check_fails python3 tests/checks/test_check_floorplan.py build/larch_lane/placed.def build/larch_bf/placed.def

@@ -13,9 +13,9 @@ loaded over AXI4-Lite.
 
 ## Status
 
-Both levels are **signed off**. One `make signoff` gave SIGNOFF PASS for
-`larch_lane` and for `larch_bf`, and every own script passed, in run 08 on
-release v1.0 (see Release below). Both levels are routed to GDS with clean
+Both levels are **signed off**. One `make signoff` on a clean clone of release
+v1.0 with an empty build folder gave SIGNOFF PASS for `larch_lane` and for
+`larch_bf`, and every own script passed (run 08, see Release below). Both levels are routed to GDS with clean
 router, antenna, DRC and LVS results, and `signoff/pending` is empty. The
 figures below are from run 08 unless the table says otherwise.
 
@@ -66,8 +66,8 @@ its reason from lint (`doc/spec.rst`, section RTL freeze): the packer's
 per-beam tables padded to the beam counter's range (04ab13b). The logic at
 BEAMS = 4 is unchanged.
 
-`make ci` passed from a clean clone with an empty build folder in 5 min 40 s
-(11 steps, 7 cores).
+`make ci` passed from a clean clone with an empty build folder in 6 min 30 s
+(12 steps, 7 cores), with the top's equivalence proof added after v1.0.
 
 ## Release
 
@@ -124,8 +124,9 @@ levels signs the design off.
   lock, design, bench, mutants and coverage checks at both levels, RTL lint at
   BEAMS 3, 4 and 5, the reset X-check, the partition's flow through global
   placement with its flow checks, early sign-off and equivalence, early
-  sign-off of the top, and the floorplan check, each with its failing-input
-  test.
+  sign-off and equivalence of the top (partitions as boxes), the floorplan
+  check, and the failing-input tests of the lint gate, the X-check and the
+  floorplan check.
 - `make gds LEVEL=larch_bf`: both levels from RTL to GDS.
 - `make handoff`: every view of both levels in `build/handoff`.
 - `make signoff`: both levels to GDS, the hand-off, then the sign-off command
