@@ -17,7 +17,8 @@ Coverage in CI
 
 CI's sign-off runs now include ``coverage`` at both levels. ``make ci`` from a
 clean clone with an empty build folder passed 11 of 11 steps in 5 min 40 s
-(commit e71475d, 7 cores).
+(commit e71475d, 7 cores). After v1.0 the top's equivalence proof joined CI,
+which then passed 12 of 12 steps in 6 min 30 s.
 
 Mutants
 -------
@@ -187,6 +188,17 @@ in 22 min 26 s on 8 threads. Both levels signed off and every script passed:
    PASS  levels       1 of 1 items passed
 
 Both levels' figures were recorded in ``signoff.csv``.
+
+The same ``make signoff``, without ``--record``, on a clean clone of release
+v1.0 with an empty build folder rebuilt both levels from synthesis, with the
+same DEFs (partition 8fb82855, top fcdd8efd), and took 23 min 39 s. It gave
+SIGNOFF PASS at both levels with the record check passing against the figures
+above, and every own script passed with the same figures:
+
+::
+
+   SIGNOFF PASS larch_lane: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS larch_bf: 32 passed; not applicable: frozen, faults
 
 =========================================  ==================  ==================
 Figure                                     larch_lane          larch_bf

@@ -64,8 +64,8 @@ set inputs [list "top netlist" $::env(LARCH_TOP_NETLIST) "partition netlist" $::
 foreach file [concat [sdc_files $::env(LARCH_SDC)] [sdc_files $::env(LARCH_LANE_SDC)]] {
   lappend inputs SDC $file
   set sdc_channel [open $file]
-  foreach {match helper} [regexp -all -line -inline {^source\s+(/\S+)} [read $sdc_channel]] {
-    lappend inputs "SDC helper" $helper
+  foreach {match procedures} [regexp -all -line -inline {^source\s+(/\S+)} [read $sdc_channel]] {
+    lappend inputs "SDC procedures" $procedures
   }
   close $sdc_channel
 }
