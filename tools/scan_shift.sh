@@ -8,8 +8,8 @@ levels=
 runs=held,pulsed
 lane_netlist=build/larch_lane/final.v
 lane_report=build/larch_lane/reports/scan_chains.rpt
-top_netlist=build/larch_bf/final.v
-top_report=build/larch_bf/reports/scan_chains.rpt
+top_netlist=build/${LARCH_TOP:-larch_bf}/final.v
+top_report=build/${LARCH_TOP:-larch_bf}/reports/scan_chains.rpt
 work=build/scan
 while [ $# -gt 0 ]; do
   case $1 in

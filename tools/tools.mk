@@ -38,23 +38,41 @@ lint_rtl = $(SYNTH_TOOL) lint --top $1 --rules chip --blackbox sg13g2_slgcp_1 \
     exit 1; \
   fi
 
-# $(call prove,LEVEL,NETLIST,CLOCKS,LIBERTY,DIR): equivalence of a netlist with
-# the RTL, from the reference and hints of the level's synthesis. The checker
+# $(call prove,LEVEL,NETLIST,CLOCKS,LIBERTY,DIR[,SYNTH DIR]): equivalence of a
+# netlist with the RTL, from the reference and hints of the level's synthesis
+# (or of the synthesis in SYNTH DIR). The checker
 # wants a real folder and its inputs one folder below it.
 # Under golden_x: free the netlist has to match every value of an x in the
 # reference, so a failed run also lists the reference's x findings. At the
 # top a read past the end of an array ended as no answer, with advice to name
 # a reset that did not help.
-prove = rm -rf $5 && mkdir -p $5/in && \
-  cp $(BUILD)/$1/synth/reference.v $(BUILD)/$1/synth/reference.v.boxes $5/in/ && \
-  cp -r $(BUILD)/$1/synth/hints $5/in/hints && cp $2 $5/in/netlist.v && \
+prove = $(call prove_setup,$1,$2,$3,$4,$5,$6) && $(call prove_run,$5,$(or $6,$(BUILD)/$1/synth)/reference.findings)
+
+prove_setup = rm -rf $5 && mkdir -p $5/in && \
+  cp $(or $6,$(BUILD)/$1/synth)/reference.v $(or $6,$(BUILD)/$1/synth)/reference.v.boxes $5/in/ && \
+  cp -r $(or $6,$(BUILD)/$1/synth)/hints $5/in/hints && cp $2 $5/in/netlist.v && \
   clocks=$$(echo $3 | sed 's/ /, /g') && \
   libs=$$(for lib in $4; do printf "'%s', " $$(realpath $$lib); done | sed 's/, $$//') && \
   sed -e 's/@TOP@/$1/' -e "s/@CLOCKS@/$$clocks/" -e "s|@LIBS@|$$libs|" -e 's/@THREADS@/$(THREADS)/' \
-    tools/equivalence/job.yaml.in > $5/job.yaml && \
-  cd "$$(realpath $5)" && taskset -c $(CPUS) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || \
-    { tail -5 run.log; grep -E '^(x|undriven|full_case|parallel_case) ' $(abspath $(BUILD)/$1/synth/reference.findings); exit 1; }; \
+    tools/equivalence/job.yaml.in > $5/job.yaml
+
+# $(call prove_run,DIR,FINDINGS)
+prove_run = cd "$$(realpath $1)" && taskset -c $(CPUS) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || \
+    { tail -5 run.log; grep -E '^(x|undriven|full_case|parallel_case) ' $(abspath $2); exit 1; }; \
   grep -h Verdict run.log
+
+# $(call prove_stitched,LEVEL,NETLIST,CLOCKS,LIBERTY,DIR,SYNTH DIR,RTL FILES,BOXES):
+# prove for a netlist whose scan chains are stitched. Their outputs are no
+# function of the RTL, so the reference is written again without scan_out
+# and the netlist's copy keeps scan_out as an internal wire.
+prove_stitched = $(call prove_setup,$1,$2,$3,$4,$5,$6) && \
+  rm $5/in/reference.v $5/in/reference.v.boxes && \
+  $(SYNTH_TOOL) ref --top $1 $(foreach lib,$4,--lib $(lib)) $(foreach box,$8,--blackbox $(box)) --remove-port scan_out \
+    -o $5/in/reference.v --findings $5/reference.findings $7 > $5/reference.log 2>&1 || { tail -5 $5/reference.log; exit 1; }; \
+  awk 'BEGIN { header = 1 } header && /^ *scan_out,$$/ { next } header && /;/ { header = 0 } \
+    /^ *output \[[0-9]+:0\] scan_out;$$/ { sub(/output/, "wire") } { print }' $2 > $5/in/netlist.v && \
+  ! grep -q '^ *output .*scan_out' $5/in/netlist.v && \
+  $(call prove_run,$5,$5/reference.findings)
 
 # $(call untagged,FILE): the file without the router's provenance line, which
 # names the tool. The hand-off views carry a header of their own instead.

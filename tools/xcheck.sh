@@ -5,7 +5,9 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 work=build/checks/xcheck
 mkdir -p $work
 
-rtl=$(ls rtl/common/larch_config_pkg.sv rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv | awk '!seen[$0]++')
+# LARCH_SOURCES names a patched copy of the sources (an ECO's), if any.
+sources=${LARCH_SOURCES:-.}
+rtl=$(ls $sources/rtl/common/larch_config_pkg.sv $sources/rtl/common/*.sv $sources/rtl/lane/*.sv $sources/rtl/top/*.sv | awk '!seen[$0]++')
 plusargs=
 while [ $# -gt 0 ]; do
   case $1 in
