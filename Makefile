@@ -158,10 +158,10 @@ $$(B_$1)/10_finish.odb: $$(B_$1)/10_finish.stamp
 # The ECO stage repairs what still misses on extracted parasitics, and
 # changes nothing where nothing misses.
 $$(B_$1)/final.stamp: FORCE | $$(B_$1)/10_finish.odb
-	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/eco.tcl $$(B_$1)/10_finish.stamp,)
+	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/eco.tcl flow/$1/eco.tcl $$(B_$1)/10_finish.stamp,)
 
 $$(B_$1)/final.odb: $$(B_$1)/final.stamp
-	$$(call layout_env,$1,$$(B_$1)/10_finish.odb) $$(call lay_out,flow/lib/eco.tcl,$$(B_$1)/logs/11_eco.log)
+	$$(call layout_env,$1,$$(B_$1)/10_finish.odb) $$(call lay_out,flow/$1/eco.tcl,$$(B_$1)/logs/11_eco.log)
 
 $$(B_$1)/final.def: $$(B_$1)/final.odb
 	@test -f $$@
@@ -287,6 +287,7 @@ ci:
 	@mkdir -p $(BUILD)
 	bash scripts/ci.sh
 
+include eco.mk
 include handoff.mk
 
 clean:
