@@ -237,19 +237,26 @@ image: runs/$(LEVEL)_placed.png
 image_routed: runs/$(LEVEL)_routed.png
 equivalence: $(BUILD)/$(LEVEL)/equivalence.pass
 
-# Both levels to GDS, ECOs included, then the sign-off of each level and the
-# project's own scripts (SIGNOFF_SCRIPTS: executables without arguments, run
-# from the repository's root). Every step runs, and any failure fails the
-# target. SIGNOFF_ARGS go to each sign-off run (--record renews runs/signoff.csv).
+include eco.mk
+
+# Both levels to GDS, timing ECOs included, then the functional ECO of
+# release 1.1 on the released top (eco.mk), the sign-off of the partition,
+# the released top and the ECO'd top, and the project's own scripts on the
+# ECO'd top (SIGNOFF_SCRIPTS: executables without arguments, run from the
+# repository's root, with LARCH_TOP naming the top's build folder and
+# LARCH_SOURCES its patched sources). Every step runs, and any failure fails
+# the target. SIGNOFF_ARGS go to each sign-off run (--record renews
+# runs/signoff.csv, --release holds it to the release bars).
+SIGNOFF_CONFIGS ?= larch_lane larch_bf $(ECO)
 SIGNOFF_SCRIPTS ?= scripts/flat_timing.sh scripts/clock_tree.sh scripts/gray_buses.sh scripts/utilization.sh \
   scripts/ir_drop.sh scripts/scan_enable.sh scripts/compare_model.sh tools/scan_shift.sh tools/xcheck.sh
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(VIEWS) handoff
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(B_ECO)/final.gds $(VIEWS) handoff
 	@failed=""; \
-	for level in $(LEVELS); do \
-	  taskset -c $(CPUS) signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff/$$level.toml"; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  taskset -c $(CPUS) signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff/$$config.toml"; \
 	done; \
 	for script in $(SIGNOFF_SCRIPTS); do \
-	  $$script || failed="$$failed $$script"; \
+	  LARCH_TOP=$(ECO) LARCH_SOURCES=$(ECO_SRC) $$script || failed="$$failed $$script"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
@@ -287,7 +294,6 @@ ci:
 	@mkdir -p $(BUILD)
 	bash scripts/ci.sh
 
-include eco.mk
 include handoff.mk
 
 clean:

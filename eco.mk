@@ -13,7 +13,7 @@ ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 RELEASED    := $(sort $(shell find rtl model tests -type f -not -name '*.pyc' -not -path '*/__pycache__/*'))
 RTL_$(ECO)  := $(addprefix $(ECO_SRC)/,$(RTL_$(ECO_BASE)))
 
-.PHONY: eco1 eco1-src eco1-synth eco1-equivalence eco1-prove
+.PHONY: eco1 eco1-src eco1-synth eco1-equivalence eco1-prove eco1-image
 
 # PATCHED SOURCES
 $(ECO_SRC).stamp: FORCE
@@ -104,3 +104,12 @@ eco1-src: $(ECO_SRC)/applied
 eco1-synth: $(B_ECO)/synth.v
 eco1: $(B_ECO)/final.gds
 	@cat $(B_ECO)/reports/eco.rpt
+
+# PICTURE OF THE CHANGED REGION
+# Around the HUNTS counter, where most of the new cells sit.
+ECO_IMAGE_AREA := 1180 100 1440 200
+runs/$(ECO)_region.png: $(B_ECO)/final.def $(BUILD)/$(ECO_BASE)/final.def flow/lib/eco_image.py
+	python3 flow/lib/eco_image.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --before $(BUILD)/$(ECO_BASE)/final.def --after $(B_ECO)/final.def --area $(ECO_IMAGE_AREA) --png $@
+
+eco1-image: runs/$(ECO)_region.png

@@ -3,7 +3,7 @@ source "$(dirname "$0")/signoff_inputs.sh"
 
 prepare_level larch_lane
 prepare_level larch_bf
-report=$(option report build/larch_bf/reports/gray_buses.rpt)
+report=$(option report build/$top_build/reports/gray_buses.rpt)
 rm -f "$report"
 mkdir -p "$(dirname "$report")"
 

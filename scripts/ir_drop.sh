@@ -10,7 +10,7 @@ workload_mw() {
   local level=$1
   [[ "${source[$level]}" == signoff@* ]] || return 0
   python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"].get("power_mw", ""))' \
-    build/signoff/$level/report.json
+    build/signoff/$(build_of $level)/report.json
 }
 lane_workload=$(option lane-workload-mw "$(workload_mw larch_lane)")
 top_workload=$(option top-workload-mw "")

@@ -6,6 +6,15 @@ platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 sessions=${LARCH_SESSIONS:-3}
 
+# The top's build folder and sign-off run: larch_bf for the released layout,
+# larch_bf_eco1 for the ECO'd one (make signoff sets LARCH_TOP).
+top_build=${LARCH_TOP:-larch_bf}
+
+# build_of LEVEL: the build folder name of a level.
+build_of() {
+  if [ "$1" = larch_bf ]; then echo "$top_build"; else echo "$1"; fi
+}
+
 cannot_run() {
   echo "FAIL  cannot run: $*"
   exit 2
@@ -67,7 +76,7 @@ signoff_current() {
 # extracts the copy at each corner.
 snapshot_level() {
   local level=$1 copy=$2 hash=$3
-  local def=build/$level/final.def verilog=build/$level/final.v
+  local def=build/$(build_of $level)/final.def verilog=build/$(build_of $level)/final.v
   rm -rf "$copy"
   mkdir -p "$copy"
   [ -f "$verilog" ] || cannot_run "missing $verilog"
@@ -92,7 +101,7 @@ snapshot_level() {
 
 prepare_level() {
   local level=$1
-  local def=build/$level/final.def out=build/signoff/$level
+  local def=build/$(build_of $level)/final.def out=build/signoff/$(build_of $level)
   [ -f "$def" ] || cannot_run "missing $def"
   local hash
   hash=$(sha256sum < "$def" | cut -d' ' -f1)

@@ -6,7 +6,10 @@ lefs="$lefs $(ls $kit/sg13g2_sram/lef/RM_IHPSG13_*.lef | tr '\n' ' ')"
 entries=()
 for stage in $(option stages "placed final"); do
   for level in larch_lane larch_bf; do
-    def=build/$level/$stage.def
+    # An ECO'd top keeps the released placement, so its placed stage is the
+    # released one.
+    def=build/$(build_of $level)/$stage.def
+    [ $stage = placed ] && def=build/$level/$stage.def
     if [ $level = larch_lane ]; then
       def=$(option lane-def "$def")
       level_lefs=$lefs

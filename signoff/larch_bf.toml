@@ -125,9 +125,9 @@ reason = "lockup latch where chain 12 passes from cfg_clk to core_clk registers;
 
 # HAND-OFF VIEWS
 [[rebuilt]]
-committed = "views/larch_bf.lef"
-built = "build/handoff/larch_bf.lef"
+committed = "views/1.0/larch_bf.lef"
+built = "build/handoff/1.0/larch_bf.lef"
 
 [[rebuilt]]
-committed = "views/larch_bf_*.lib"
-built = "build/handoff/larch_bf_*.lib"
+committed = "views/1.0/larch_bf_*.lib"
+built = "build/handoff/1.0/larch_bf_*.lib"
