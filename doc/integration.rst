@@ -216,7 +216,7 @@ Resets
 
 Each reset is asserted asynchronously, may be released at any time and is
 synchronized in every domain that it reaches. Each must stay low for at
-least 100 ns with the clocks running (specification, section Resets).
+least 200 ns with the clocks running (specification, section Resets).
 
 - ``core_rst_n`` clears the core and ``cfg_clk`` domains of both levels and
   the lane side of every elastic buffer. It clears the stream, the registers,
@@ -228,8 +228,8 @@ least 100 ns with the clocks running (specification, section Resets).
 - After ``laneN_rst_n`` rises, with ``core_clk`` running, the first lane word
   that the block takes is the one at the fifth rising edge of ``lane_clkN``;
   the words at edges 1 to 4 are dropped (specification, section Resets). The
-  100 ns minimum equals those five lane cycles at 50 MHz, so a PHY whose
-  recovered clock runs slow should hold the reset longer.
+  200 ns minimum covers those five lane cycles, with margin, also while a
+  PHY's recovered clock runs slow as it locks, down to 40 MHz.
 
 While the logic behind a port is in reset, the port accepts nothing. The
 AXI4-Lite ready signals and ``m_axis_tvalid`` are low, slot strobes are

@@ -12,9 +12,9 @@ Top ports (larch_bf)
 Port                       Dir    Width   Clock      Function
 =========================  =====  ======  =========  ============================================
 ``core_clk``               in     1                  133 MHz core clock, southwest corner
-``core_rst_n``             in     1       async      core and cfg reset, at least 100 ns low
+``core_rst_n``             in     1       async      core and cfg reset, at least 200 ns low
 ``lane_clkN``              in     1                  lane N recovered clock, 50 MHz (N = 0 to 3)
-``laneN_rst_n``            in     1       async      lane N reset from its PHY, at least 100 ns low
+``laneN_rst_n``            in     1       async      lane N reset from its PHY, at least 200 ns low
 ``laneN_data``             in     32      lane_clkN  lane word
 ``laneN_k``                in     4       lane_clkN  K flags, one per byte
 ``m_axis_tdata``           out    32      core_clk   stream data
@@ -129,7 +129,8 @@ Address    Name            Access  Content
 0x0008     STATUS          RO      ``[0]`` HALF, ``[1]`` LOCKSTEP, ``[7:4]`` lane faults,
                                    ``[11:8]`` BEAM_SET
 0x000C     DROPS           RW      ``[15:0]`` dropped blocks, saturating; a write clears
-0x0010     HUNTS           RW      ``[15:0]`` hunts started, saturating; a write clears
+0x0010     HUNTS           RW      ``[15:0]`` losses of alignment, saturating; a write
+                                   clears
 0x0020+4N  LANE_STATUS_N   RO      ``[0]`` overflow, ``[1]`` underflow, ``[2]`` aligned,
                                    ``[3]`` fault, ``[11:4]`` AGC shifts (antenna a in
                                    ``[5+2a:4+2a]``)
@@ -149,10 +150,22 @@ Address bits 1:0 are ignored. The weight window is 0x8000 to 0xBFFF, and
 (the active half with any pending swap applied). ``STATUS.BEAM_SET`` is the
 beam set last sent to the partitions.
 
-``HUNTS`` counts the cycles in which ``dsk_hunt`` rises, so a fault that lasts
-many cycles counts once. It reads 1 after every core reset, because the
-partitions report ``dsk_fault`` while their lane-side reset synchronizers
-release. Sequence numbers and ``DROPS`` advance when a block's 16th instant
+``HUNTS`` counts losses of alignment: the cycles in which ``dsk_hunt`` rises
+after the block has been in lockstep at least once since the last core reset.
+A fault that lasts many cycles counts once. The first alignment after a core
+reset is itself a hunt, since the partitions report ``dsk_fault`` while their
+lane-side reset synchronizers release; it does not count, so ``HUNTS`` reads 0
+after a core reset and through the first alignment. Every later hunt counts,
+whatever its cause (a lane reset, markers that disagree in lockstep, a lane
+fault, a buffer above 192 words), including the hunts of a realignment that
+has not reached lockstep again. A core reset clears the count and the record
+of lockstep, so the rule applies afresh after it. A write clears the count
+but not the record of lockstep. Release 1.0 counted every rise of
+``dsk_hunt``, the first alignment included, so it read 1 after every core
+reset; release 1.1 changed only this count (``STATUS.LOCKSTEP`` and every
+other register and port are as in 1.0).
+
+Sequence numbers and ``DROPS`` advance when a block's 16th instant
 is released, whether the block is stored or dropped. A block cut short by a
 hunt takes no sequence number. The discontinuity bit stays pending until a
 block is stored, so if the first block after a hunt is dropped, the next

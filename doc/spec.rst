@@ -143,6 +143,14 @@ After a hunt all lanes converge on one marker within one marker period plus
 the skew. The bench checks that lanes skewed by up to 48 lane words release
 the same sample instant.
 
+``HUNTS`` counts losses of alignment. A rise of ``dsk_hunt`` counts only
+once lockstep has been reached since the last core reset, so the first
+alignment after a core reset, which starts with a hunt while the partitions'
+lane-side resets release, is not counted and ``HUNTS`` reads 0 until the
+block first loses alignment. Release 1.0 counted every rise of ``dsk_hunt``
+and read 1 after each core reset. The interface specification gives the
+register's full behaviour.
+
 AGC
 ---
 
@@ -311,9 +319,9 @@ Resets
 ======================  ============================================  =========
 Reset                   Clears                                        Minimum
 ======================  ============================================  =========
-``core_rst_n``          the core and cfg domains of both levels, and  100 ns
+``core_rst_n``          the core and cfg domains of both levels, and  200 ns
                         the lane side of every elastic buffer
-``laneN_rst_n``         lane N's writer and the whole state of its    100 ns
+``laneN_rst_n``         lane N's writer and the whole state of its    200 ns
                         elastic buffer and reader, in both domains
 ======================  ============================================  =========
 
@@ -340,9 +348,12 @@ ports, the same count starts from ``core_rst_n``. A release closer to a
 ``lane_clk`` edge than the synchronizer's recovery time may take effect one
 edge later.
 
-The minimum length covers that chain with all clocks running. The read side's
-three core cycles (22.6 ns) pass within the lane side's first two, so the chain
-is five lane cycles, 5 x 20 ns = 100 ns.
+The minimum length covers that chain with all clocks running. While a PHY
+locks, its recovered clock can run slow, and we assume that it is never
+slower than 40 MHz (25 ns period). The read side's three core cycles
+(22.6 ns) pass within the lane side's first two, so the chain is five lane
+cycles, 5 x 25 ns = 125 ns at that period. A margin of three such cycles
+(75 ns) gives the minimum of 200 ns for both resets.
 
 A lane reset alone leaves the core domain running. The top sees ``dsk_fault``
 and hunts, so every lane realigns on the next common marker, and the
@@ -384,3 +395,7 @@ exponent history, indexed by a beam counter wider than the beam count). Both
 tables are now padded with zeros to the counter's range. The logic at
 BEAMS = 4 is unchanged, and the equivalence proof of the top, which the
 undefined read had left undecided, now passes.
+
+Release 1.1 changes the ``HUNTS`` count as described under Deskew combine.
+It is made as an ECO on the released layout, from a patch to a copy of the
+RTL, so the RTL of release 1.0 stays as it was frozen.

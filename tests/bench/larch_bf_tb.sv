@@ -26,6 +26,8 @@ module larch_bf_tb;
   localparam real DRIVE_NS = 1.0;
   localparam real LANE_DRIVE_NS = 2.0;
   localparam real REALIGN_NS = (2.0 * MARKER_PERIOD + 40.0) * INSTANT_NS + 4000.0;
+  localparam real RESET_NS = 200.0;  // the specification's minimum, both resets
+  localparam real SLOW_LANE_NS = 25.0;  // slowest lane clock while a PHY locks
 
   // REGISTER MAP
   localparam bit [15:0] REG_ID = 16'h0000;
@@ -1096,6 +1098,52 @@ module larch_bf_tb;
     end
   end
 
+`ifdef GO_SPACING_PROBE
+  // GO SPACING
+  // The probe reads the partitions' dsk_go ports inside the design, which the
+  // sign-off bench must not do, so it is built only with GO_SPACING_PROBE.
+  wire [3:0] go_port = {dut.u_lane3.dsk_go, dut.u_lane2.dsk_go, dut.u_lane1.dsk_go, dut.u_lane0.dsk_go};
+  wire [3:0] go_reset_n = {dut.u_lane3.core_rst_n, dut.u_lane2.core_rst_n, dut.u_lane1.core_rst_n,
+                           dut.u_lane0.core_rst_n};
+  longint last_go [4] = '{-1, -1, -1, -1};
+
+  // Sampled at the falling edge, where the go that each partition takes at
+  // the next rising edge has settled. A core reset clears the partition, and
+  // with it the spacing.
+  always @(negedge core_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (go_reset_n[lane] !== 1'b1) begin
+        last_go[lane] = -1;
+      end else if (go_port[lane] !== 1'b0) begin
+        if (go_port[lane] !== 1'b1) begin
+          `TB_ERROR(("%0.1f ns ERROR go spacing: dsk_go of u_lane%0d is %b", $realtime, lane, go_port[lane]))
+        end else if (last_go[lane] >= 0 && cycle - last_go[lane] < 8) begin
+          `TB_ERROR(("%0.1f ns ERROR go spacing: dsk_go at u_lane%0d %0d core cycles after the one before, at least 8 required",
+                     $realtime, lane, cycle - last_go[lane]))
+        end
+        last_go[lane] = cycle;
+      end
+    end
+  end
+
+  // Failing case of the probe, with +close_go: once the lanes are in
+  // lockstep, one extra go three cycles after a go.
+  initial begin
+    if ($test$plusargs("close_go")) begin
+      wait (realignments > 0);
+      @(negedge core_clk);
+      while (go_port[0] !== 1'b1) @(negedge core_clk);
+      repeat (3) @(posedge core_clk);
+      #(DRIVE_NS);
+      $display("%0.1f ns: dsk_go forced high three cycles after a go", $realtime);
+      force dut.dsk_go = 1'b1;
+      @(posedge core_clk);
+      #(DRIVE_NS);
+      release dut.dsk_go;
+    end
+  end
+`endif
+
   // AXI4-LITE MASTER
   int write_count = 0;
 
@@ -1740,7 +1788,7 @@ module larch_bf_tb;
         lane_rst_n[lane] = 1'b0;
       end
       core_rst_n = 1'b0;
-      wait_ns(150.0);
+      wait_ns(RESET_NS);
       if (pulse == 0) begin
         for (int lane = 0; lane < 4; lane++) begin
           lane_rst_n[lane] = 1'b1;
@@ -1985,7 +2033,7 @@ module larch_bf_tb;
         3: release_time = (times[2] + times[3]) / 2.0;
         default: release_time = times[3] + 400.0;
       endcase
-      length = (phase < 3) ? 100.0 : 100.0 + real'(rnd_range(0, 200));
+      length = (phase < 3) ? RESET_NS : RESET_NS + real'(rnd_range(0, 200));
       wait_until(release_time - length);
       $display("%0.1f ns: core reset of %0.1f ns, released at %0.1f ns against marker %0d at %0.1f to %0.1f ns",
                $realtime, length, release_time, m, times[0], times[3]);
@@ -2109,6 +2157,8 @@ module larch_bf_tb;
     longint m;
     int lane;
     real edge_time;
+    real period;
+    real t0;
     bit [31:0] data;
     skew_words = '{35.0, 48.0, 0.0, 20.0};
     power_up();
@@ -2121,8 +2171,31 @@ module larch_bf_tb;
       hunts_read(hunts);
       while (next_word[lane] <= 3 * m) @(posedge core_clk);
       edge_time = word0_time[lane][m % RING] + lane_period[lane];
-      lane_reset_event(lane, edge_time, 4.3 * ev, 100.0 + 1.9 * ev, hunts, ev);
+      lane_reset_event(lane, edge_time, 4.3 * ev, RESET_NS + 1.9 * ev, hunts, ev);
     end
+
+    // Lane 2 reset for exactly the minimum while its clock runs at the
+    // slowest period, as a recovered clock may while its PHY locks. The lane
+    // falls behind its schedule meanwhile, and lane 2 has the least skew, so
+    // the lanes stay within 48 words. The clock returns to its own period 1 us
+    // after the release.
+    lane = 2;
+    period = lane_period[lane];
+    hunts_read(hunts);
+    lane_period[lane] = SLOW_LANE_NS;
+    wait_ns(4.0 * SLOW_LANE_NS);
+    $display("%0.1f ns: lane %0d reset for %0.1f ns with its clock at %0.1f ns", $realtime, lane, RESET_NS,
+             SLOW_LANE_NS);
+    lane_reset(lane, RESET_NS);
+    t0 = $realtime;
+    check_agc_reset(t0);
+    wait_until(t0 + 1000.0);
+    lane_period[lane] = period;
+    wait_aligned();
+    $display("%0.1f ns: aligned on marker %0d", $realtime, base_marker);
+    expect_hunts(hunts + 1, "a lane reset with a slow lane clock");
+    check_lane_status(1'b1);
+    wait_blocks(2);
 
     // A long reset of lane 1 across a marker: the top holds dsk_hunt all along,
     // so the other readers keep discarding past that marker, and their buffers,
@@ -2171,7 +2244,7 @@ module larch_bf_tb;
     stream_expected = 1'b0;
     t0 = $realtime;
     for (int j = 0; j < 4; j++) lane_rst_n[j] = 1'b0;
-    wait_ns(150.0);
+    wait_ns(RESET_NS);
     stop_core_clock();
     wait_ns(20.0);
     for (int j = 0; j < 4; j++) lane_rst_n[j] = 1'b1;
@@ -2213,12 +2286,12 @@ module larch_bf_tb;
       hunts_read(hunts);
       while (marker_sent_for[lane] != m) @(posedge core_clk);
       edge_time = mark_time[lane][(m / MARKER_PERIOD) % MARKS] + lane_period[lane];
-      lane_reset_event(lane, edge_time, 5.0 * ev, 100.0, hunts, ev);
+      lane_reset_event(lane, edge_time, 5.0 * ev, RESET_NS, hunts, ev);
     end
 
     wait_ns(real'(rnd_range(0, 3000)) + real'(rnd_range(0, 999)) / 100.0);
     $display("%0.1f ns: core reset alone", $realtime);
-    core_reset(100.0);
+    core_reset(RESET_NS);
     t0 = $realtime;
     axi_transfer(1'b1, REG_CTRL, 32'd1, 4'hF, 0, 0, 1'b1, REG_CTRL, data);
     if (data != 32'd1) begin
@@ -2235,13 +2308,13 @@ module larch_bf_tb;
     $display("%0.1f ns: slot strobe during core reset", $realtime);
     edge_time = $realtime;
     core_reset_begin();
-    wait_ns(40.0);
+    wait_ns(RESET_NS / 2.0);
     @(posedge core_clk);
     slot_strobe <= #(DRIVE_NS) 1'b1;
     slot_beam_set <= #(DRIVE_NS) 4'd7;
     @(posedge core_clk);
     slot_strobe <= #(DRIVE_NS) 1'b0;
-    wait_ns(40.0);
+    wait_ns(RESET_NS / 2.0);
     core_rst_n = 1'b1;
     note_event(edge_time, $realtime, 1'b1);
     wait_aligned();
@@ -2252,7 +2325,7 @@ module larch_bf_tb;
     edge_time = $realtime;
     for (int j = 0; j < 4; j++) lane_rst_n[j] = 1'b0;
     core_reset_begin();
-    wait_ns(100.0);
+    wait_ns(RESET_NS);
     for (int j = 0; j < 4; j++) lane_rst_n[j] = 1'b1;
     core_rst_n = 1'b1;
     note_event(edge_time, $realtime, 1'b1);
@@ -2268,13 +2341,13 @@ module larch_bf_tb;
     lane_rst_n[1] = 1'b0;
     wait_ns(30.0);
     core_reset_begin();
-    wait_ns(80.0);
+    wait_ns(RESET_NS - 100.0);
     lane_rst_n[3] = 1'b0;
-    wait_ns(20.0);
+    wait_ns(100.0);
     core_rst_n = 1'b1;
     wait_ns(40.0);
     lane_rst_n[1] = 1'b1;
-    wait_ns(60.0);
+    wait_ns(RESET_NS - 140.0);
     lane_rst_n[3] = 1'b1;
     note_event(edge_time, $realtime, 1'b1);
     wait_aligned();
@@ -2283,7 +2356,7 @@ module larch_bf_tb;
     for (int ev = 0; ev < 8; ev++) begin
       t0 = $realtime;
       core_reset_begin();
-      wait_ns(100.0);
+      wait_ns(RESET_NS);
       n = newest_done[2];
       while (newest_done[2] == n) @(posedge core_clk);
       edge_time = done_time[2][(n + 1) % RING] + lane_period[2];
@@ -2462,7 +2535,7 @@ module larch_bf_tb;
     t0 = $realtime;
     lane_rst_n[0] = 1'b0;
     lane_rst_n[1] = 1'b0;
-    wait_ns(100.0);
+    wait_ns(RESET_NS);
     lane_rst_n[0] = 1'b1;
     lane_rst_n[1] = 1'b1;
     note_event(t0, $realtime, 1'b0);
@@ -2470,7 +2543,7 @@ module larch_bf_tb;
     wait_aligned();
     check_lane_status(1'b1, 4'b1100);
     $display("%0.1f ns: core reset with the overflow flags of lanes 2 and 3 set", $realtime);
-    core_reset(100.0);
+    core_reset(RESET_NS);
     check_agc_reset($realtime);
     wait_aligned();
     check_lane_status(1'b1);
@@ -2664,7 +2737,7 @@ module larch_bf_tb;
     check_lane_status(1'b1);
 
     // HUNTS and DROPS
-    lane_reset(2, 100.0);
+    lane_reset(2, RESET_NS);
     wait_aligned();
     hunts_read(hunts);
     if (hunts != 2) begin

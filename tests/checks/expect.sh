@@ -2,7 +2,7 @@
 # repository's root. expect NAME fail|pass PATTERN COMMAND... runs the command
 # and checks its exit status and that a line of its output matches PATTERN.
 set -u
-work=build/checks_signoff/tests
+work=build/checks_signoff/tests/$(basename "$0" .sh)
 mkdir -p $work
 failures=0
 

@@ -5,7 +5,7 @@ module larch_xcheck_tb;
 
   localparam real CORE_PERIOD = 7.518;
   localparam real LANE_PERIOD = 20.0;
-  localparam real RESET_LENGTH = 100.0;  // the specification's minimum
+  localparam real RESET_LENGTH = 200.0;  // the specification's minimum
   localparam int CHECK_CYCLES = 500;
 
   // CLOCKS
