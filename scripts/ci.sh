@@ -38,6 +38,12 @@ step bench_larch_bf signoff_step build/ci/bench_larch_bf.log signoff/larch_bf.to
   --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_bf
 step bench_larch_lane signoff_step build/ci/bench_larch_lane.log signoff/larch_lane.toml \
   --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_lane
+step go_spacing_fails tests/checks/test_go_spacing.sh
+step eco1_sources make eco1-src
+step bench_larch_bf_eco1 signoff_step build/ci/bench_larch_bf_eco1.log signoff/larch_bf_eco1.toml \
+  --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_bf_eco1
+step hunts_rule_fails tests/checks/test_hunts_rule.sh
+step eco1_model python3 -m unittest discover -s build/larch_bf_eco1/src/model -p 'test_*.py'
 step lint make lint
 step lint_fails tests/checks/test_lint.sh
 step reset_xcheck tools/xcheck.sh
@@ -47,6 +53,13 @@ step reset_xcheck_fails tests/checks/test_xcheck.sh
 step flow_larch_lane make ci-flow
 step early_larch_bf make early LEVEL=larch_bf
 step equivalence_larch_bf make equivalence LEVEL=larch_bf
+
+# ECO OF RELEASE 1.1
+# The released top to its final database, the ECO on it, and the proof of the
+# ECO'd netlist against the patched RTL, which fails on the released netlist.
+step eco1_equivalence make eco1-equivalence
+step eco1_equivalence_fails tests/checks/test_eco1_equivalence.sh
+
 step floorplan_larch_lane python3 scripts/check_floorplan.py build/larch_lane/placed.def
 step floorplan_larch_bf python3 scripts/check_floorplan.py build/larch_bf/placed.def
 step floorplan_check_fails python3 tests/checks/test_check_floorplan.py build/larch_lane/placed.def build/larch_bf/placed.def
