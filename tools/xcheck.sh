@@ -6,8 +6,8 @@ work=build/checks/xcheck
 mkdir -p $work
 
 # LARCH_SOURCES names a patched copy of the sources (an ECO's), if any.
-sources=${LARCH_SOURCES:-.}
-rtl=$(ls $sources/rtl/common/larch_config_pkg.sv $sources/rtl/common/*.sv $sources/rtl/lane/*.sv $sources/rtl/top/*.sv | awk '!seen[$0]++')
+root=${LARCH_SOURCES:+$LARCH_SOURCES/}
+rtl=$(ls ${root}rtl/common/larch_config_pkg.sv ${root}rtl/common/*.sv ${root}rtl/lane/*.sv ${root}rtl/top/*.sv | awk '!seen[$0]++')
 plusargs=
 while [ $# -gt 0 ]; do
   case $1 in
