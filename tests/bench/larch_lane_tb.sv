@@ -14,6 +14,7 @@ module larch_lane_tb;
   localparam int GOS = 64;
   // A word sent this long ago is in the buffer and known to the reader.
   localparam real SETTLE_NS = 200.0;
+  localparam real RESET_NS = 200.0;  // the specification's minimum, both resets
   localparam real DRIVE_NS = 1.0;
   localparam real SAMPLE_NS = 0.5;
   localparam real LANE_DRIVE_NS = 2.0;
@@ -410,11 +411,17 @@ module larch_lane_tb;
     go_count++;
   endtask
 
-  // A hunt or lane reset within a few cycles of a go cuts the reading of its
-  // instant short; its partial sums are then not checked.
-  task automatic spoil_recent_gos();
+  // A hunt within 5 cycles of a go cuts the reading of its instant short; its
+  // partial sums are then not checked. A lane reset also clears the AGC shifts
+  // at once, without an edge, and a go's samples are windowed at its eighth
+  // edge, so a lane reset spoils the gos of 8 cycles, and of 9 when it falls on
+  // an edge that the master has not counted yet.
+  localparam int HUNT_SPOIL = 6;
+  localparam int LANE_RESET_SPOIL = 9;
+
+  task automatic spoil_recent_gos(int span);
     for (int j = 0; j < GOS; j++) begin
-      if (j < go_count && go_cycle[j] > cycle - 6 && go_instant[j] >= 0) go_instant[j] = -1;
+      if (j < go_count && go_cycle[j] > cycle - span && go_instant[j] >= 0) go_instant[j] = -1;
     end
   endtask
 
@@ -592,7 +599,7 @@ module larch_lane_tb;
       end
       if (hunt_now) begin
         if (!dsk_hunt) hunt_time = $realtime;
-        spoil_recent_gos();
+        spoil_recent_gos(HUNT_SPOIL);
         lockstep = 1'b0;
         since_go = 0;
         last_hunt = cycle;
@@ -816,7 +823,7 @@ module larch_lane_tb;
 
   task automatic lane_reset(real length);
     lane_rst_n = 1'b0;
-    spoil_recent_gos();
+    spoil_recent_gos(LANE_RESET_SPOIL);
     #(length);
     lane_rst_n = 1'b1;
   endtask
@@ -824,7 +831,7 @@ module larch_lane_tb;
   task automatic power_up();
     for (int pulse = 0; pulse < 2; pulse++) begin
       lane_rst_n = 1'b0;
-      core_reset(150.0);
+      core_reset(RESET_NS);
       lane_rst_n = 1'b1;
       wait_ns(200.0);
     end
@@ -1002,8 +1009,8 @@ module larch_lane_tb;
     while ($realtime < word_due(3 * m) - 2000.0) @(posedge core_clk);
     t0 = $realtime;
     lane_rst_n = 1'b0;
-    spoil_recent_gos();
-    wait_ns(150.0);
+    spoil_recent_gos(LANE_RESET_SPOIL);
+    wait_ns(RESET_NS);
     @(negedge core_clk);
     core_hold = 1'b1;
     wait_ns(20.0);
@@ -1030,8 +1037,8 @@ module larch_lane_tb;
     lane_hold = 1'b1;
     $display("%0.1f ns: lane reset, marker %0d at lane edge %0d after the release", $realtime, m, lane_edge);
     lane_rst_n = 1'b0;
-    spoil_recent_gos();
-    wait_ns(100.0);
+    spoil_recent_gos(LANE_RESET_SPOIL);
+    wait_ns(RESET_NS);
     @(posedge lane_clk);
     #(offset);
     lane_rst_n = 1'b1;
@@ -1094,7 +1101,7 @@ module larch_lane_tb;
                  stat_aligned, stat_agc_shift))
     end
     core_hold = 1'b0;
-    wait_ns(100.0);
+    wait_ns(RESET_NS);
     release_core_reset();
     index = weight_index(1, 9, 0, 3);
     weight_access(1'b1, 1, index, rnd(), 4'hF, unused, 1'b1);
@@ -1117,7 +1124,7 @@ module larch_lane_tb;
     wgt_wdata = ~wmem[0][index];
     wgt_strb = 4'hF;
     wgt_req = 1'b1;
-    wait_ns(100.0);
+    wait_ns(RESET_NS);
     release_core_reset();
     wgt_req = 1'b0;
     repeat (40) begin
@@ -1250,7 +1257,7 @@ module larch_lane_tb;
 
     $display("%0.1f ns: lane reset", $realtime);
     reset_cycle = cycle;
-    lane_reset(100.0 + real'(rnd_range(0, 50)));
+    lane_reset(RESET_NS + real'(rnd_range(0, 50)));
     weight_check(1, weight_index(0, 0, 1, 2));
     wait_aligned();
     if (last_hunt <= reset_cycle) begin
@@ -1268,7 +1275,7 @@ module larch_lane_tb;
 
     $display("%0.1f ns: core reset in traffic", $realtime);
     wait_ns(real'(rnd_range(0, 400)) + real'(rnd_range(0, 99)) / 10.0);
-    core_reset(100.0);
+    core_reset(RESET_NS);
     fork
       expect_reset_shifts("core reset");
       weight_check(0, weight_index(0, 0, 0, 1));
