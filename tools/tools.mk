@@ -67,7 +67,7 @@ prove_run = cd "$$(realpath $1)" && taskset -c $(CPUS) $(EQUIV_TOOL) --config jo
 # and the netlist's copy keeps scan_out as an internal wire.
 prove_stitched = $(call prove_setup,$1,$2,$3,$4,$5,$6) && \
   rm $5/in/reference.v $5/in/reference.v.boxes && \
-  $(SYNTH_TOOL) ref --top $1 $(foreach lib,$4,--lib $(lib)) $(foreach box,$8,--blackbox $(box)) --remove-port scan_out \
+  taskset -c $(CPUS) $(SYNTH_TOOL) ref --top $1 $(foreach lib,$4,--lib $(lib)) $(foreach box,$8,--blackbox $(box)) --remove-port scan_out \
     -o $5/in/reference.v --findings $5/reference.findings $7 > $5/reference.log 2>&1 || { tail -5 $5/reference.log; exit 1; }; \
   awk 'BEGIN { header = 1 } header && /^ *scan_out,$$/ { next } header && /;/ { header = 0 } \
     /^ *output \[[0-9]+:0\] scan_out;$$/ { sub(/output/, "wire") } { print }' $2 > $5/in/netlist.v && \
