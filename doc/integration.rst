@@ -8,10 +8,39 @@ four beams as block-floating-point packets on a 32-bit AXI4-Stream port at
 routed hard macro at BEAMS = 4. Its top ``larch_bf`` holds four placements
 of the lane partition ``larch_lane`` (``u_lane0`` to ``u_lane3``).
 
-Both levels are signed off: one ``make signoff`` gave SIGNOFF PASS at
-``larch_lane`` and ``larch_bf`` with every own check passing (run 08, release
-v1.0). Figures name their run as in the run table, and come from run 08 unless
-noted. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV unless noted.
+These notes describe release 1.1. Its partition is release 1.0's, and its
+top is release 1.0's top with one functional ECO (below). One ``make
+signoff`` gave SIGNOFF PASS for the partition, the released top and the
+ECO'd top, with every own check passing on the ECO'd top (run 09). Figures
+name their run as in the run table, and come from run 09 unless noted. Timing
+is at the slow corner (1.08 V, 125 C) with 5% OCV unless noted.
+
+Release 1.1
+-----------
+
+Release 1.1 changes only the ``HUNTS`` register (0x0010), which now counts
+losses of alignment: a hunt counts only once the block has been in lockstep
+since the last core reset, so ``HUNTS`` reads 0 after a core reset and through
+the first alignment (interface specification, Registers). Release 1.0 read 1
+after every core reset. Drivers that cleared ``HUNTS`` after each start can
+keep doing so. Every port, every other register and the partition are as in
+release 1.0.
+
+The change was made as an ECO on release 1.0's routed top, without a new
+layout (run 09). It added 72 cells (a flag register, its clock leaf buffer
+and 70 gates) and removed 59; no standing cell moved, and the pins, outline
+and floorplan are unchanged. What changed in the views:
+
+- GDS, netlist and SPEF of the top: the new and removed cells, and the wires
+  of 267 nets, 96 of them only moved around the new pins.
+- Test: the flag register joins chain 12, which is now 1,077 flops long.
+- LEF abstract: pins, layers and obstructions are unchanged. The antenna
+  areas behind some pins changed where their nets were rerouted.
+- Liberty: rebuilt from the ECO'd top. Each is compared with flat timing as
+  in release 1.0 (Hand-off).
+- SDC: unchanged.
+
+Release 1.0's top views stay in ``views/1.0/``.
 
 Hand-off
 --------
@@ -34,7 +63,9 @@ Gray-bus report         ``gray_buses.rpt``, slow and fast       in the top's rep
 
 - The abstracts and timing models of both levels are also committed in
   ``views/``, and each sign-off run checks them against the ones it has just
-  built (sign-off check ``rebuilt``).
+  built (sign-off check ``rebuilt``). The top's views are release 1.1's, from
+  the ECO'd top; ``views/1.0/`` holds release 1.0's, which its own sign-off
+  still checks.
 - The Liberty corners are the kit's slow (1.08 V, 125 C), typ (1.20 V, 25 C)
   and fast (1.32 V, -40 C). Each model is written in a session of its own
   corner, on that corner's extraction, from constraints without the driving
@@ -145,18 +176,19 @@ on the same root. The specification's limits are 5.1 ns of insertion and
 ==========================================  ===================  ==========  ==========
 Sinks                                       Insertion (ns)       Skew (ns)   Corner
 ==========================================  ===================  ==========  ==========
-All ``core_clk`` sinks, both levels, flat   2.506 latest         0.446       slow
-All ``core_clk`` sinks, both levels, flat   1.644 latest         0.321       typ
+All ``core_clk`` sinks, both levels, flat   2.507 latest         0.448       slow
+All ``core_clk`` sinks, both levels, flat   1.645 latest         0.322       typ
 All ``core_clk`` sinks, both levels, flat   1.167 latest         0.256       fast
 Top's ``core_clk`` port registers           2.141 mean           0.055       slow
-``cfg_clk`` registers                       2.327 latest         0.062       slow
+``cfg_clk`` registers                       2.329 latest         0.064       slow
 Partition's ``core_clk`` port registers     1.076 mean           0.049       slow
 ``lane_clkN`` sinks, flat                   0.678 latest         0.203       slow
 ==========================================  ===================  ==========  ==========
 
 The earliest ``core_clk`` sink sees the edge 2.059 ns after the pin at the
 slow corner. The figures count from the pin, partitions' registers included
-(``scripts/clock_tree.sh``, run 08). The
+(``scripts/clock_tree.sh``, run 09; the port registers' rows are run 08's,
+which the ECO did not touch). The
 lane clocks are asynchronous to ``core_clk`` and to one another. Each runs
 straight from its pin into its partition's own tree (cap 4.6 ns, 0.5 ns).
 The 0.6 ns setup uncertainty of a lane clock covers PHY period jitter up to
@@ -186,12 +218,12 @@ Ports                                Clock         Outside max  min     Slack se
 ===================================  ============  ===========  ======  ===============================
 ``laneN_data``, ``laneN_k``          lane_clkN     8.0 ns       1.0 ns  +10.938 / +0.859
                                      at the pin
-``m_axis_tdata/tvalid/tlast``        core_clk      3.4 ns       0.0 ns  +1.756 / +0.167
-``m_axis_tready``                    core_clk      4.1 ns       0.0 ns  +0.318 / +0.191
-``slot_strobe``, ``slot_beam_set``   core_clk      3.8 ns       0.0 ns  +2.069 / +0.205
-``s_axil_*`` inputs                  cfg_clk       8.3 ns       0.0 ns  +4.114 / +0.170
-``s_axil_*`` outputs                 cfg_clk       8.3 ns       0.0 ns  +4.455 / +0.186
-``cfg_phase``                        core_clk      5.5 ns       0.0 ns  +1.036 / +0.160
+``m_axis_tdata/tvalid/tlast``        core_clk      3.4 ns       0.0 ns  +1.757 / +0.168
+``m_axis_tready``                    core_clk      4.1 ns       0.0 ns  +0.317 / +0.190
+``slot_strobe``, ``slot_beam_set``   core_clk      3.8 ns       0.0 ns  +2.070 / +0.204
+``s_axil_*`` inputs                  cfg_clk       8.3 ns       0.0 ns  +4.114 / +0.168
+``s_axil_*`` outputs                 cfg_clk       8.3 ns       0.0 ns  +4.451 / +0.185
+``cfg_phase``                        core_clk      5.5 ns       0.0 ns  +1.040 / +0.160
 ``scan_in``, ``scan_out``            chain clock   2.0 ns       0.0 ns  shift mode, within the figures
                                                                         below
 ===================================  ============  ===========  ======  ===============================
@@ -206,10 +238,10 @@ Ports                                Clock         Outside max  min     Slack se
   5.0 ns from its pin to its synchronizers.
 - ``scan_en`` and ``test_mode`` are static and must be 0 in functional mode.
 
-In run 08 every timing check of the sign-off passed at both levels, port
-budgets included, in both modes at the slow, typical and fast corners. Flat
-timing of both levels gave +0.318 ns setup and +0.053 ns hold in ``func``,
-and +3.992 ns and +0.053 ns in ``shift``.
+In run 09 every timing check of the sign-off passed at both levels and on
+the ECO'd top, port budgets included, in both modes at the slow, typical
+and fast corners. Flat timing of both levels gave +0.317 ns setup and
++0.053 ns hold in ``func``, and +3.992 ns and +0.053 ns in ``shift``.
 
 Resets
 ------
@@ -289,22 +321,23 @@ Bits                       Chain                                       Flops
 =========================  ==========================================  ===========
 3N                         ``u_laneN``, ``lane_clkN``                  97
 3N+1, 3N+2                 ``u_laneN``, ``core_clk``                   1,061, 1,060
-12                         top, ``cfg_clk`` then ``core_clk``          1,076
+12                         top, ``cfg_clk`` then ``core_clk``          1,077
 13                         top, ``core_clk``                           1,075
 =========================  ==========================================  ===========
 
 The lengths are those that the scan shift simulation of the routed netlists
-counted through every chain (run 08).
+counted through every chain (run 09). The ECO of release 1.1 added one flop
+to chain 12.
 
 - In shift every clock pin, the four lane clocks included, runs at 20 MHz
   in phase, with ``scan_en`` and ``test_mode`` at 1 and every reset held
-  high. One load of the longest chain takes 1,076 x 50 ns = 53.8 us.
+  high. One load of the longest chain takes 1,077 x 50 ns = 53.9 us.
 - ``scan_en`` holds every clock gate open, so ``cfg_clk`` equals
   ``core_clk`` in shift. ``test_mode`` bypasses every reset synchronizer.
-- ``scan_en`` reaches the 11,200 scan multiplexers and clock-gate enables of
+- ``scan_en`` reaches the 11,201 scan multiplexers and clock-gate enables of
   both levels through a deep buffer tree, which neither mode times because
   both hold it constant. Launched at a shift clock edge, its latest arrival is
-  8.218 ns at the slow corner and 3.319 ns at the fast one, with 41.3 ns of
+  8.263 ns at the slow corner and 3.334 ns at the fast one, with 41.3 ns of
   slack to the next edge at 20 MHz (``scripts/scan_enable.sh``). The tester
   must therefore allow one shift-clock cycle after ``scan_en`` changes before
   the next clock edge, and no more.
@@ -321,21 +354,21 @@ of its own.
 Power
 -----
 
-In run 08 the sign-off's power check on the bench's workload, at the typical
-corner (1.20 V, 25 C), gave 20.8 mW for each partition and 96.5 mW for the
+In run 09 the sign-off's power check on the bench's workload, at the typical
+corner (1.20 V, 25 C), gave 20.8 mW for each partition and 96.4 mW for the
 block with its four partitions, about 80 mA.
 
 The static IR-drop limit of 3.0% is divided between the levels, since their
 drops add:
 
 ==================  ==============  ========================  ==============================
-Level               Limit           VDD / VSS (run 08)        Basis
+Level               Limit           VDD / VSS (run 09)        Basis
 ==================  ==============  ========================  ==============================
 ``larch_lane``      2.0% (24 mV)    0.075% / 0.072%           sign-off, workload power
-``larch_bf``        1.0% (12 mV)    0.303% / 0.307%           estimate, own script, with the
+``larch_bf``        1.0% (12 mV)    0.302% / 0.307%           estimate, own script, with the
                                                               partitions' workload power
 ``larch_bf`` alone  1.0%            0.092% / 0.087%           sign-off, the top's own cells
-Both levels         3.0% (36 mV)    0.403% / 0.377%           estimate, the two added
+Both levels         3.0% (36 mV)    0.402% / 0.377%           estimate, the two added
 ==================  ==============  ========================  ==============================
 
 Estimates

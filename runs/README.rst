@@ -130,7 +130,7 @@ paths or report lines, the cause and what followed.
      - 0 (router)
      - 216,033
    * - `08 closure, one make signoff <08_closure.rst>`_
-     - v1.0
+     - f352001 (1.0)
      - larch_lane
      - make signoff: PASS
      - +0.088
@@ -140,7 +140,7 @@ paths or report lines, the cause and what followed.
      - 0 (deck)
      - 286,167
    * - 08
-     - v1.0
+     - f352001 (1.0)
      - larch_bf
      - make signoff: PASS
      - +0.510
@@ -149,3 +149,13 @@ paths or report lines, the cause and what followed.
      - 0
      - 0 (deck)
      - 216,033
+   * - `09 ECO 1, HUNTS, release 1.1 <09_eco_hunts.rst>`_
+     - d44bf8b
+     - larch_bf_eco1
+     - ECO on run 08's top, make signoff: PASS
+     - +0.510
+     - 0
+     - +0.071
+     - 0
+     - 0 (deck)
+     - 216,227

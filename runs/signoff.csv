@@ -8,11 +8,25 @@ larch_bf,exceptions,12
 larch_bf,hold_slack_ns,0.070216
 larch_bf,max_delays_ns,5
 larch_bf,period_ns,7.518
-larch_bf,power_mw,96.4754
+larch_bf,power_mw,96.4138
 larch_bf,setup_slack_ns,0.509996
 larch_bf,synth_cells,7372
 larch_bf,timed_endpoints,10278
 larch_bf,wire_length_um,1.27292e+06
+larch_bf_eco1,bench_instant_cycles,8
+larch_bf_eco1,cell_area_um2,216227
+larch_bf_eco1,core_area_um2,4.41216e+06
+larch_bf_eco1,die_area_um2,4.58672e+06
+larch_bf_eco1,excepted_endpoints,24
+larch_bf_eco1,exceptions,12
+larch_bf_eco1,hold_slack_ns,0.070934
+larch_bf_eco1,max_delays_ns,5
+larch_bf_eco1,period_ns,7.518
+larch_bf_eco1,power_mw,96.4282
+larch_bf_eco1,setup_slack_ns,0.509831
+larch_bf_eco1,synth_cells,7403
+larch_bf_eco1,timed_endpoints,10283
+larch_bf_eco1,wire_length_um,1.2822e+06
 larch_lane,bench_instant_cycles,8
 larch_lane,cell_area_um2,286167
 larch_lane,core_area_um2,781731
@@ -22,7 +36,7 @@ larch_lane,exceptions,24
 larch_lane,hold_slack_ns,0.058844
 larch_lane,max_delays_ns,9
 larch_lane,period_ns,7.518
-larch_lane,power_mw,20.8169
+larch_lane,power_mw,20.8037
 larch_lane,setup_slack_ns,0.087767
 larch_lane,synth_cells,15174
 larch_lane,timed_endpoints,9919

@@ -13,46 +13,51 @@ loaded over AXI4-Lite.
 
 ## Status
 
-Both levels are **signed off**. One `make signoff` on a clean clone of release
-v1.0 with an empty build folder gave SIGNOFF PASS for `larch_lane` and for
-`larch_bf`, and every own script passed (run 08, see Release below). Both levels are routed to GDS with clean
-router, antenna, DRC and LVS results, and `signoff/pending` is empty. The
-figures below are from run 08 unless the table says otherwise.
+Release 1.1 is **signed off**. It is release 1.0 with one functional ECO on
+the routed top: `HUNTS` counts losses of alignment only (run 09). One
+`make signoff` gave SIGNOFF PASS for the partition `larch_lane`, the
+released top `larch_bf` and the ECO'd top `larch_bf_eco1`, and every own
+script passed on the ECO'd top. All are routed to GDS with clean router,
+antenna, DRC and LVS results, and `signoff/pending` is empty. The figures
+below are from run 09 (inputs at commit d44bf8b) and describe the ECO'd top;
+see Release for the clean-clone run.
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
-| Instant spacing, throughput (`FIGURE instant_cycles`) | 8 cycles, 15.36 Msps | 8 cycles, 16.6 Msps | 08 |
-| Lane skew aligned in simulation | 48 lane words | 48 words, bench run `deskew` | 08 |
-| core_clk setup, slow, func | 7.518 ns | partition +0.088 ns, top +0.510 ns, flat +0.318 ns | 08 |
-| cfg_clk setup, slow (15.036 ns) | 0 ns | within the top's +0.510 ns; AXI4-Lite ports +4.114 ns in, +4.455 ns out (flat) | 08 |
-| lane_clk setup, slow (20 ns) | 0 ns | lane inputs +10.938 ns (flat); partition +0.088 ns overall | 08 |
-| Hold, fast, func | 0 ns | partition +0.059 ns, top +0.070 ns, flat +0.053 ns | 08 |
-| Shift mode (20 MHz) setup / hold | 0 ns | partition +3.998 / +0.059 ns, top +22.709 / +0.070 ns, flat +3.992 / +0.053 ns | 08 |
-| Deskew loop u_lane3 to u_lane0 (flat) | one core cycle | +2.181 ns setup, +0.944 ns hold | 08 |
-| Lane data and K at the pins | valid 1.0 to 8.0 ns after lane_clk | setup +10.938 ns, hold +0.859 ns (flat, slow) | 08 |
-| m_axis_tdata/tvalid/tlast output delay | 3.4 ns | setup +1.756 ns, hold +0.167 ns (flat) | 08 |
-| m_axis_tready input delay | 4.1 ns | setup +0.318 ns, hold +0.191 ns (flat) | 08 |
-| slot_strobe, slot_beam_set input delay | 3.8 ns | setup +2.069 ns, hold +0.205 ns (flat) | 08 |
-| s_axil_* input / output delay | 8.3 ns | +4.114 / +4.455 ns setup, +0.170 / +0.186 ns hold (flat) | 08 |
-| Uncertainty core_clk, lane_clk | 0.25 / 0.05 ns, 0.6 / 0.05 ns | as specified in both modes' constraints | 08 |
-| core_clk insertion, skew (flat, slow) | 5.1 ns, 0.8 ns | 2.506 ns, 0.446 ns | 08 |
-| lane_clk insertion, skew (flat, slow) | 4.6 ns, 0.5 ns | 0.678 ns, 0.203 ns | 08 |
-| Gray buses, every bit, spread (`runs/reports/gray_buses_run08.txt`) | 5.0 ns, 1.0 ns | 2.839 ns, 0.061 ns (slow) | 08 |
-| Static IR, partition, VDD / VSS (sign-off) | 2.0% of the 3% | 0.075% / 0.072% | 08 |
-| Static IR, top with partitions, VDD / VSS (own, estimate) | 1.0% of the 3% | 0.303% / 0.307% | 08 |
-| Static IR, both levels, VDD / VSS (own, estimate) | 3.0% per rail | 0.403% / 0.377% | 08 |
+| Instant spacing, throughput (`FIGURE instant_cycles`) | 8 cycles, 15.36 Msps | 8 cycles, 16.6 Msps | 09 |
+| Lane skew aligned in simulation | 48 lane words | 48 words, bench run `deskew` | 09 |
+| core_clk setup, slow, func | 7.518 ns | partition +0.088 ns, top +0.510 ns, flat +0.317 ns | 09 |
+| cfg_clk setup, slow (15.036 ns) | 0 ns | within the top's +0.510 ns; AXI4-Lite ports +4.114 ns in, +4.451 ns out (flat) | 09 |
+| lane_clk setup, slow (20 ns) | 0 ns | lane inputs +10.938 ns (flat); partition +0.088 ns overall | 09 |
+| Hold, fast, func | 0 ns | partition +0.059 ns, top +0.071 ns, flat +0.053 ns | 09 |
+| Shift mode (20 MHz) setup / hold | 0 ns | partition +3.998 / +0.059 ns, top +22.696 / +0.071 ns, flat +3.992 / +0.053 ns | 09 |
+| Deskew loop u_lane3 to u_lane0 (flat) | one core cycle | +2.175 ns setup, +0.949 ns hold | 09 |
+| Lane data and K at the pins | valid 1.0 to 8.0 ns after lane_clk | setup +10.938 ns, hold +0.859 ns (flat, slow) | 09 |
+| m_axis_tdata/tvalid/tlast output delay | 3.4 ns | setup +1.757 ns, hold +0.168 ns (flat) | 09 |
+| m_axis_tready input delay | 4.1 ns | setup +0.317 ns, hold +0.190 ns (flat) | 09 |
+| slot_strobe, slot_beam_set input delay | 3.8 ns | setup +2.070 ns, hold +0.204 ns (flat) | 09 |
+| s_axil_* input / output delay | 8.3 ns | +4.114 / +4.451 ns setup, +0.168 / +0.185 ns hold (flat) | 09 |
+| Uncertainty core_clk, lane_clk | 0.25 / 0.05 ns, 0.6 / 0.05 ns | as specified in both modes' constraints | 09 |
+| core_clk insertion, skew (flat, slow) | 5.1 ns, 0.8 ns | 2.507 ns, 0.448 ns | 09 |
+| lane_clk insertion, skew (flat, slow) | 4.6 ns, 0.5 ns | 0.678 ns, 0.203 ns | 09 |
+| Gray buses, every bit, spread (own script) | 5.0 ns, 1.0 ns | 2.841 ns, 0.061 ns (slow) | 09 |
+| Static IR, partition, VDD / VSS (sign-off) | 2.0% of the 3% | 0.075% / 0.072% | 09 |
+| Static IR, top with partitions, VDD / VSS (own, estimate) | 1.0% of the 3% | 0.302% / 0.307% | 09 |
+| Static IR, both levels, VDD / VSS (own, estimate) | 3.0% per rail | 0.402% / 0.377% | 09 |
 | Starting utilization, partition / top | 52% | flow setting 0.52 at both; placed 53.1% / 50.4% of the core | 08 |
-| Channels between partitions | 40 um at most | 39.84 um | 08 |
-| Die aspect, outline | about 2 : 1 | 2.04 : 1, 3,059.04 x 1,499.40 um (goal 4,590,000 um2) | 08 |
-| Partition outline | goal 902,000 um2 | 724.80 x 1,243.62 um, 901,376 um2 | 08 |
-| Placed cells, four partitions and the top | about 79,000 | 77,130 after placement, 81,376 routed, at BEAMS = 4 | 08 |
-| Cells, partition / top (synthesized, buffers aside) | about 17,000 / 11,000 | 14,506 / 6,883 | 08 |
-| SRAMs | 15 | 15 (3 in each partition, 3 in the top) | 08 |
-| Routing layers | Metal1 to Metal5 | Metal1 to Metal5; grids on Metal5, TopMetal1, TopMetal2 | 08 |
-| DRC, LVS, router, antenna | 0 | 0 at both levels | 08 |
-| Line, branch coverage | 90% | partition 99.6%, 96.1%; top 99.5%, 98.8% | 08 |
-| Mutants caught, all / control | 85%, 70% | partition 30/30, 19/20; top 27/30, 18/20 | 08 |
-| Power, typical, workload | none | 20.8 mW a partition, 96.5 mW the block | 08 |
+| Channels between partitions | 40 um at most | 39.84 um | 09 |
+| Die aspect, outline | about 2 : 1 | 2.04 : 1, 3,059.04 x 1,499.40 um (goal 4,590,000 um2) | 09 |
+| Partition outline | goal 902,000 um2 | 724.80 x 1,243.62 um, 901,376 um2 | 09 |
+| Placed cells, four partitions and the top | about 79,000 | 77,130 after placement, 81,389 routed, at BEAMS = 4 | 09 |
+| Cells, partition / top (synthesized, buffers aside) | about 17,000 / 11,000 | 14,506 / 6,895 | 09 |
+| SRAMs | 15 | 15 (3 in each partition, 3 in the top) | 09 |
+| Routing layers | Metal1 to Metal5 | Metal1 to Metal5; grids on Metal5, TopMetal1, TopMetal2 | 09 |
+| DRC, LVS, router, antenna | 0 | 0 at both levels and on the ECO'd top | 09 |
+| Line, branch coverage | 90% | partition 99.6%, 96.1%; top 99.5%, 98.8% | 09 |
+| Mutants caught, all / control | 85%, 70% | partition 30/30, 19/20; top 27/30, 18/20 | 09 |
+| Power, typical, workload | none | 20.8 mW a partition, 96.4 mW the block | 09 |
+| Reset minimum, core and lane | chain with margin | 200 ns: 5 lane cycles at 40 MHz and 3 more | 09 |
+| ECO: cells moved / added / nets rerouted | 0 / 80 / 317 (from the patch) | 0 / 72 / 267 | 09 |
 
 Flat figures come from the project's own scripts (`scripts/`) on both levels'
 sign-off netlists and parasitics. Level figures come from the whole sign-off
@@ -64,32 +69,44 @@ the cells' -40 C (see `doc/integration.rst`).
 RTL freeze: the RTL was frozen at commit 852deff. One change followed, with
 its reason from lint (`doc/spec.rst`, section RTL freeze): the packer's
 per-beam tables padded to the beam counter's range (04ab13b). The logic at
-BEAMS = 4 is unchanged.
+BEAMS = 4 is unchanged. Release 1.1's change is a patch in `eco/`, applied
+to a copy in the build folder, so `rtl/` stays as frozen.
 
-`make ci` passed from a clean clone with an empty build folder in 6 min 30 s
-(12 steps, 7 cores), with the top's equivalence proof added after v1.0.
+`make ci` passed from a clean clone with an empty build folder in 12 min 29 s
+on 9 cores (19 steps, with one failing-input test then fixed at ba3056a).
 
 ## Release
 
-Release v1.0 holds both levels signed off at BEAMS = 4, the RTL and benches,
-the constraints of both modes, the flow, and the hand-off views that
-`make handoff` builds. The abstracts and timing models of both levels are
-committed in `views/`, and each sign-off run checks them against the build.
-Its sign-off run is run 08 (`runs/08_closure.rst`).
+| Release | Commit | Signed off by | Content |
+|---|---|---|---|
+| 1.1 | see below | run 09 | ECO 1 on the routed top: `HUNTS` counts losses of alignment only; reset minimum 200 ns; go-spacing probe |
+| 1.0 | f352001 | run 08 | both levels at BEAMS = 4 |
 
-Open items of v1.0, none of which fails a check:
+The tag `v1.0` marks commit f352001 in the repository where it was made, and
+a clone does not carry it, so the commits are named here.
 
-- Six mutants survive, each with the reason that no input within the
-  specification shows it (run 08): one in the partition (visible only to gos
-  closer than the specified 8 cycles) and five in the top.
+Release 1.1 holds the partition of release 1.0 and its top with ECO 1
+(`eco/larch_bf_eco1`, `eco.mk`, `flow/larch_bf/eco.tcl`). `make handoff`
+builds its views from the ECO'd top; `views/` holds its abstracts and
+timing models, and `views/1.0/` release 1.0's top. Make still rebuilds
+release 1.0's databases unchanged (DEF 8fb82855 and fcdd8efd), and
+`make signoff` signs off both tops.
+
+Open items of release 1.1, none of which fails a check:
+
+- Five mutants survive in the top and one in the partition, each with the
+  reason that no input within the specification shows it (runs 08 and 09).
 - The top's timing model differs from flat timing by up to 41 ps on lane and
   scan ports, and its hold there is up to 31.6 ps optimistic at the slow
   corner. Ports within the top agree within 7.4 ps.
 - The partition's RTL check in sign-off rests 167 of 7,373 compare points on
   random simulation rather than a proof; the flow's equivalence proof of the
   same netlist is complete.
-- The 100 ns reset minimum equals the reset chain at the nominal lane clock,
-  five lane cycles, with no margin for a slower lane clock.
+- The go-spacing probe at the partitions' `dsk_go` runs in CI's test of it
+  with all 12 bench runs, not in sign-off's own bench runs, whose design
+  check forbids a bench that reaches into the design.
+- The ECO moved short pieces of the wires of 96 standing nets besides the
+  171 nets that it changed; routing only the changed nets left violations.
 - At BEAMS 3 and 5 only the synthesized netlists were simulated (all 12 bench
   runs pass); no layout or sign-off was run at those sizes.
 - The top's IR figures with the partitions are estimates.
@@ -107,7 +124,8 @@ Open items of v1.0, none of which fails a check:
 | `tools/` | tool-specific scripts and notes (`tools/README.rst`) |
 | `scripts/` | own checks: floorplan, flat timing, clocks, Gray buses, IR, scan enable, model comparison, CI |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `views/` | committed abstracts and timing models of both levels (generated by `make handoff`) |
+| `eco/` | patches of release 1.1's ECO to the RTL, model and bench |
+| `views/` | committed abstracts and timing models of release 1.1, and release 1.0's top in `views/1.0` (generated by `make handoff`) |
 | `runs/` | run table, run records, layout pictures, recorded figures |
 
 ## Tools
@@ -121,16 +139,22 @@ levels signs the design off.
 ## Commands
 
 - `make ci`: the test command, run by CI. It runs the sign-off command's
-  lock, design, bench, mutants and coverage checks at both levels, RTL lint at
-  BEAMS 3, 4 and 5, the reset X-check, the partition's flow through global
-  placement with its flow checks, early sign-off and equivalence, early
-  sign-off and equivalence of the top (partitions as boxes), the floorplan
-  check, and the failing-input tests of the lint gate, the X-check and the
-  floorplan check.
+  lock, design, bench, mutants and coverage checks at both levels and on the
+  ECO configuration, RTL lint at BEAMS 3, 4 and 5, the reset X-check, the
+  partition's flow through global placement with its flow checks, early
+  sign-off and equivalence, early sign-off and equivalence of the top
+  (partitions as boxes), the ECO'd top's equivalence with the patched RTL,
+  the patched model's tests, the floorplan check, and the failing-input
+  tests of the lint gate, the X-check, the go-spacing probe, the HUNTS
+  checks, the ECO's proof and the floorplan check.
 - `make gds LEVEL=larch_bf`: both levels from RTL to GDS.
-- `make handoff`: every view of both levels in `build/handoff`.
-- `make signoff`: both levels to GDS, the hand-off, then the sign-off command
-  at each level and the project's own scripts. `SIGNOFF_ARGS=--record` renews
-  `runs/signoff.csv`.
+- `make eco1`: release 1.1's ECO on the released top, to GDS
+  (`make eco1-image` draws its region).
+- `make handoff`: every view of release 1.1 in `build/handoff`.
+- `make signoff`: both levels to GDS, the ECO, the hand-off, then the
+  sign-off command on the partition, the released top and the ECO'd top, and
+  the project's own scripts on the ECO'd top. `SIGNOFF_ARGS=--record` renews
+  `runs/signoff.csv`; `SIGNOFF_ARGS=--release` holds the runs to the release
+  bars.
 - `make views-commit`: copies the built abstracts and timing models to `views/`.
 - `make gatesim BEAMS=3`: the top's bench on synthesized netlists of that size.
