@@ -153,7 +153,9 @@ IR, top with partitions, VDD / VSS     0.303% / 0.307%  0.302% / 0.307%
 scan_en latest arrival, slow (ns)      8.218            8.263
 =====================================  ===============  ===============
 
-The release 1.0 column is the released top's sign-off in this run (its
+The Gray-bus report of the hand-off, per instance at slow and fast, is in
+``reports/gray_buses_run09.txt``. The release 1.0 column is the released
+top's sign-off in this run (its
 power follows the new bench's 200 ns resets: 96.41 mW for run 08's 96.48)
 and run 08's own scripts. Flat figures come from the own scripts on both
 levels' sign-off netlists and parasitics. The new register's scan enable
