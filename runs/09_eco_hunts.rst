@@ -250,7 +250,19 @@ own script on the ECO'd top, in 29 min 5 s on 8 threads:
    SCAN SHIFT PASS
    XCHECK PASS: every control output known for 500 core cycles after a 200 ns reset
 
-All three configurations' figures were recorded in ``signoff.csv``. Chain 12
+All three configurations' figures were recorded in ``signoff.csv``.
+
+The same ``make signoff``, with ``--release``, on a clean clone of commit
+43f3c00 with an empty build folder rebuilt everything from synthesis to the
+same DEFs (partition 8fb82855, released top fcdd8efd, ECO'd top 3a97c90d) in
+22 min 55 s, and every own script gave the figures above:
+
+::
+
+   SIGNOFF PASS larch_lane: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS larch_bf: 32 passed; not applicable: frozen, faults
+   SIGNOFF PASS larch_bf_eco1: 33 passed; not applicable: faults
+   PASS  record       16 of 16 items passed Chain 12
 shifted through its 1,077 flops, held and pulsed, with the other 13 chains.
 The top's timing model of release 1.1 agrees with flat timing within 34.9 ps
 (setup), 31.6 ps (hold) and 41.0 ps (outputs) at the slow corner, as release
@@ -264,6 +276,3 @@ Unchecked and open
 - Routing only the touched nets failed (above), so 96 standing nets have
   moved pieces of wire. They are in the frozen figure and were checked by
   every layout and timing check like the rest.
-- Release 1.1's figures come from this run in the working tree; the same
-  ``make signoff`` on a clean clone is recorded in the README's release
-  section.

@@ -20,7 +20,7 @@ released top `larch_bf` and the ECO'd top `larch_bf_eco1`, and every own
 script passed on the ECO'd top. All are routed to GDS with clean router,
 antenna, DRC and LVS results, and `signoff/pending` is empty. The figures
 below are from run 09 (inputs at commit d44bf8b) and describe the ECO'd top;
-see Release for the clean-clone run.
+the clean-clone run of release 1.1 gave the same (see Release).
 
 | Target (requirements) | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,11 +79,17 @@ on 9 cores (19 steps, with one failing-input test then fixed at ba3056a).
 
 | Release | Commit | Signed off by | Content |
 |---|---|---|---|
-| 1.1 | see below | run 09 | ECO 1 on the routed top: `HUNTS` counts losses of alignment only; reset minimum 200 ns; go-spacing probe |
+| 1.1 | 43f3c00 | run 09 | ECO 1 on the routed top: `HUNTS` counts losses of alignment only; reset minimum 200 ns; go-spacing probe |
 | 1.0 | f352001 | run 08 | both levels at BEAMS = 4 |
 
 The tag `v1.0` marks commit f352001 in the repository where it was made, and
-a clone does not carry it, so the commits are named here.
+a clone does not carry it, so the commits are named here. Release 1.1 was
+signed off on a clean clone of 43f3c00 with an empty build folder: one
+`make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for `larch_lane`,
+`larch_bf` and `larch_bf_eco1`, with the record check passing against run 09,
+and every own script passed with run 09's figures, in 22 min 55 s. The DEFs
+were the same as run 09's (partition 8fb82855, released top fcdd8efd, ECO'd
+top 3a97c90d). Later commits change only documents and reports.
 
 Release 1.1 holds the partition of release 1.0 and its top with ECO 1
 (`eco/larch_bf_eco1`, `eco.mk`, `flow/larch_bf/eco.tcl`). `make handoff`
