@@ -72,8 +72,8 @@ per-beam tables padded to the beam counter's range (04ab13b). The logic at
 BEAMS = 4 is unchanged. Release 1.1's change is a patch in `eco/`, applied
 to a copy in the build folder, so `rtl/` stays as frozen.
 
-`make ci` passed from a clean clone with an empty build folder in 12 min 29 s
-on 9 cores (19 steps, with one failing-input test then fixed at ba3056a).
+`make ci` passed from a clean clone of 72a8221 with an empty build folder:
+19 of 19 steps in 9 min 5 s on 15 cores.
 
 ## Release
 
