@@ -68,7 +68,16 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 read_rtl -top $level {*}$boxes $::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC)
 
-synthesize -stages $out_dir/stages
+# SPEED GRADE
+# The port budgets count from the registers' mean clock arrival, which the
+# estimate only matches with no tree depth added at the ports. The 150 MHz
+# grade builds so, at high effort; the 133 MHz grade stays as released.
+set grade_options {}
+if {[info exists ::env(GRADE)] && $::env(GRADE) == 150} {
+  set_layout_estimate -figures {latency 0}
+  lappend grade_options -effort high
+}
+synthesize -stages $out_dir/stages {*}$grade_options
 
 report_results > $out_dir/results.rpt
 report_estimate -path_count 4 > $out_dir/estimate.rpt
