@@ -8,9 +8,19 @@ BUILD     ?= build
 FLOW_HOME ?= /opt/orfs/flow
 LEVELS    := larch_lane larch_bf
 
+# SPEED GRADES
+# Release 1.1 runs core_clk at 133 MHz. The 150 MHz grade builds the same
+# levels from release 1.1's logic in build folders of its own (NAME_150),
+# with its own constraints; GRADE reaches the layout scripts, which keep the
+# 133 MHz grade's outline and pins for it.
+GRADE_LEVELS := larch_lane_150 larch_bf_150
+BUILDS       := $(LEVELS) $(GRADE_LEVELS)
+$(foreach level,$(LEVELS),$(eval BASE_$(level) := $(level))$(eval GRADE_$(level) := 133))
+$(foreach level,$(LEVELS),$(eval BASE_$(level)_150 := $(level))$(eval GRADE_$(level)_150 := 150))
+
 include tools/tools.mk
 
-.PHONY: all synth floorplan place global_place cts global_route route finish eco gds views image image_routed \
+.PHONY: all synth floorplan place global_place cts global_route route finish eco gds views views_150 image image_routed \
   early lint equivalence gatesim ci-flow ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -38,11 +48,25 @@ RTL_PACKAGE       := $(call package_for,$(BEAMS),$(BUILD)/config)
 RTL_COMMON        := $(sort $(patsubst $(CONFIG_PACKAGE),$(RTL_PACKAGE),$(wildcard rtl/common/*.sv)))
 RTL_larch_lane    := $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
 RTL_larch_bf      := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) rtl/lane/larch_lane.sv
+# The 150 MHz grade's top is release 1.1's: the RTL with ECO 1's patch (eco.mk).
+RTL_larch_lane_150 := $(RTL_larch_lane)
+RTL_larch_bf_150   := $(addprefix $(BUILD)/larch_bf_eco1/src/,$(RTL_larch_bf))
 CLOCKS_larch_lane := core_clk lane_clk
 CLOCKS_larch_bf   := core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3
+CLOCKS_larch_lane_150 := $(CLOCKS_larch_lane)
+CLOCKS_larch_bf_150   := $(CLOCKS_larch_bf)
 PARTITIONS_larch_lane :=
 PARTITIONS_larch_bf   := larch_lane
+PARTITIONS_larch_lane_150 :=
+PARTITIONS_larch_bf_150   := larch_lane
+
+# Each grade's partition writes its views into its own build folder, and
+# that grade's top reads them there.
 VIEWS_DIR         := $(BUILD)/larch_lane/views
+VIEWS_DIR_larch_lane     := $(VIEWS_DIR)
+VIEWS_DIR_larch_bf       := $(VIEWS_DIR)
+VIEWS_DIR_larch_lane_150 := $(BUILD)/larch_lane_150/views
+VIEWS_DIR_larch_bf_150   := $(BUILD)/larch_lane_150/views
 
 # CONTENT STAMPS
 # $(call stamp,FILE,INPUTS,WORDS) writes the hash of the inputs' contents and
@@ -59,14 +83,16 @@ FLOW_COMMON := flow/lib/util.tcl flow/lib/report.tcl flow/lib/libraries.tcl flow
 # Each partition's layout goes into the top's GDS.
 PARTITION_GDS_larch_lane :=
 PARTITION_GDS_larch_bf   := $(BUILD)/larch_lane/final.gds
+PARTITION_GDS_larch_lane_150 :=
+PARTITION_GDS_larch_bf_150   := $(BUILD)/larch_lane_150/final.gds
 
 # $(call merge_gds,SCRIPT,LOG): the GDS of a level from its DEF and the
 # layouts of its cells, SRAMs and partitions, in KLayout.
 merge_gds = taskset -c $(CPUS) klayout -zz -r $1 > $2 2>&1 || { tail -20 $2; exit 1; }
 
-# $(call layout_env,LEVEL,INPUT_DB)
-layout_env = LEVEL=$1 FLOW_DIR=flow BUILD_DIR=$(BUILD)/$1 THREADS=$(THREADS) \
-  NETLIST=$(BUILD)/$1/synth.v SDC=constraints/$1.$(MODE).sdc VIEWS_DIR=$(VIEWS_DIR) \
+# $(call layout_env,BUILD NAME,INPUT_DB)
+layout_env = LEVEL=$(BASE_$1) GRADE=$(GRADE_$1) FLOW_DIR=flow BUILD_DIR=$(BUILD)/$1 THREADS=$(THREADS) \
+  NETLIST=$(BUILD)/$1/synth.v SDC=constraints/$1.$(MODE).sdc VIEWS_DIR=$(VIEWS_DIR_$1) PINS_DEF=$(PINS_$1) \
   FLOW_HOME=$(FLOW_HOME) INPUT_DB=$2
 
 # LEVEL RULES
@@ -77,26 +103,30 @@ layout_env = LEVEL=$1 FLOW_DIR=flow BUILD_DIR=$(BUILD)/$1 THREADS=$(THREADS) \
 # and DEF, and the next starts from them.
 define level_rules
 B_$1 := $(BUILD)/$1
-PARTITION_VIEWS_$1 := $$(foreach p,$$(PARTITIONS_$1),$(VIEWS_DIR)/$$(p)_slow.lib $(VIEWS_DIR)/$$(p)_fast.lib $(VIEWS_DIR)/$$(p).lef)
+F_$1 := flow/$(BASE_$1)
+PARTITION_VIEWS_$1 := $$(foreach p,$$(PARTITIONS_$1),$(VIEWS_DIR_$1)/$$(p)_slow.lib $(VIEWS_DIR_$1)/$$(p)_fast.lib $(VIEWS_DIR_$1)/$$(p).lef)
 
-$$(B_$1)/synth.stamp: FORCE | $$(PARTITION_VIEWS_$1) $(RTL_PACKAGE)
-	$$(call stamp,$$@,tools/synth.tcl $$(RTL_$1) $$(wildcard constraints/$1*.sdc) $$(PARTITION_VIEWS_$1),$1 $(MODE))
+$$(B_$1)/synth.stamp: FORCE | $$(PARTITION_VIEWS_$1) $(RTL_PACKAGE) $$(RTL_$1)
+	$$(call stamp,$$@,tools/synth.tcl $$(RTL_$1) $$(sort $$(wildcard constraints/$1.*sdc constraints/$(BASE_$1).*sdc)) $$(PARTITION_VIEWS_$1),$(BASE_$1) $(MODE))
 
 $$(B_$1)/synth.v: $$(B_$1)/synth.stamp
 	@mkdir -p $$(B_$1)/synth $$(B_$1)/logs
-	LEVEL=$1 RTL_FILES="$$(RTL_$1)" SDC=constraints/$1.$(MODE).sdc SDC_DIR=/opt/signoff \
+	LEVEL=$(BASE_$1) GRADE=$(GRADE_$1) RTL_FILES="$$(RTL_$1)" SDC=constraints/$1.$(MODE).sdc SDC_DIR=/opt/signoff \
 	  FLOW_HOME=$(FLOW_HOME) PARTITIONS="$$(PARTITIONS_$1)" PARTITION_LIBS="$$(filter %_slow.lib,$$(PARTITION_VIEWS_$1))" OUT_DIR=$$(B_$1)/synth THREADS=$(THREADS) \
 	  $$(call synthesize,$$(B_$1)/logs/1_synth.log)
-	cp $$(B_$1)/synth/$1.v $$@
+	cp $$(B_$1)/synth/$(BASE_$1).v $$@
 	@cat $$(B_$1)/synth/counts.txt
 
-$$(B_$1)/2_floorplan.stamp: FORCE | $$(B_$1)/synth.v
-	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/floorplan.tcl flow/$1/setup.tcl flow/$1/floorplan.tcl \
-	  $$(wildcard constraints/$1*.sdc) $$(B_$1)/synth.v $$(PARTITION_VIEWS_$1),$(MODE))
+$$(B_$1)/2_floorplan.stamp: FORCE | $$(B_$1)/synth.v $$(PINS_$1)
+	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/floorplan.tcl $$(F_$1)/setup.tcl $$(F_$1)/floorplan.tcl \
+	  $$(sort $$(wildcard constraints/$1.*sdc constraints/$(BASE_$1).*sdc)) $$(B_$1)/synth.v $$(PARTITION_VIEWS_$1) $$(PINS_$1),$(MODE))
 
 $$(B_$1)/2_floorplan.odb: $$(B_$1)/2_floorplan.stamp
 	@mkdir -p $$(B_$1)/logs
 	$$(call layout_env,$1,) $$(call lay_out,flow/lib/floorplan.tcl,$$(B_$1)/logs/2_floorplan.log)
+
+$$(B_$1)/2_floorplan.def: $$(B_$1)/2_floorplan.odb
+	@test -f $$@
 
 $$(B_$1)/3_scan.stamp: FORCE | $$(B_$1)/2_floorplan.odb
 	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/scan.tcl $$(B_$1)/2_floorplan.stamp,)
@@ -105,7 +135,7 @@ $$(B_$1)/3_scan.odb: $$(B_$1)/3_scan.stamp
 	$$(call layout_env,$1,$$(B_$1)/2_floorplan.odb) $$(call lay_out,flow/lib/scan.tcl,$$(B_$1)/logs/3_scan.log)
 
 $$(B_$1)/4_pdn.stamp: FORCE | $$(B_$1)/3_scan.odb
-	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/pdn.tcl flow/$1/pdn.tcl $$(B_$1)/3_scan.stamp,)
+	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/pdn.tcl $$(F_$1)/pdn.tcl $$(B_$1)/3_scan.stamp,)
 
 $$(B_$1)/4_pdn.odb: $$(B_$1)/4_pdn.stamp
 	$$(call layout_env,$1,$$(B_$1)/3_scan.odb) $$(call lay_out,flow/lib/pdn.tcl,$$(B_$1)/logs/4_pdn.log)
@@ -132,7 +162,7 @@ $$(B_$1)/placed.def: $$(B_$1)/6_place.odb
 	@test -f $$@
 
 $$(B_$1)/7_cts.stamp: FORCE | $$(B_$1)/6_place.odb
-	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/cts.tcl flow/$1/cts.tcl $$(B_$1)/6_place.stamp,)
+	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/cts.tcl $$(F_$1)/cts.tcl $$(B_$1)/6_place.stamp,)
 
 $$(B_$1)/7_cts.odb: $$(B_$1)/7_cts.stamp
 	$$(call layout_env,$1,$$(B_$1)/6_place.odb) $$(call lay_out,flow/lib/cts.tcl,$$(B_$1)/logs/7_cts.log)
@@ -158,10 +188,10 @@ $$(B_$1)/10_finish.odb: $$(B_$1)/10_finish.stamp
 # The ECO stage repairs what still misses on extracted parasitics, and
 # changes nothing where nothing misses.
 $$(B_$1)/final.stamp: FORCE | $$(B_$1)/10_finish.odb
-	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/eco.tcl flow/$1/eco.tcl $$(B_$1)/10_finish.stamp,)
+	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/eco.tcl $$(F_$1)/eco.tcl $$(B_$1)/10_finish.stamp,)
 
 $$(B_$1)/final.odb: $$(B_$1)/final.stamp
-	$$(call layout_env,$1,$$(B_$1)/10_finish.odb) $$(call lay_out,flow/$1/eco.tcl,$$(B_$1)/logs/11_eco.log)
+	$$(call layout_env,$1,$$(B_$1)/10_finish.odb) $$(call lay_out,$$(F_$1)/eco.tcl,$$(B_$1)/logs/11_eco.log)
 
 $$(B_$1)/final.def: $$(B_$1)/final.odb
 	@test -f $$@
@@ -191,32 +221,45 @@ $$(B_$1)/equivalence.pass: $$(B_$1)/5_global_place.odb $$(B_$1)/synth.v tools/eq
 
 # Pictures of the placed and the routed level.
 runs/$1_placed.png: $$(B_$1)/placed.def flow/lib/image.tcl
-	FLOW_HOME=$(FLOW_HOME) INPUT_DEF=$$< IMAGE=$$@ IMAGE_RESOLUTION=$$(if $$(filter larch_bf,$1),2.5,1.6) \
+	FLOW_HOME=$(FLOW_HOME) INPUT_DEF=$$< IMAGE=$$@ IMAGE_RESOLUTION=$$(if $$(filter larch_bf,$(BASE_$1)),2.5,1.6) \
 	  PARTITION_LEFS="$$(filter %.lef,$$(PARTITION_VIEWS_$1))" $$(call draw,flow/lib/image.tcl,$$(B_$1)/logs/image.log)
 
 runs/$1_routed.png: $$(B_$1)/final.def flow/lib/image.tcl
-	FLOW_HOME=$(FLOW_HOME) INPUT_DEF=$$< IMAGE=$$@ IMAGE_RESOLUTION=$$(if $$(filter larch_bf,$1),2.5,2.8) ROUTED=1 \
+	FLOW_HOME=$(FLOW_HOME) INPUT_DEF=$$< IMAGE=$$@ IMAGE_RESOLUTION=$$(if $$(filter larch_bf,$(BASE_$1)),2.5,2.8) ROUTED=1 \
 	  PARTITION_LEFS="$$(filter %.lef,$$(PARTITION_VIEWS_$1))" $$(call draw,flow/lib/image.tcl,$$(B_$1)/logs/image_routed.log)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+# The 150 MHz grade's floorplans place every pin of a level where release
+# 1.1's floorplan of that level has it.
+PINS_larch_lane_150 := $(BUILD)/larch_lane/2_floorplan.def
+PINS_larch_bf_150   := $(BUILD)/larch_bf/2_floorplan.def
+
+$(foreach build,$(BUILDS),$(eval $(call level_rules,$(build))))
 
 # PARTITION VIEWS
 # Abstract and timing view of the routed partition, one corner a session, on
 # its extracted parasitics, and its final netlist.
-$(VIEWS_DIR)/views.stamp: FORCE | $(BUILD)/larch_lane/final.odb
-	$(call stamp,$@,$(FLOW_COMMON) flow/lib/views.tcl $(BUILD)/larch_lane/final.stamp,)
+define partition_views_rules
+$(VIEWS_DIR_$1)/views.stamp: FORCE | $(BUILD)/$1/final.odb
+	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/views.tcl $(BUILD)/$1/final.stamp,)
 
-$(VIEWS_DIR)/larch_lane_%.lib: $(VIEWS_DIR)/views.stamp
-	@mkdir -p $(BUILD)/larch_lane/logs
-	$(call layout_env,larch_lane,$(BUILD)/larch_lane/final.odb) CORNER=$* \
-	  $(call lay_out,flow/lib/views.tcl,$(BUILD)/larch_lane/logs/views_$*.log)
+$(VIEWS_DIR_$1)/larch_lane_%.lib: $(VIEWS_DIR_$1)/views.stamp
+	@mkdir -p $(BUILD)/$1/logs
+	$$(call layout_env,$1,$(BUILD)/$1/final.odb) CORNER=$$* \
+	  $$(call lay_out,flow/lib/views.tcl,$(BUILD)/$1/logs/views_$$*.log)
 
-$(VIEWS_DIR)/larch_lane.lef: $(VIEWS_DIR)/larch_lane_slow.lib
-	@test -f $@
+$(VIEWS_DIR_$1)/larch_lane.lef: $(VIEWS_DIR_$1)/larch_lane_slow.lib
+	@test -f $$@
+endef
+
+$(eval $(call partition_views_rules,larch_lane))
+$(eval $(call partition_views_rules,larch_lane_150))
 
 # TARGETS
 VIEWS := $(foreach corner,slow typ fast,$(VIEWS_DIR)/larch_lane_$(corner).lib) $(VIEWS_DIR)/larch_lane.lef
+VIEWS_150 := $(foreach corner,slow typ fast,$(VIEWS_DIR_larch_lane_150)/larch_lane_$(corner).lib) $(VIEWS_DIR_larch_lane_150)/larch_lane.lef
+VIEW_FILES_larch_bf     := $(VIEWS)
+VIEW_FILES_larch_bf_150 := $(VIEWS_150)
 synth: $(BUILD)/$(LEVEL)/synth.v
 floorplan: $(BUILD)/$(LEVEL)/4_pdn.odb
 global_place: $(BUILD)/$(LEVEL)/5_global_place.odb
@@ -231,8 +274,9 @@ route: $(BUILD)/$(LEVEL)/9_route.odb
 finish: $(BUILD)/$(LEVEL)/10_finish.odb
 eco: $(BUILD)/$(LEVEL)/final.def
 	@cat $(BUILD)/$(LEVEL)/reports/eco.rpt
-gds: $(BUILD)/$(LEVEL)/final.gds $(if $(PARTITIONS_$(LEVEL)),$(VIEWS))
+gds: $(BUILD)/$(LEVEL)/final.gds $(if $(PARTITIONS_$(LEVEL)),$(VIEW_FILES_$(LEVEL)))
 views: $(VIEWS)
+views_150: $(VIEWS_150)
 image: runs/$(LEVEL)_placed.png
 image_routed: runs/$(LEVEL)_routed.png
 equivalence: $(BUILD)/$(LEVEL)/equivalence.pass
@@ -268,7 +312,7 @@ gatesim:
 	THREADS=$(THREADS) taskset -c $(CPUS) tools/gatesim.sh $(BUILD)/beams$(BEAMS)
 
 # Constraints and taps of the placed level against the sign-off limits.
-early: $(BUILD)/$(LEVEL)/placed.def $(if $(PARTITIONS_$(LEVEL)),$(VIEWS))
+early: $(BUILD)/$(LEVEL)/placed.def $(if $(PARTITIONS_$(LEVEL)),$(VIEW_FILES_$(LEVEL)))
 	signoff run signoff/$(LEVEL).toml --early $<
 
 # Elaboration of both levels at every accepted size, each from the package
@@ -297,4 +341,4 @@ ci:
 include handoff.mk
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+	rm -rf $(addprefix $(BUILD)/,$(BUILDS))

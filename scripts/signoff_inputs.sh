@@ -7,12 +7,19 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 sessions=${LARCH_SESSIONS:-3}
 
 # The top's build folder and sign-off run: larch_bf for the released layout,
-# larch_bf_eco1 for the ECO'd one (make signoff sets LARCH_TOP).
+# larch_bf_eco1 for the ECO'd one, larch_bf_150 for the 150 MHz grade (make
+# signoff sets LARCH_TOP). The partition's: larch_lane, or larch_lane_150 for
+# the 150 MHz grade (LARCH_LANE).
 top_build=${LARCH_TOP:-larch_bf}
+lane_build=${LARCH_LANE:-larch_lane}
 
 # build_of LEVEL: the build folder name of a level.
 build_of() {
-  if [ "$1" = larch_bf ]; then echo "$top_build"; else echo "$1"; fi
+  case $1 in
+    larch_bf) echo "$top_build" ;;
+    larch_lane) echo "$lane_build" ;;
+    *) echo "$1" ;;
+  esac
 }
 
 cannot_run() {
@@ -91,7 +98,7 @@ snapshot_level() {
     lefs="$lefs $kit/sg13g2_sram/lef/$sram.lef"
   done
   if grep -q ' larch_lane ' "$copy/final.def"; then
-    lefs="$lefs build/larch_lane/views/larch_lane.lef"
+    lefs="$lefs build/$lane_build/views/larch_lane.lef"
   fi
   LEVEL=$level DEF=$copy/final.def SPEF_DIR=$copy LEFS="$lefs" FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
     openroad -no_splash -exit scripts/extract.tcl > "$copy/extract.log" 2>&1 \

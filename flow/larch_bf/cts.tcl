@@ -175,3 +175,48 @@ for {set round 1} {$round <= 12} {incr round} {
   hold_trunk
   estimate_parasitics -placement
 }
+
+# USEFUL SKEW
+# At 150 MHz m_axis_tready's budget leaves 2.3 ns to the stream unit's
+# registers, which the tree clocks about 0.3 ns ahead of the mean arrival
+# that the budget counts from. Their leaves get a buffer at a time until they
+# are clocked 0.2 ns after the mean; the stream outputs, which lose as much,
+# had 0.9 ns to spare in release 1.1's flat timing at 6.666 ns.
+if {$grade == 150} {
+  set stream_pins {}
+  foreach end [find_timing_paths -from [get_ports m_axis_tready] -group_path_count 1000 -endpoint_path_count 1] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $end endpoint]]]]
+    if {[lsearch -exact $stream_pins [$inst findITerm CLK]] < 0} {
+      lappend stream_pins [$inst findITerm CLK]
+    }
+  }
+  set target [expr {$top_mean + 0.2}]
+  for {set round 1} {$round <= 8} {incr round} {
+    set early {}
+    foreach iterm $stream_pins {
+      set name [[$iterm getInst] getName]/CLK
+      if {[pin_arrival $name core_clk slow] < $target} {
+        dict lappend early [[$iterm getNet] getName] $iterm
+      }
+    }
+    puts [format "Useful skew: round %d, %d of %d stream registers clocked before %.3f ns" $round \
+      [llength [concat {*}[dict values $early]]] [llength $stream_pins] $target]
+    if {[dict size $early] == 0} {
+      break
+    }
+    set index 0
+    dict for {net_name iterms} $early {
+      set xs [lmap iterm $iterms {centre_x $iterm}]
+      set ys [lmap iterm $iterms {um [[$iterm getBBox] yMin]}]
+      set delayed [clock_buffer clock_skew_stream_${round}_[incr index] [$db findMaster sg13g2_buf_4] \
+        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] \
+        [$block findNet $net_name]]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $delayed
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}

@@ -26,18 +26,20 @@ set history_width [um [[$history getMaster] getWidth]]
 # The partitions stand in a row along the north with plain channels between
 # them, which sets the width. The strip below them holds the top's own cells
 # and SRAMs, and its height gives the starting utilization over the core less
-# the partitions and channels. A margin of whole sites and rows keeps the
-# rails off the die edge.
+# the partitions and channels. The strip is release 1.0's: 54 rows, which
+# gave 52% starting utilization there. It no longer follows the netlist, so
+# that the outline and pins hold for every grade. A margin of whole sites and
+# rows keeps the rails off the die edge.
 # The channel is a whole number of sites (83) within 40 um, so that every
 # partition's pins stay on the top's vertical tracks.
 set channel 39.84
-set utilization 0.52
+set strip_rows 54
 set margin_x [expr {42 * $site_width}]
 set margin_y [expr {5 * $row_height}]
 set lane_count [llength $lanes]
 set width [expr {$lane_count * $lane_width + ($lane_count - 1) * $channel}]
 set area [expr {[cell_area_with_scan] + [macro_area] - $lane_count * $lane_width * $lane_height}]
-set strip_height [snap_up [expr {$area / $utilization / $width}] $row_height]
+set strip_height [expr {$strip_rows * $row_height}]
 set height [snap_up [expr {$strip_height + $lane_height}] $row_height]
 
 # North of the partitions one row holds the lane ports' buffers. It keeps the
@@ -54,8 +56,8 @@ set core_top [expr {$margin_y + floor(($die_height - $row_height - $margin_y) / 
 initialize_floorplan -site CoreSite -die_area "0 0 $die_width $die_height" \
   -core_area "$margin_x $margin_y [expr {$margin_x + $width}] $core_top"
 source $flow/lib/tracks.tcl
-puts [format "Floorplan: die %.2f x %.2f um, strip %.2f um, north row %.2f um above the partitions, top cells and SRAMs %.0f um2" \
-  $die_width $die_height $strip_height $north_gap $area]
+puts [format "Floorplan: die %.2f x %.2f um, strip %.2f um, north row %.2f um above the partitions, top cells and SRAMs %.0f um2, starting utilization of the strip %.1f%%" \
+  $die_width $die_height $strip_height $north_gap $area [expr {100.0 * $area / ($width * $strip_height)}]]
 
 # PARTITION PLACES
 # u_lane0 to u_lane3 west to east, in PHY order, on top of the strip.
@@ -100,20 +102,25 @@ foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
 # LANE PINS
 # Each lane port enters from the north edge straight above the partition pin
 # that it feeds, on that pin's layer.
+# The 150 MHz grade places every pin where release 1.1 has it.
 set lane_ports [ports_with_prefix {lane}]
-foreach name $lane_ports {
-  set placed 0
-  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
-    if {[lsearch -exact $lanes [$iterm getInst]] < 0} {
-      continue
+if {$grade == 150} {
+  place_pins_as $::env(PINS_DEF)
+} else {
+  foreach name $lane_ports {
+    set placed 0
+    foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+      if {[lsearch -exact $lanes [$iterm getInst]] < 0} {
+        continue
+      }
+      set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+      set x [um [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]]
+      place_pin -pin_name $name -layer $layer -location "$x $die_height" -force_to_die_boundary
+      set placed 1
     }
-    set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
-    set x [um [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]]
-    place_pin -pin_name $name -layer $layer -location "$x $die_height" -force_to_die_boundary
-    set placed 1
-  }
-  if {!$placed} {
-    error "lane port $name reaches no partition pin"
+    if {!$placed} {
+      error "lane port $name reaches no partition pin"
+    }
   }
 }
 
@@ -171,6 +178,11 @@ foreach lane $lanes {
       [dbu [expr {[tcl::mathfunc::min {*}$xs] - 1.0}]] [dbu [expr {$die_height - 2.0}]] \
       [dbu [expr {[tcl::mathfunc::max {*}$xs] + 1.0}]] [dbu $die_height]
   }
+}
+
+# The 150 MHz grade's pins are placed.
+if {$grade == 150} {
+  return
 }
 
 # CLOCK AND RESET PINS

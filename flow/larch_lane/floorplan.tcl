@@ -11,22 +11,25 @@ set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
 
 # CORE
 # The two-port SRAM sets the width, with a slot east of it for the lane pins.
-# The height gives the starting utilization, with every flop counted as its
-# scan twin. A margin of one row and seven sites keeps the supply rails off
-# the die edge, so that only the TopMetal1 straps become pins.
+# The height is release 1.0's: 327 rows, which gave 52% starting utilization
+# there with every flop counted as its scan twin. It no longer follows the
+# netlist, so that the top's outline and pins hold for every grade. A margin
+# of one row and seven sites keeps the supply rails off the die edge, so that
+# only the TopMetal1 straps become pins.
 set lane_slot 15.0
-set utilization 0.52
+set core_rows 327
 set margin_x [expr {7 * $site_width}]
 set margin_y $row_height
 set width [snap_up [expr {$buffer_width + $lane_slot}] $site_width]
+set height [expr {$core_rows * $row_height}]
 set area [expr {[cell_area_with_scan] + [macro_area]}]
-set height [snap_up [expr {$area / $utilization / $width}] $row_height]
 set die_width [expr {$width + 2 * $margin_x}]
 set die_height [expr {$height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite -die_area "0 0 $die_width $die_height" \
   -core_area "$margin_x $margin_y [expr {$margin_x + $width}] [expr {$margin_y + $height}]"
 source $flow/lib/tracks.tcl
-puts [format "Floorplan: core %.2f x %.2f um, cells and macros %.0f um2" $width $height $area]
+puts [format "Floorplan: core %.2f x %.2f um, cells and macros %.0f um2, starting utilization %.1f%%" \
+  $width $height $area [expr {100.0 * $area / ($width * $height)}]]
 
 # MACRO PLACES
 # The elastic buffer sits flush in the north-west corner of the core with its
@@ -56,6 +59,13 @@ foreach row [[ord::get_db_block] getRows] {
   if {[[$row getBBox] xMin] >= $buffer_east} {
     odb::dbRow_destroy $row
   }
+}
+
+# PINS
+# The 150 MHz grade keeps release 1.1's pins.
+if {$grade == 150} {
+  place_pins_as $::env(PINS_DEF)
+  return
 }
 
 # LANE PINS

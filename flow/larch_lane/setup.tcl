@@ -1,3 +1,7 @@
+# SPEED GRADE
+# core_clk at 133 or 150 MHz.
+set grade $::env(GRADE)
+
 set partitions {}
 
 # Scan chains: port index and clocks, in chain order.

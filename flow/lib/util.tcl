@@ -105,3 +105,32 @@ proc read_extracted_parasitics {stage} {
     read_spef -corner $corner $spef
   }
 }
+
+# Places every signal pin where a DEF of the same block has it, on the same
+# layer and with the same shape. Each pin in that DEF must be read, and each
+# signal port of the design placed.
+proc place_pins_as {def} {
+  set channel [open $def]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> def_units] || ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+    error "no units or pins in $def"
+  }
+  set placed {}
+  foreach entry [lrange [split [string map {"\n    - " \x01} $pins] \x01] 1 end] {
+    if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+      $entry -> name layer x1 y1 x2 y2 x y]} {
+      error "unread pin entry in $def: [string range $entry 0 80]"
+    }
+    set size [list [expr {double($x2 - $x1) / $def_units}] [expr {double($y2 - $y1) / $def_units}]]
+    set centre [list [expr {double($x + ($x1 + $x2) / 2) / $def_units}] [expr {double($y + ($y1 + $y2) / 2) / $def_units}]]
+    place_pin -pin_name $name -layer $layer -location $centre -pin_size $size
+    lappend placed $name
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $placed [$bterm getName]] < 0} {
+      error "port [$bterm getName] has no pin in $def"
+    }
+  }
+  puts "Pins: [llength $placed] placed as in $def"
+}
