@@ -20,7 +20,7 @@ $(foreach level,$(LEVELS),$(eval BASE_$(level)_150 := $(level))$(eval GRADE_$(le
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place global_place cts global_route route finish eco gds views views_150 image image_routed \
+.PHONY: all synth floorplan place global_place cts global_route route finish eco gds views views_150 grade-src image image_routed \
   early lint equivalence gatesim ci-flow ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -48,9 +48,12 @@ RTL_PACKAGE       := $(call package_for,$(BEAMS),$(BUILD)/config)
 RTL_COMMON        := $(sort $(patsubst $(CONFIG_PACKAGE),$(RTL_PACKAGE),$(wildcard rtl/common/*.sv)))
 RTL_larch_lane    := $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
 RTL_larch_bf      := $(RTL_COMMON) $(sort $(wildcard rtl/top/*.sv)) rtl/lane/larch_lane.sv
-# The 150 MHz grade's top is release 1.1's: the RTL with ECO 1's patch (eco.mk).
+# The 150 MHz grade's top is release 1.1's: the RTL with ECO 1's patch
+# (eco.mk), and then the grade's own patch (grade/larch_bf_150).
+GRADE_SRC          := $(BUILD)/larch_bf_150/src
+GRADE_PATCHES      := $(sort $(wildcard grade/larch_bf_150/*.patch))
 RTL_larch_lane_150 := $(RTL_larch_lane)
-RTL_larch_bf_150   := $(addprefix $(BUILD)/larch_bf_eco1/src/,$(RTL_larch_bf))
+RTL_larch_bf_150   := $(addprefix $(GRADE_SRC)/,$(RTL_larch_bf))
 CLOCKS_larch_lane := core_clk lane_clk
 CLOCKS_larch_bf   := core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3
 CLOCKS_larch_lane_150 := $(CLOCKS_larch_lane)
@@ -282,6 +285,24 @@ image_routed: runs/$(LEVEL)_routed.png
 equivalence: $(BUILD)/$(LEVEL)/equivalence.pass
 
 include eco.mk
+
+# SOURCES OF THE 150 MHZ GRADE'S TOP
+# A copy of ECO 1's patched RTL with the grade's own patch applied.
+$(GRADE_SRC).stamp: FORCE | $(BUILD)/larch_bf_eco1/src/applied
+	$(call stamp,$@,$(GRADE_PATCHES) $(addprefix $(BUILD)/larch_bf_eco1/src/,$(RTL_larch_bf)),)
+
+$(GRADE_SRC)/applied: $(GRADE_SRC).stamp
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	cp -r $(BUILD)/larch_bf_eco1/src/rtl $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+$(RTL_larch_bf_150): $(GRADE_SRC)/applied
+	@test -f $@
+
+grade-src: $(GRADE_SRC)/applied
 
 # Both levels to GDS, timing ECOs included, then the functional ECO of
 # release 1.1 on the released top (eco.mk), the sign-off of the partition,

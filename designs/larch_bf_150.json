@@ -1,16 +1,16 @@
 {
   "top": "larch_bf",
   "files": [
-    "build/larch_bf_eco1/src/rtl/common/larch_config_pkg.sv",
-    "build/larch_bf_eco1/src/rtl/common/larch_clock_gate.sv",
-    "build/larch_bf_eco1/src/rtl/common/larch_reset_sync.sv",
-    "build/larch_bf_eco1/src/rtl/common/larch_sram_2p_256x32.sv",
-    "build/larch_bf_eco1/src/rtl/common/larch_sram_bank.sv",
-    "build/larch_bf_eco1/src/rtl/common/larch_sram_block.sv",
-    "build/larch_bf_eco1/src/rtl/common/larch_sram_history.sv",
-    "build/larch_bf_eco1/src/rtl/common/larch_sync.sv",
-    "build/larch_bf_eco1/src/rtl/lane/*.sv",
-    "build/larch_bf_eco1/src/rtl/top/*.sv"
+    "build/larch_bf_150/src/rtl/common/larch_config_pkg.sv",
+    "build/larch_bf_150/src/rtl/common/larch_clock_gate.sv",
+    "build/larch_bf_150/src/rtl/common/larch_reset_sync.sv",
+    "build/larch_bf_150/src/rtl/common/larch_sram_2p_256x32.sv",
+    "build/larch_bf_150/src/rtl/common/larch_sram_bank.sv",
+    "build/larch_bf_150/src/rtl/common/larch_sram_block.sv",
+    "build/larch_bf_150/src/rtl/common/larch_sram_history.sv",
+    "build/larch_bf_150/src/rtl/common/larch_sync.sv",
+    "build/larch_bf_150/src/rtl/lane/*.sv",
+    "build/larch_bf_150/src/rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [
