@@ -262,8 +262,9 @@ same DEFs (partition 8fb82855, released top fcdd8efd, ECO'd top 3a97c90d) in
    SIGNOFF PASS larch_lane: 31 passed; not applicable: frozen, levels, faults
    SIGNOFF PASS larch_bf: 32 passed; not applicable: frozen, faults
    SIGNOFF PASS larch_bf_eco1: 33 passed; not applicable: faults
-   PASS  record       16 of 16 items passed Chain 12
-shifted through its 1,077 flops, held and pulsed, with the other 13 chains.
+   PASS  record       16 of 16 items passed
+
+Chain 12 shifted through its 1,077 flops, held and pulsed, with the other 13 chains.
 The top's timing model of release 1.1 agrees with flat timing within 34.9 ps
 (setup), 31.6 ps (hold) and 41.0 ps (outputs) at the slow corner, as release
 1.0's did.
