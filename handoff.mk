@@ -17,16 +17,17 @@ CONSTRAINT_MODES := func shift
 with_header = mkdir -p $(dir $3) && { echo '$1'; $(call untagged,$2); } > $3.new && mv $3.new $3
 
 # TOP VIEWS
-# $(call top_views_rules,BUILD NAME): abstract and timing model of a routed
-# top in its build folder, one corner a session, with its partitions linked
-# through their own timing views.
+# $(call top_views_rules,BUILD NAME,SETTINGS): abstract and timing model of a
+# routed top in its build folder, one corner a session, with its partitions
+# linked through their own timing views; SETTINGS names the build whose grade,
+# constraints and partition views apply.
 define top_views_rules
-$(BUILD)/$1/views/views.stamp: FORCE | $(BUILD)/$1/final.odb $(VIEWS)
-	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/top_views.tcl $(BUILD)/$1/final.stamp $(VIEWS),)
+$(BUILD)/$1/views/views.stamp: FORCE | $(BUILD)/$1/final.odb $(VIEW_FILES_$2)
+	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/top_views.tcl $(BUILD)/$1/final.stamp $(VIEW_FILES_$2),)
 
 $(BUILD)/$1/views/larch_bf_%.lib: $(BUILD)/$1/views/views.stamp
 	@mkdir -p $(BUILD)/$1/logs
-	$$(call layout_env,larch_bf,$(BUILD)/$1/final.odb) BUILD_DIR=$(BUILD)/$1 CORNER=$$* TOP_VIEWS_DIR=$(BUILD)/$1/views \
+	$$(call layout_env,$2,$(BUILD)/$1/final.odb) BUILD_DIR=$(BUILD)/$1 CORNER=$$* TOP_VIEWS_DIR=$(BUILD)/$1/views \
 	  $$(call lay_out,flow/lib/top_views.tcl,$(BUILD)/$1/logs/views_$$*.log)
 
 $(BUILD)/$1/views/larch_bf.lef: $(BUILD)/$1/views/larch_bf_slow.lib
@@ -35,11 +36,13 @@ $(BUILD)/$1/views/larch_bf.lef: $(BUILD)/$1/views/larch_bf_slow.lib
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$1/views/larch_bf_$(corner).lib)
 endef
 
-$(eval $(call top_views_rules,larch_bf))
-$(eval $(call top_views_rules,$(ECO)))
+$(eval $(call top_views_rules,larch_bf,larch_bf))
+$(eval $(call top_views_rules,$(ECO),larch_bf))
+$(eval $(call top_views_rules,larch_bf_150,larch_bf_150))
 
 # LEVEL VIEWS
-# $(call handoff_rules,LEVEL,BUILD NAME,VIEWS FOLDER,VIEW SCRIPT,HAND-OFF FOLDER).
+# $(call handoff_rules,LEVEL,BUILD NAME,VIEWS FOLDER,VIEW SCRIPT,HAND-OFF FOLDER,SETTINGS).
+# SETTINGS names the build whose grade and constraints apply.
 # Abstracts and timing models get a first line that names their generator.
 # Each view session leaves its corner's extraction in the build's
 # parasitics folder, which the SPEF copies and the constraint sessions take
@@ -65,20 +68,28 @@ $5/$1_%.spef: $3/$1_%.lib
 
 # Each mode's constraints as the routed level reads them, with the port
 # budgets referred to registers of its clock trees.
-$5/$1.%.sdc: constraints/$1.%.sdc flow/lib/constraints.tcl $(foreach corner,$(SPEF_CORNERS),$3/$1_$(corner).lib)
+$5/$1.%.sdc: constraints/$6.%.sdc flow/lib/constraints.tcl $(foreach corner,$(SPEF_CORNERS),$3/$1_$(corner).lib)
 	@mkdir -p $$(dir $$@) $(BUILD)/$2/logs
-	$$(call layout_env,$1,$(BUILD)/$2/final.odb) BUILD_DIR=$(BUILD)/$2 SDC=$$< HANDOFF_SDC=$$@ \
+	$$(call layout_env,$6,$(BUILD)/$2/final.odb) BUILD_DIR=$(BUILD)/$2 SDC=$$< HANDOFF_SDC=$$@ \
 	  $$(call lay_out,flow/lib/constraints.tcl,$(BUILD)/$2/logs/constraints_$$*.log)
 endef
 
-$(eval $(call handoff_rules,larch_lane,larch_lane,$(VIEWS_DIR),flow/lib/views.tcl,$(HANDOFF_DIR)))
-$(eval $(call handoff_rules,larch_bf,$(ECO),$(BUILD)/$(ECO)/views,flow/lib/top_views.tcl,$(HANDOFF_DIR)))
-$(eval $(call handoff_rules,larch_bf,larch_bf,$(BUILD)/larch_bf/views,flow/lib/top_views.tcl,$(HANDOFF_DIR)/1.0))
+$(eval $(call handoff_rules,larch_lane,larch_lane,$(VIEWS_DIR),flow/lib/views.tcl,$(HANDOFF_DIR),larch_lane))
+$(eval $(call handoff_rules,larch_bf,$(ECO),$(BUILD)/$(ECO)/views,flow/lib/top_views.tcl,$(HANDOFF_DIR),larch_bf))
+$(eval $(call handoff_rules,larch_bf,larch_bf,$(BUILD)/larch_bf/views,flow/lib/top_views.tcl,$(HANDOFF_DIR)/1.0,larch_bf))
+$(eval $(call handoff_rules,larch_lane,larch_lane_150,$(VIEWS_DIR_larch_lane_150),flow/lib/views.tcl,$(HANDOFF_DIR)/150,larch_lane_150))
+$(eval $(call handoff_rules,larch_bf,larch_bf_150,$(BUILD)/larch_bf_150/views,flow/lib/top_views.tcl,$(HANDOFF_DIR)/150,larch_bf_150))
 
-# GRAY-BUS REPORT
+# GRAY-BUS REPORTS
 $(HANDOFF_DIR)/gray_buses.rpt: $(BUILD)/larch_lane/final.def $(BUILD)/larch_lane/final.v $(B_ECO)/final.def $(B_ECO)/final.v \
   scripts/gray_buses.sh scripts/gray_buses.tcl scripts/flat_design.tcl scripts/signoff_inputs.sh $(wildcard constraints/*.sdc)
 	LARCH_TOP=$(ECO) taskset -c $(CPUS) scripts/gray_buses.sh --report $@
+
+$(HANDOFF_DIR)/150/gray_buses.rpt: $(BUILD)/larch_lane_150/final.def $(BUILD)/larch_lane_150/final.v \
+  $(BUILD)/larch_bf_150/final.def $(BUILD)/larch_bf_150/final.v \
+  scripts/gray_buses.sh scripts/gray_buses.tcl scripts/flat_design.tcl scripts/signoff_inputs.sh $(wildcard constraints/*.sdc)
+	@mkdir -p $(dir $@)
+	LARCH_GRADE=150 taskset -c $(CPUS) scripts/gray_buses.sh --report $@
 
 # TARGETS
 HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).lef \
@@ -90,10 +101,21 @@ HANDOFF := $(HANDOFF_VIEWS) \
     $(foreach mode,$(CONSTRAINT_MODES),$(HANDOFF_DIR)/$(level).$(mode).sdc)) \
   $(HANDOFF_DIR)/gray_buses.rpt
 
-handoff: $(HANDOFF) $(RELEASED_TOP_VIEWS)
-	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF)) > SHA256SUMS
+# The 150 MHz grade's views go to the folder 150, beside release 1.1's.
+GRADE_VIEWS := $(foreach level,$(LEVELS),$(HANDOFF_DIR)/150/$(level).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/150/$(level)_$(corner).lib))
+GRADE_HANDOFF := $(GRADE_VIEWS) \
+  $(foreach level,$(LEVELS),$(HANDOFF_DIR)/150/$(level).gds $(HANDOFF_DIR)/150/$(level).v \
+    $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/150/$(level)_$(corner).spef) \
+    $(foreach mode,$(CONSTRAINT_MODES),$(HANDOFF_DIR)/150/$(level).$(mode).sdc)) \
+  $(HANDOFF_DIR)/150/gray_buses.rpt
 
-views-commit: $(HANDOFF_VIEWS) $(RELEASED_TOP_VIEWS)
-	@mkdir -p views/1.0
+handoff: $(HANDOFF) $(RELEASED_TOP_VIEWS) $(GRADE_HANDOFF)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF)) > SHA256SUMS
+	cd $(HANDOFF_DIR)/150 && sha256sum $(notdir $(GRADE_HANDOFF)) > SHA256SUMS
+
+views-commit: $(HANDOFF_VIEWS) $(RELEASED_TOP_VIEWS) $(GRADE_VIEWS)
+	@mkdir -p views/1.0 views/150
 	cp $(HANDOFF_VIEWS) views/
 	cp $(RELEASED_TOP_VIEWS) views/1.0/
+	cp $(GRADE_VIEWS) views/150/
