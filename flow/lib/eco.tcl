@@ -82,7 +82,7 @@ proc eco_route {} {
   repair_antennas sg13g2_antennanp -ratio_margin 30
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc $::build/reports/eco_drc.rpt -verbose 1
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  filler_placement [fill_masters]
   global_connect
   check_placement -verbose
 }

@@ -4,9 +4,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # FILL
-# Plain fill cells only: the kit's decap cells break rule M1.b.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
+filler_placement [fill_masters]
 global_connect
 check_placement -verbose
 

@@ -56,7 +56,7 @@ proc core_utilization {} {
         [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
     } elseif {[$master isBlock]} {
       set sram_area [expr {$sram_area + $area}]
-    } elseif {![string match sg13g2_fill_* [$master getName]]} {
+    } elseif {![string match sg13g2_fill_* [$master getName]] && ![string match sg13g2_decap_* [$master getName]]} {
       set cell_area [expr {$cell_area + $area}]
     }
   }

@@ -134,3 +134,14 @@ proc place_pins_as {def} {
   }
   puts "Pins: [llength $placed] placed as in $def"
 }
+
+# Fill cells, widest first. The 150 MHz grade fills with decap cells where
+# they fit and with plain fill cells in the gaps that are narrower. Filler
+# placement after routing puts a decap only where its Metal1 clears the
+# routed wires (run 12).
+proc fill_masters {} {
+  if {$::grade == 150} {
+    return {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+  }
+  return {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+}

@@ -16,5 +16,21 @@ file mkdir $views
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
+
+  # The abstract gives a pin's gate area on the layer where the partition's
+  # own wiring reaches the gate, so the top's antenna repair counted none of
+  # the top's lower wires against it, while sign-off, which reads both
+  # levels' shapes, counts them from the pin's layer up. The 150 MHz grade's
+  # abstract gives the gate area on every layer.
+  if {$grade == 150} {
+    set channel [open $views/$level.lef]
+    set text [read $channel]
+    close $channel
+    set count [regsub -all {(ANTENNAGATEAREA [\d.]+) LAYER \w+ ;} $text {\1 ;} text]
+    set channel [open $views/$level.lef w]
+    puts -nonewline $channel $text
+    close $channel
+    puts "Abstract: $count gate areas given on every layer"
+  }
   write_verilog $views/$level.v
 }
