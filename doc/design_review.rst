@@ -135,3 +135,61 @@ Second review
        and the packer; the partial block is discarded; the next packets carry
        the discontinuity bit.
      - ``rehunt``
+
+Review of the 150 MHz grade's plan
+----------------------------------
+
+The plan of the 150 MHz grade was reviewed in the same way before its first
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The floorplans sized the outline from the synthesized area. The
+       partition had 624 um2 under its 902,000 um2 goal, less than a row, so
+       a netlist 0.3% larger at 52% added a row at both levels and moved the
+       top's north pins.
+     - high
+     - The outlines are fixed (327 partition rows, 54 strip rows), and the
+       grade places every pin where release 1.1's floorplan has it. The
+       starting utilization is reported, not set.
+     - floorplan check, the die-area goals, the top's ``[frozen]`` outline,
+       pins and pin order, CI's grown-outline case
+   * - S2
+     - Three core cycles at 6.666 ns are 19.998 ns, so the bench's lane edges
+       stayed at one phase of ``core_clk`` per lane for a whole run, and every
+       crossing was tested at that phase only.
+     - medium
+     - The grade's design files run the bench at 6.62 ns, which sweeps every
+       phase and stays within 1% of the period.
+     - the grade's bench runs at both levels (sign-off and CI)
+   * - S3
+     - ``[frozen]`` pins skips supply terminals, so moved TopMetal2 supply
+       straps, which the chip's grid joins, would pass.
+     - high
+     - The grade's top keeps ``layers = ["TopMetal2"]`` against release
+       1.1's final DEF.
+     - the grade's ``frozen`` check
+   * - S4
+     - ``--release`` fails on any open item, so one miss of the grade in
+       ``signoff/pending`` would fail the release run of release 1.1 too.
+     - medium
+     - ``make signoff`` passes ``SIGNOFF_ARGS`` to release 1.1's
+       configurations and ``GRADE_SIGNOFF_ARGS`` to the grade's.
+     - the release run (run 12)
+   * - S5
+     - CI ran no early sign-off of the grade, so a grade SDC left at
+       7.518 ns, a budget under the locked one or a grown outline would
+       land.
+     - medium
+     - CI runs the grade's lock, design and bench, and the early sign-off of
+       its partition's global placement and its top's synthesized netlist.
+     - CI, and ``tests/checks/test_grade_early.sh``, which shows each of the
+       three cases failing

@@ -9,7 +9,8 @@ lane partition (``larch_lane``, placed four times as ``u_lane0`` to
 partial beams. The top (``larch_bf``) adds the partial beams, normalizes them
 and sends 16-sample block-floating-point packets on an AXI4-Stream port.
 Weights are loaded over AXI4-Lite. Everything after the elastic buffers runs
-on the 133 MHz core clock.
+on the core clock, 133 MHz in release 1.1 and 150 MHz in the faster speed
+grade (Speed grades).
 
 Ports and registers are listed in the interface specification
 (``doc/interface.rst``). The floorplan, clocking and budgets are in
@@ -303,7 +304,7 @@ released instant, and instants come on average every 8.66 cycles, so the wait
 is bounded by the time it takes a backlog of at most 64 words to drain. At
 the 1.27 Minstant/s of margin a backlog of 21 instants drains in about 17 us,
 so an AXI4-Lite master needs a timeout well above that (the bench allows
-30 us).
+30 us). The 150 MHz grade has 3.39 Minstant/s of margin and drains faster.
 
 Clocks
 ------
@@ -312,6 +313,35 @@ Clocks
 every second core cycle. ``cfg_phase`` is high in the core cycle that opens
 each ``cfg_clk`` period. In shift mode the gate is forced on, and ``cfg_clk``
 equals ``core_clk``.
+
+Speed grades
+~~~~~~~~~~~~
+
+=====================  ==================  ==================
+                       133 MHz grade       150 MHz grade
+=====================  ==================  ==================
+``core_clk``           7.518 ns            6.666 ns
+``cfg_clk``            15.036 ns           13.332 ns
+Instant rate           16.63 Minstant/s    18.75 Minstant/s
+Bench ``core_clk``     7.518 ns            6.62 ns
+=====================  ==================  ==================
+
+Both grades have the same function, ports, registers, outline and pins; an
+instant still takes 8 core cycles. The lane clocks stay at 50 MHz, and every
+uncertainty and port budget of the interface specification stays as it is in
+nanoseconds. The partition's own deskew ports take 5.0 ns for the top in the
+150 MHz grade, against 6.4 ns at 133 MHz, since the release loop crosses the
+top in one shorter cycle (run 10).
+
+The 150 MHz grade's bench and power run ``core_clk`` at 6.62 ns, not at
+6.666 ns. Three core cycles at 6.666 ns are 19.998 ns, so against the bench's
+lane periods (20.0, 20.001, 19.999 and 20.002 ns) each lane's edges would stay
+within a few picoseconds of one phase of ``core_clk`` for a whole run, and the
+Gray pointers, the marker toggle, the restart handshake and the lane resets
+of ``reset_sweep`` would cross at that one phase per lane. At 6.62 ns the lane
+edges move 0.14 ns against ``core_clk`` every lane cycle and sweep every
+phase, and the period is within the 1% that the bench and the power check
+allow. The 150 MHz grade's power is therefore stated at 6.62 ns.
 
 Resets
 ------
@@ -341,9 +371,9 @@ from edge 5. The first lane word that the partition takes is therefore the one
 sampled at the pins at edge 5, and the words at edges 1 to 4 are dropped. In
 general the first word taken is the one at the later of lane edge 5 and the
 third lane edge after the third ``core_clk`` edge. At its specified period
-``core_clk`` gives its third edge within 3 x 7.518 ns = 22.6 ns, before lane
-edge 3 at 40 ns or later, so only a stopped ``core_clk`` delays the first
-word. When ``core_rst_n`` rises later than ``lane_rst_n`` at the partition's
+``core_clk`` gives its third edge within 3 x 7.518 ns = 22.6 ns (20.0 ns in
+the 150 MHz grade), before lane edge 3 at 40 ns or later, so only a stopped
+``core_clk`` delays the first word. When ``core_rst_n`` rises later than ``lane_rst_n`` at the partition's
 ports, the same count starts from ``core_rst_n``. A release closer to a
 ``lane_clk`` edge than the synchronizer's recovery time may take effect one
 edge later.
@@ -399,3 +429,13 @@ undefined read had left undecided, now passes.
 Release 1.1 changes the ``HUNTS`` count as described under Deskew combine.
 It is made as an ECO on the released layout, from a patch to a copy of the
 RTL, so the RTL of release 1.0 stays as it was frozen.
+
+The 150 MHz grade's top has one patch of its own, applied after ECO 1's
+(``grade/larch_bf_150/rtl.patch``). Its report is run C of run 11
+(``runs/11_stream_ready.rst``): with synthesis at 6.666 ns and useful skew at
+the stream registers, ``m_axis_tready`` still missed by 0.390 ns at 36
+endpoints, and holding the stream unit near its pins did not route. The patch
+keeps the stream unit's output enable and the FIFO word at the read pointer
+as nets of their own through synthesis, so that the ready input reaches the
+output registers through their enable multiplexers alone. It changes no
+function, port or register.
