@@ -2,8 +2,11 @@
 source "$(dirname "$0")/signoff_inputs.sh"
 
 # The hand-off's netlists and parasitics, which the models were written on,
-# so that a difference is the model's own and not the extraction's.
-views=$(option views build/handoff)
+# so that a difference is the model's own and not the extraction's. The
+# 150 MHz grade's hand-off is the folder 150 beside release 1.1's.
+handoff=build/handoff
+[ "$grade" = 133 ] || handoff=build/handoff/$grade
+views=$(option views $handoff)
 for file in larch_bf.v larch_lane.v; do
   [ -f "$views/$file" ] || cannot_run "missing $views/$file"
 done
@@ -22,7 +25,7 @@ for corner in $(option corners "slow fast"); do
   settings="LARCH_MODEL=$(option model-$corner $views/larch_bf_$corner.lib) \
     LARCH_TOP_NETLIST=$views/larch_bf.v LARCH_LANE_NETLIST=$views/larch_lane.v \
     LARCH_TOP_SPEF=$views/larch_bf_$corner.spef LARCH_LANE_SPEF=$views/larch_lane_$corner.spef \
-    LARCH_SDC=constraints/larch_bf.func.sdc LARCH_LANE_SDC=constraints/larch_lane.func.sdc LARCH_TOLERANCE_PS=$tolerance"
+    LARCH_SDC=$(constraints_of larch_bf func) LARCH_LANE_SDC=$(constraints_of larch_lane func) LARCH_TOLERANCE_PS=$tolerance"
   flat_sessions+=("sta scripts/compare_model.tcl $corner model_flat_$corner LARCH_VIEW=flat $settings \
     LARCH_FIGURES=$scratch/model/flat_$corner.txt")
   model_sessions+=("sta scripts/compare_model.tcl $corner model_$corner LARCH_VIEW=model $settings \

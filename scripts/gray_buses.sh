@@ -13,8 +13,8 @@ sessions_to_run=()
 corners=$(option corners "slow fast")
 for corner in $corners; do
   rm -f "$report.$corner"
-  sessions_to_run+=("sta scripts/gray_buses.tcl $corner gray_buses_$corner LARCH_SDC=constraints/larch_bf.func.sdc \
-    LARCH_LANE_SDC=constraints/larch_lane.func.sdc LARCH_GRAY_REPORT=$report.$corner \
+  sessions_to_run+=("sta scripts/gray_buses.tcl $corner gray_buses_$corner LARCH_SDC=$(constraints_of larch_bf func) \
+    LARCH_LANE_SDC=$(constraints_of larch_lane func) LARCH_GRAY_REPORT=$report.$corner \
     LARCH_SPREAD_LIMIT=$(option spread-limit 1.0) LARCH_ARRIVAL_LIMIT=$(option arrival-limit 5.0)")
 done
 run_sessions "${sessions_to_run[@]}"

@@ -23,12 +23,12 @@ fi
 # specification's 3.0% for both together.
 drop_limit() {
   python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["limits"]["ir_drop_pct"])' \
-    signoff/$1.limits.toml 2> /dev/null
+    signoff/$(grade_of $1).limits.toml 2> /dev/null
 }
 lane_limit=$(option lane-limit "$(drop_limit larch_lane)")
 top_limit=$(option top-limit "$(drop_limit larch_bf)")
 sum_limit=$(option sum-limit 3.0)
-[ -n "$lane_limit" ] && [ -n "$top_limit" ] || cannot_run "no ir_drop_pct in signoff/larch_lane.limits.toml or larch_bf's"
+[ -n "$lane_limit" ] && [ -n "$top_limit" ] || cannot_run "no ir_drop_pct in signoff/$(grade_of larch_lane).limits.toml or $(grade_of larch_bf)'s"
 
 platform_lefs="$platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef"
 sram_files() {
@@ -46,7 +46,7 @@ lane_def=$(option lane-def "${layout[larch_lane]}")
 run_sessions "openroad scripts/ir_drop.tcl typ ir_drop_larch_lane LARCH_LEVEL=larch_lane LARCH_DEF=$lane_def \
   LARCH_LEFS='$platform_lefs $(sram_files lef/NAME.lef "$lane_def")' \
   LARCH_LIBS='$(sram_files lib/NAME_typ_1p20V_25C.lib "$lane_def")' \
-  LARCH_SDC=constraints/larch_lane.func.sdc LARCH_SPEF=${parasitics[larch_lane.typ]} LARCH_SOURCES=pins \
+  LARCH_SDC=$(constraints_of larch_lane func) LARCH_SPEF=${parasitics[larch_lane.typ]} LARCH_SOURCES=pins \
   LARCH_LIMIT=$lane_limit LARCH_WORKLOAD_MW=$lane_workload LARCH_SCRATCH=$scratch \
   LARCH_VALUES=$values/ir_drop_larch_lane.values"
 status=$?
@@ -56,9 +56,9 @@ lane_mw=$(awk '$1 == "power_mw" {print $2}' "$values/ir_drop_larch_lane.values")
 top_def=$(option top-def "${layout[larch_bf]}")
 [ -f "$top_def" ] || cannot_run "missing $top_def"
 run_sessions "openroad scripts/ir_drop.tcl typ ir_drop_larch_bf LARCH_LEVEL=larch_bf LARCH_DEF=$top_def \
-  LARCH_LEFS='$platform_lefs $(sram_files lef/NAME.lef "$top_def") build/larch_lane/views/larch_lane.lef' \
-  LARCH_LIBS='$(sram_files lib/NAME_typ_1p20V_25C.lib "$top_def") build/larch_lane/views/larch_lane_typ.lib' \
-  LARCH_SDC=constraints/larch_bf.func.sdc LARCH_SPEF=${parasitics[larch_bf.typ]} LARCH_SOURCES=strap_ends \
+  LARCH_LEFS='$platform_lefs $(sram_files lef/NAME.lef "$top_def") $lane_views/larch_lane.lef' \
+  LARCH_LIBS='$(sram_files lib/NAME_typ_1p20V_25C.lib "$top_def") $lane_views/larch_lane_typ.lib' \
+  LARCH_SDC=$(constraints_of larch_bf func) LARCH_SPEF=${parasitics[larch_bf.typ]} LARCH_SOURCES=strap_ends \
   LARCH_LIMIT=$top_limit LARCH_WORKLOAD_MW=$top_workload LARCH_PARTITION_MW=$lane_mw \
   LARCH_SCRATCH=$scratch LARCH_VALUES=$values/ir_drop_larch_bf.values" || status=1
 [ -f "$values/ir_drop_larch_bf.values" ] || exit 2

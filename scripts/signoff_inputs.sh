@@ -1,17 +1,43 @@
 set -u
 cd "$(dirname "${BASH_SOURCE[0]}")/.."
 
-scratch=${LARCH_SCRATCH:-build/checks_signoff}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 sessions=${LARCH_SESSIONS:-3}
 
+# SPEED GRADE
+# LARCH_GRADE is 133 (release 1.1) or 150. The 150 MHz grade's levels, their
+# constraints and limits carry the suffix _150, and its checks keep their
+# own scratch folder, so that both grades can be checked in turn.
+grade=${LARCH_GRADE:-133}
+case $grade in
+  133) grade_suffix="" ;;
+  150) grade_suffix=_150 ;;
+  *)
+    echo "FAIL  cannot run: unknown grade $grade"
+    exit 2
+    ;;
+esac
+scratch=${LARCH_SCRATCH:-build/checks_signoff$grade_suffix}
+
 # The top's build folder and sign-off run: larch_bf for the released layout,
-# larch_bf_eco1 for the ECO'd one, larch_bf_150 for the 150 MHz grade (make
-# signoff sets LARCH_TOP). The partition's: larch_lane, or larch_lane_150 for
-# the 150 MHz grade (LARCH_LANE).
-top_build=${LARCH_TOP:-larch_bf}
-lane_build=${LARCH_LANE:-larch_lane}
+# larch_bf_eco1 for the ECO'd one (make signoff sets LARCH_TOP), larch_bf_150
+# for the 150 MHz grade. The partition's: larch_lane, or larch_lane_150
+# (LARCH_LANE). Each defaults to the grade's own build.
+top_build=${LARCH_TOP:-larch_bf$grade_suffix}
+lane_build=${LARCH_LANE:-larch_lane$grade_suffix}
+lane_views=build/$lane_build/views
+
+# grade_of LEVEL: the level's name in the grade, which names its constraints,
+# its limits and the build that holds its own placement.
+grade_of() {
+  echo "$1$grade_suffix"
+}
+
+# constraints_of LEVEL MODE: the level's constraints of a mode in the grade.
+constraints_of() {
+  echo "constraints/$(grade_of $1).$2.sdc"
+}
 
 # build_of LEVEL: the build folder name of a level.
 build_of() {
@@ -98,7 +124,7 @@ snapshot_level() {
     lefs="$lefs $kit/sg13g2_sram/lef/$sram.lef"
   done
   if grep -q ' larch_lane ' "$copy/final.def"; then
-    lefs="$lefs build/$lane_build/views/larch_lane.lef"
+    lefs="$lefs $lane_views/larch_lane.lef"
   fi
   LEVEL=$level DEF=$copy/final.def SPEF_DIR=$copy LEFS="$lefs" FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} \
     openroad -no_splash -exit scripts/extract.tcl > "$copy/extract.log" 2>&1 \

@@ -7,15 +7,15 @@ entries=()
 for stage in $(option stages "placed final"); do
   for level in larch_lane larch_bf; do
     # An ECO'd top keeps the released placement, so its placed stage is the
-    # released one.
+    # grade's own build.
     def=build/$(build_of $level)/$stage.def
-    [ $stage = placed ] && def=build/$level/$stage.def
+    [ $stage = placed ] && def=build/$(grade_of $level)/$stage.def
     if [ $level = larch_lane ]; then
       def=$(option lane-def "$def")
       level_lefs=$lefs
     else
       def=$(option top-def "$def")
-      level_lefs="$lefs build/larch_lane/views/larch_lane.lef"
+      level_lefs="$lefs $lane_views/larch_lane.lef"
     fi
     entries+=("openroad scripts/utilization.tcl - utilization_${level}_$stage LARCH_LEVEL=$level LARCH_STAGE=$stage \
       LARCH_DEF=$def LARCH_LEFS='$level_lefs' LARCH_INPUTS=[$def]")
