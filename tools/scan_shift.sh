@@ -6,11 +6,25 @@ usage="usage: tools/scan_shift.sh [--level larch_lane|larch_bf]... [--runs held,
 
 levels=
 runs=held,pulsed
-lane_netlist=build/larch_lane/final.v
-lane_report=build/larch_lane/reports/scan_chains.rpt
-top_netlist=build/${LARCH_TOP:-larch_bf}/final.v
-top_report=build/${LARCH_TOP:-larch_bf}/reports/scan_chains.rpt
-work=build/scan
+
+# The grade's builds (LARCH_GRADE 133 or 150), or those that LARCH_TOP and
+# LARCH_LANE name; the work folder is the grade's own unless LARCH_SCRATCH
+# names one.
+case ${LARCH_GRADE:-133} in
+  133) suffix= ;;
+  150) suffix=_150 ;;
+  *) echo "SCAN SHIFT CANNOT RUN: unknown grade $LARCH_GRADE"; exit 2 ;;
+esac
+lane_build=${LARCH_LANE:-larch_lane$suffix}
+top_build=${LARCH_TOP:-larch_bf$suffix}
+lane_netlist=build/$lane_build/final.v
+lane_report=build/$lane_build/reports/scan_chains.rpt
+top_netlist=build/$top_build/final.v
+top_report=build/$top_build/reports/scan_chains.rpt
+work=build/scan$suffix
+if [ -n "${LARCH_SCRATCH:-}" ]; then
+  work=$LARCH_SCRATCH/scan
+fi
 while [ $# -gt 0 ]; do
   case $1 in
     --level) levels="$levels $2"; shift 2 ;;

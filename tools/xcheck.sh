@@ -2,7 +2,16 @@
 set -eu
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+
+# Each grade (LARCH_GRADE) has its own work folder, unless LARCH_SCRATCH
+# names one.
 work=build/checks/xcheck
+if [ "${LARCH_GRADE:-133}" != 133 ]; then
+  work=build/checks/xcheck_$LARCH_GRADE
+fi
+if [ -n "${LARCH_SCRATCH:-}" ]; then
+  work=$LARCH_SCRATCH/xcheck
+fi
 mkdir -p $work
 
 # LARCH_SOURCES names a patched copy of the sources (an ECO's), if any.
