@@ -6,17 +6,16 @@ import re
 import sys
 
 # PLAN TARGETS
-# Figures of the plan's Floorplan and Modes and scan sections. The partition's
-# height and the top's die height follow the cell count, so they get 10%; the
-# widths are fixed by the elastic buffer and the partition row.
-UTILIZATION = 0.52
-SETTING_TOLERANCE = 0.005
+# Figures of the plan's Floorplan and Modes and scan sections. The outlines
+# are release 1.0's for every grade, so that either grade takes the same
+# place in the chip: the partition's core height and the top's strip are set
+# in whole rows, and the sizes must match to 0.01 um.
+OUTLINE_ROWS = {"larch_lane": ("core_rows", 327), "larch_bf": ("strip_rows", 54)}
 PLACED_UTILIZATION = (0.50, 0.60)
-HEIGHT_TOLERANCE = 0.10
-WIDTH_TOLERANCE = 0.5
-LANE_CORE = (718.08, 1254.96)
+SIZE_TOLERANCE = 0.01
+LANE_CORE = (718.08, 1236.06)
 LANE_MARGIN = (3.36, 3.78)
-TOP_DIE = (3059.2, 1512.94)
+TOP_DIE = (3059.04, 1499.40)
 TOP_ASPECT = (1.8, 2.2)
 HALO = 10.0
 CHANNEL_MAX = 40.0
@@ -208,7 +207,7 @@ def check_settings(paths):
     for path in paths:
         with open(path) as script:
             text = script.read()
-        for name, value in re.findall(r"^\s*set\s+(utilization|macro_halo|channel)\s+([\d.]+)", text, re.M):
+        for name, value in re.findall(r"^\s*set\s+(core_rows|strip_rows|macro_halo|channel)\s+([\d.]+)", text, re.M):
             values.setdefault(name, set()).add(float(value))
         for line in re.findall(r"^\s*set_routing_layers\b.*", text, re.M):
             for kind, low, high in re.findall(r"-(signal|clock)\s+(\w+)-(\w+)", line):
@@ -506,7 +505,7 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow's settings to the plan's floorplan and scan targets.")
     parser.add_argument("def_file", help="placed DEF of larch_lane or larch_bf")
     parser.add_argument("--lef", action="append", help="abstract LEF of a partition; default build/larch_lane/views/larch_lane.lef for the top")
-    parser.add_argument("--settings", nargs="+", help="flow scripts that set utilization, macro_halo, channel (top) and set_routing_layers; default flow/lib/*.tcl and flow/LEVEL/*.tcl")
+    parser.add_argument("--settings", nargs="+", help="flow scripts that set core_rows (partition) or strip_rows (top), macro_halo, channel (top) and set_routing_layers; default flow/lib/*.tcl and flow/LEVEL/*.tcl")
     parser.add_argument("--unstitched", action="store_true", help="scan chains are not expected to be stitched yet")
     arguments = parser.parse_args()
 
@@ -544,14 +543,15 @@ def main():
 
     report("read", read_inputs)
     if "design" not in state:
-        for name in ("utilization", "size", "keep-outs", "pin sides", "macro orientation", "scan flops", "scan chains", "routing layers"):
+        for name in ("outline", "utilization", "size", "keep-outs", "pin sides", "macro orientation", "scan flops", "scan chains", "routing layers"):
             print(f"FAIL {name}: could not run, inputs not read")
         sys.exit(1)
     design, level, values, netlist = state["design"], state["level"], state["values"], state["netlist"]
 
-    def utilization_setting():
-        setting = one_setting(values, "utilization")
-        return abs(setting - UTILIZATION) <= SETTING_TOLERANCE, f"flow {setting:.3f}, plan {UTILIZATION:.2f} +/- {SETTING_TOLERANCE}"
+    def outline_setting():
+        name, rows = OUTLINE_ROWS[level]
+        setting = one_setting(values, name)
+        return setting == rows, f"flow {name} {setting:.0f}, plan {rows}"
 
     def utilization_placed():
         cells, macros, core = utilization(design, library)
@@ -564,18 +564,18 @@ def main():
         core, die = design["core"], design["die"]
         if level == "larch_lane":
             margin = (core.x0 - die.x0, core.y0 - die.y0, die.x1 - core.x1, die.y1 - core.y1)
-            ok = (abs(core.width() - LANE_CORE[0]) <= WIDTH_TOLERANCE
-                  and abs(core.height() / LANE_CORE[1] - 1) <= HEIGHT_TOLERANCE
+            ok = (abs(core.width() - LANE_CORE[0]) <= SIZE_TOLERANCE and abs(core.height() - LANE_CORE[1]) <= SIZE_TOLERANCE
                   and all(abs(m - t) < 0.01 for m, t in zip(margin, LANE_MARGIN * 2)))
-            return ok, (f"core {core.width():.2f} x {core.height():.2f} um, plan {LANE_CORE[0]} +/- {WIDTH_TOLERANCE} x "
-                        f"{LANE_CORE[1]} +/- {100 * HEIGHT_TOLERANCE:.0f}%; margins {margin[0]:.2f}/{margin[1]:.2f} um, plan {LANE_MARGIN[0]}/{LANE_MARGIN[1]}")
+            return ok, (f"core {core.width():.2f} x {core.height():.2f} um, plan {LANE_CORE[0]} x {LANE_CORE[1]} +/- {SIZE_TOLERANCE}; "
+                        f"margins {margin[0]:.2f}/{margin[1]:.2f}/{margin[2]:.2f}/{margin[3]:.2f} um (west/south/east/north), "
+                        f"plan {LANE_MARGIN[0]}/{LANE_MARGIN[1]}")
         aspect = die.width() / die.height()
-        ok = (abs(die.width() - TOP_DIE[0]) <= WIDTH_TOLERANCE and abs(die.height() / TOP_DIE[1] - 1) <= HEIGHT_TOLERANCE
+        ok = (abs(die.width() - TOP_DIE[0]) <= SIZE_TOLERANCE and abs(die.height() - TOP_DIE[1]) <= SIZE_TOLERANCE
               and TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1])
-        return ok, (f"die {die.width():.2f} x {die.height():.2f} um, aspect {aspect:.2f}; plan {TOP_DIE[0]} +/- {WIDTH_TOLERANCE} x "
-                    f"{TOP_DIE[1]} +/- {100 * HEIGHT_TOLERANCE:.0f}%, aspect {TOP_ASPECT[0]}-{TOP_ASPECT[1]}")
+        return ok, (f"die {die.width():.2f} x {die.height():.2f} um, aspect {aspect:.2f}; plan {TOP_DIE[0]} x {TOP_DIE[1]} "
+                    f"+/- {SIZE_TOLERANCE}, aspect {TOP_ASPECT[0]}-{TOP_ASPECT[1]}")
 
-    report("utilization setting", utilization_setting)
+    report("outline setting", outline_setting)
     report("utilization placed", utilization_placed)
     report("size", size)
     report("keep-outs", lambda: check_keepouts(design, library, one_setting(values, "macro_halo")))

@@ -64,6 +64,29 @@ step floorplan_larch_lane python3 scripts/check_floorplan.py build/larch_lane/pl
 step floorplan_larch_bf python3 scripts/check_floorplan.py build/larch_bf/placed.def
 step floorplan_check_fails python3 tests/checks/test_check_floorplan.py build/larch_lane/placed.def build/larch_bf/placed.def
 
+# 150 MHZ GRADE
+# The grade's top is release 1.1's RTL with the grade's own patch, and it
+# synthesizes against the views of the grade's routed partition.
+step grade_sources make grade-src
+step bench_larch_lane_150 signoff_step build/ci/bench_larch_lane_150.log signoff/larch_lane_150.toml \
+  --only lock,design,bench --out build/signoff/ci_larch_lane_150
+step bench_larch_bf_150 signoff_step build/ci/bench_larch_bf_150.log signoff/larch_bf_150.toml \
+  --only lock,design,bench --out build/signoff/ci_larch_bf_150
+step flow_larch_lane_150 make build/larch_lane_150/checks.pass
+step early_larch_lane_150 signoff_step build/ci/early_larch_lane_150.log signoff/larch_lane_150.toml \
+  --early build/larch_lane_150/5_global_place.def
+step views_larch_lane_150 make views_150
+
+# The early run leaves the goals out, so the routed partition's die area is
+# held to its goal here.
+step outline_larch_lane_150 signoff_step build/ci/outline_larch_lane_150.log signoff/larch_lane_150.toml \
+  --only placement,goals --out build/signoff/ci_larch_lane_150_outline
+step floorplan_larch_lane_150 python3 scripts/check_floorplan.py build/larch_lane_150/placed.def
+
+step synth_larch_bf_150 make synth LEVEL=larch_bf_150
+step early_larch_bf_150 signoff_step build/ci/early_larch_bf_150.log signoff/larch_bf_150.toml \
+  --early build/larch_bf_150/synth.v
+
 echo
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -76,6 +76,23 @@ def shrink_core(text, design):
     return "".join(lines)
 
 
+# One row more at the top of the die and of the rows. Where rows stop short
+# of an SRAM at the top, the die's north margin grows instead of the core.
+def grow_outline(text, design):
+    step = round(design["site"][1] * 1000)
+    top = max(round(row.y0 * 1000) for row in design["rows"])
+    lines = []
+    for line in text.splitlines(keepends=True):
+        die = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
+        if die:
+            line = f"DIEAREA ( {die.group(1)} {die.group(2)} ) ( {die.group(3)} {int(die.group(4)) + step} ) ;\n"
+        lines.append(line)
+        row = re.match(r"ROW (\S+)( \S+ -?\d+ )(-?\d+)( .*)", line, re.S)
+        if row and int(row.group(3)) == top:
+            lines.append(f"ROW {row.group(1)}_grown{row.group(2)}{top + step}{row.group(4)}")
+    return "".join(lines)
+
+
 def cell_in_halo(text, design):
     bank = sorted((c["box"] for c in design["components"].values() if c["master"].startswith("RM_IHPSG13_1P_")), key=lambda b: (b.y0, b.x0))[0]
     row = next(r for r in design["rows"] if r.y0 > bank.y0 + 10)
@@ -249,9 +266,12 @@ def cases(design):
          r"3 chains: scan_out\[0\] \d+ lane_clk" if lane else r"2 chains: scan_out\[12\] \d+ core_clk"),
         ("chains wrong", stitched_wrong, [], "scan chains", "FAIL",
          r"clocks core_clk, lane_clk" if lane else r"1 chains, 2 expected"),
-        ("utilization setting 0.60", None,
-         ["--unstitched", "--settings", *settings_copy(level, "utilization", "set utilization 0.52", "set utilization 0.60")],
-         "utilization setting", "FAIL", r"flow 0\.600"),
+        ("outline one row taller", grow_outline, ["--unstitched"], "size", "FAIL",
+         r"margins 3\.36/3\.78/3\.36/7\.56" if lane else r"die 3059\.04 x 1503\.18"),
+        ("outline setting one row more", None,
+         ["--unstitched", "--settings", *(settings_copy(level, "outline", "set core_rows 327", "set core_rows 328") if lane
+                                          else settings_copy(level, "outline", "set strip_rows 54", "set strip_rows 55"))],
+         "outline setting", "FAIL", r"flow core_rows 328" if lane else r"flow strip_rows 55"),
         ("signal layers to TopMetal1", None,
          ["--unstitched", "--settings", *settings_copy(level, "layers", "-signal Metal1-Metal5", "-signal Metal1-TopMetal1")],
          "routing layer setting", "FAIL", r"signal Metal1-TopMetal1"),
