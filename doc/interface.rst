@@ -11,7 +11,7 @@ Top ports (larch_bf)
 =========================  =====  ======  =========  ============================================
 Port                       Dir    Width   Clock      Function
 =========================  =====  ======  =========  ============================================
-``core_clk``               in     1                  133 MHz core clock, southwest corner
+``core_clk``               in     1                  core clock, 133 or 150 MHz by grade, southwest corner
 ``core_rst_n``             in     1       async      core and cfg reset, at least 200 ns low
 ``lane_clkN``              in     1                  lane N recovered clock, 50 MHz (N = 0 to 3)
 ``laneN_rst_n``            in     1       async      lane N reset from its PHY, at least 200 ns low

@@ -283,6 +283,12 @@ Clock           Source               Func (ns)   Shift (ns)  Uncertainty (ns)   
 
 Inside a partition the lane clock's pin is ``lane_clk``.
 
+The 150 MHz grade runs ``core_clk`` at 6.666 ns and ``cfg_clk`` at 13.332 ns
+(a 3.333 ns high phase), with the same shift clocks and uncertainties. Its
+core budget is 8 cycles of 6.666 ns, 18.75 Minstant/s, 22% above 15.36. Its
+partition's deskew ports give the top 5.0 ns (run 10); the specification's
+Speed grades section lists the rest.
+
 ``cfg_clk`` is the output of a clock-gate cell enabled in every second core
 cycle, defined with ``create_generated_clock -source core_clk -edges {1 2 5}``.
 It rises with core edge 1, falls with edge 2 and rises again with edge 5, so its

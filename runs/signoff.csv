@@ -13,6 +13,18 @@ larch_bf,setup_slack_ns,0.509996
 larch_bf,synth_cells,7372
 larch_bf,timed_endpoints,10278
 larch_bf,wire_length_um,1.27292e+06
+larch_bf_150,cell_area_um2,217264
+larch_bf_150,core_area_um2,4.41216e+06
+larch_bf_150,die_area_um2,4.58672e+06
+larch_bf_150,excepted_endpoints,24
+larch_bf_150,exceptions,12
+larch_bf_150,hold_slack_ns,0.048736
+larch_bf_150,max_delays_ns,5
+larch_bf_150,period_ns,6.666
+larch_bf_150,setup_slack_ns,0.261406
+larch_bf_150,synth_cells,7395
+larch_bf_150,timed_endpoints,10283
+larch_bf_150,wire_length_um,1.29626e+06
 larch_bf_eco1,bench_instant_cycles,8
 larch_bf_eco1,cell_area_um2,216227
 larch_bf_eco1,core_area_um2,4.41216e+06
@@ -41,3 +53,17 @@ larch_lane,setup_slack_ns,0.087767
 larch_lane,synth_cells,15174
 larch_lane,timed_endpoints,9919
 larch_lane,wire_length_um,798798
+larch_lane_150,bench_instant_cycles,8
+larch_lane_150,cell_area_um2,285079
+larch_lane_150,core_area_um2,781731
+larch_lane_150,die_area_um2,901376
+larch_lane_150,excepted_endpoints,140
+larch_lane_150,exceptions,24
+larch_lane_150,hold_slack_ns,0.094836
+larch_lane_150,max_delays_ns,9
+larch_lane_150,period_ns,6.666
+larch_lane_150,power_mw,20.8033
+larch_lane_150,setup_slack_ns,0.308838
+larch_lane_150,synth_cells,14752
+larch_lane_150,timed_endpoints,9919
+larch_lane_150,wire_length_um,822335
