@@ -305,23 +305,34 @@ $(RTL_larch_bf_150): $(GRADE_SRC)/applied
 grade-src: $(GRADE_SRC)/applied
 
 # Both levels to GDS, timing ECOs included, then the functional ECO of
-# release 1.1 on the released top (eco.mk), the sign-off of the partition,
-# the released top and the ECO'd top, and the project's own scripts on the
-# ECO'd top (SIGNOFF_SCRIPTS: executables without arguments, run from the
-# repository's root, with LARCH_TOP naming the top's build folder and
-# LARCH_SOURCES its patched sources). Every step runs, and any failure fails
-# the target. SIGNOFF_ARGS go to each sign-off run (--record renews
-# runs/signoff.csv, --release holds it to the release bars).
-SIGNOFF_CONFIGS ?= larch_lane larch_bf $(ECO)
+# release 1.1 on the released top (eco.mk), and both levels of the 150 MHz
+# grade; the sign-off of the partition, the released top and the ECO'd top,
+# and of the grade's partition and top; then the project's own scripts on the
+# ECO'd top and on the grade's top (SIGNOFF_SCRIPTS: executables without
+# arguments, run from the repository's root, with LARCH_TOP naming the top's
+# build folder, LARCH_SOURCES its patched sources and LARCH_GRADE the grade).
+# Every step runs, and any failure fails the target. SIGNOFF_ARGS go to each
+# sign-off run of release 1.1, GRADE_SIGNOFF_ARGS to the grade's (--record
+# renews runs/signoff.csv, --release holds a run to the release bars).
+SIGNOFF_CONFIGS       ?= larch_lane larch_bf $(ECO)
+GRADE_SIGNOFF_CONFIGS ?= larch_lane_150 larch_bf_150
+GRADE_SIGNOFF_ARGS    ?= $(SIGNOFF_ARGS)
 SIGNOFF_SCRIPTS ?= scripts/flat_timing.sh scripts/clock_tree.sh scripts/gray_buses.sh scripts/utilization.sh \
   scripts/ir_drop.sh scripts/scan_enable.sh scripts/compare_model.sh tools/scan_shift.sh tools/xcheck.sh
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(B_ECO)/final.gds $(VIEWS) handoff
+signoff: $(foreach build,$(BUILDS),$(BUILD)/$(build)/final.gds) $(B_ECO)/final.gds $(VIEWS) $(VIEWS_150) handoff
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  taskset -c $(CPUS) signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff/$$config.toml"; \
 	done; \
+	for config in $(GRADE_SIGNOFF_CONFIGS); do \
+	  taskset -c $(CPUS) signoff run signoff/$$config.toml -j $(THREADS) $(GRADE_SIGNOFF_ARGS) || failed="$$failed signoff/$$config.toml"; \
+	done; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  LARCH_TOP=$(ECO) LARCH_SOURCES=$(ECO_SRC) $$script || failed="$$failed $$script"; \
+	done; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  LARCH_GRADE=150 LARCH_TOP=larch_bf_150 LARCH_LANE=larch_lane_150 LARCH_SOURCES=$(GRADE_SRC) $$script \
+	    || failed="$$failed $$script(150)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
