@@ -4,11 +4,13 @@ Larch-BF integration notes
 Larch-BF is the uplink beam combiner of the radio unit's front-end chip. It
 takes four lanes from the PHYs on their own recovered 50 MHz clocks and sends
 four beams as block-floating-point packets on a 32-bit AXI4-Stream port at
-133 MHz. Weights are loaded over AXI4-Lite. The block is delivered as a
-routed hard macro at BEAMS = 4. Its top ``larch_bf`` holds four placements
+133 MHz, or 150 MHz in the faster grade. Weights are loaded over AXI4-Lite.
+The block is delivered as a routed hard macro at BEAMS = 4. Its top ``larch_bf`` holds four placements
 of the lane partition ``larch_lane`` (``u_lane0`` to ``u_lane3``).
 
-These notes describe release 1.1. Its partition is release 1.0's, and its
+These notes describe release 1.1, and the 150 MHz grade that release 1.2
+adds in a section of its own (150 MHz grade), which is not signed off.
+Release 1.1's partition is release 1.0's, and its
 top is release 1.0's top with one functional ECO (below). One ``make
 signoff`` gave SIGNOFF PASS for the partition, the released top and the
 ECO'd top, with every own check passing on the ECO'd top (run 09). Figures
@@ -41,6 +43,70 @@ and floorplan are unchanged. What changed in the views:
 - SDC: unchanged.
 
 Release 1.0's top views stay in ``views/1.0/``.
+
+150 MHz grade
+-------------
+
+The 150 MHz grade runs ``core_clk`` at 6.666 ns and ``cfg_clk`` at
+13.332 ns. It is release 1.1's function, ports and registers, built again
+from synthesis in release 1.1's outline, and drops into release 1.1's place
+in the chip. It is **not signed off**: its partition has SIGNOFF PASS, and its
+top SIGNOFF OPEN, open only on the checks that replay the bench's workload
+run, which cannot pass at this period (``signoff/pending``, run 13). Its
+views are in ``build/handoff/150/`` and ``views/150/``. Figures of the grade
+below are from run 13 (layouts at commit 1d3a481).
+
+What is the same as release 1.1:
+
+- Function, ports, registers and reset behaviour. The top carries one RTL
+  patch of its own, which keeps two nets of the stream unit through synthesis
+  and changes no function (``grade/larch_bf_150``, run 11).
+- Outline, pins, pin order, pin layers and the TopMetal2 supply straps of the
+  top: sign-off's frozen check against release 1.1's final DEF passes.
+- The partition's outline, ports and pins, and the four partitions' places.
+- Scan: 14 chains, shifted at 20 MHz, with the same lengths; the scan enable
+  settles within one 50 ns shift cycle (latest arrival 10.476 ns).
+- Every port budget in nanoseconds, the uncertainties, the lane clocks and
+  the 200 ns reset minimum.
+
+What differs:
+
+=================================  ========================  ========================
+Item                               Release 1.1 (run 09)      150 MHz grade (run 13)
+=================================  ========================  ========================
+``core_clk`` / ``cfg_clk``         7.518 / 15.036 ns         6.666 / 13.332 ns
+Instants, at most                  16.63 Minstant/s          18.75 Minstant/s
+``core_clk`` insertion, skew       2.507 / 0.448 ns          2.512 / 0.425 ns
+(flat, slow)
+``cfg_clk`` insertion, skew        2.329 / 0.064 ns          2.413 / 0.098 ns
+Flat setup / hold, func            +0.317 / +0.053 ns        +0.170 / +0.032 ns
+``m_axis_tready`` setup / hold     +0.317 / +0.190 ns        +0.170 / +0.114 ns
+Deskew loop setup (flat)           +2.175 ns                 +0.480 ns
+Partition deskew port budget       6.4 ns for the top        5.0 ns for the top
+Power, typical                     96.4 mW (sign-off)        101.5 mW (estimate, below)
+Partition power, typical           20.8 mW                   20.8 mW at 6.62 ns
+Fill                               plain fill cells          decap cells where they fit
+                                                             (24,162 a partition,
+                                                             19,474 in the top)
+Timing models                      ``views/``                ``views/150/``
+=================================  ========================  ========================
+
+- Timing models: every Liberty arc of both levels is new. The partition's
+  abstract also gives each pin's gate area on every layer, which the top's
+  antenna repair needs (run 13). The top's model agrees with flat timing
+  within 37.6 ps (setup, lane data), 34.2 ps (hold) and 23.6 ps (outputs) at
+  the slow corner.
+- Power: sign-off could not measure the grade's top on the workload (see
+  above). The figure is the partitions' sign-off power at 6.62 ns (20.8 mW
+  each) and the top's own cells at an input activity of 0.1
+  (``scripts/ir_drop.sh``, 18.3 mW), an estimate. Release 1.1's top drew
+  13.2 mW of its own on the workload.
+- IR drop: the partition's sign-off gives 0.103%. The top with its partitions
+  gives 0.405% VDD and 0.400% VSS, both levels 0.571% and 0.463%, from the
+  estimated power above.
+- Decap: the kit's decap cells break rule M1.b only where they are placed
+  over routed Metal1; the router's filler placement keeps them clear, and
+  DRC and LVS pass at both levels (run 12).
 
 Hand-off
 --------

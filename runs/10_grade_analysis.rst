@@ -115,10 +115,11 @@ Plan
   configuration; the flat loop is checked by ``scripts/flat_timing.sh``.
 - SRAM reads: the capturing registers stay beside their macros, as the
   floorplans already place them; the classes are watched in every run.
-- The outlines stay release 1.1's. The grade's synthesized netlists, with
-  every flop counted as its scan twin, fill 51.9% of the partition's core
-  (460,652 um2 of cells and SRAMs) and 51.2% of the top's strip, against
-  52% at release 1.0, so no area has to be recovered.
+- The outlines stay release 1.1's. The grade's first synthesized netlists,
+  with every flop counted as its scan twin, fill 51.9% of the partition's
+  core (460,652 um2 of cells and SRAMs) and 51.2% of the top's strip, as
+  release 1.1's do (51.9% and 51.1%), so no area has to be recovered. The
+  final netlists of run 13 fill 51.6% and 51.0%.
 
 Unchecked
 ---------

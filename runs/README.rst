@@ -159,3 +159,63 @@ paths or report lines, the cause and what followed.
      - 0
      - 0 (deck)
      - 216,227
+   * - `10 150 MHz grade: release 1.1 at 6.666 ns <10_grade_analysis.rst>`_
+     - a80b5c7
+     - flat (runs 08, 09 layouts)
+     - timing only, 150 MHz constraints
+     - -0.535
+     - -29.604
+     - +0.204 (slow)
+     - not routed again
+     - not run
+     - 216,227
+   * - `11 150 MHz grade: m_axis_tready <11_stream_ready.rst>`_ (C)
+     - e4d30f5
+     - larch_bf_150
+     - GDS after ECO stage
+     - -0.390 (flow)
+     - -9.877 (flat)
+     - +0.069 (flow)
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - 11 (H, the grade's RTL patch)
+     - 93f8546
+     - larch_bf_150
+     - GDS after ECO stage
+     - +0.058 (flow)
+     - 0
+     - +0.091 (flow)
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - `12 decap cells in the fill <12_decap.rst>`_
+     - a80b5c7
+     - larch_lane (trials)
+     - fill trials A, A2, B, DRC
+     - +0.044 (B)
+     - 0
+     - +0.040 (B)
+     - 0
+     - 0 (A, B); 5,778 M1.b (A2)
+     - 286,167
+   * - `13 150 MHz grade, release 1.2 <13_grade_signoff.rst>`_
+     - 1d3a481
+     - larch_lane_150
+     - make signoff: PASS
+     - +0.309
+     - 0
+     - +0.095
+     - 2 (global)
+     - 0 (deck)
+     - 285,080
+   * - 13
+     - 1d3a481
+     - larch_bf_150
+     - make signoff: OPEN (bench fault)
+     - +0.261
+     - 0
+     - +0.049
+     - 2,265 (global)
+     - 0 (deck)
+     - 217,264

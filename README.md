@@ -6,58 +6,67 @@ their PHYs' recovered 50 MHz clocks. Each lane partition (`larch_lane`,
 hardened once and placed four times) buffers and deskews its lane, applies a
 per-antenna AGC and forms partial beams with two complex multiply-accumulators.
 The top (`larch_bf`) adds the partial sums, normalizes the four beams and sends
-16-sample block-floating-point packets on AXI4-Stream at 133 MHz. Weights are
-loaded over AXI4-Lite.
+16-sample block-floating-point packets on AXI4-Stream at 133 MHz, or at
+150 MHz in the faster speed grade. Weights are loaded over AXI4-Lite.
 
 ![Routed partition](runs/larch_lane_routed.png)
 
 ## Status
 
-Release 1.1 is **signed off**. It is release 1.0 with one functional ECO on
-the routed top: `HUNTS` counts losses of alignment only (run 09). One
-`make signoff` gave SIGNOFF PASS for the partition `larch_lane`, the
-released top `larch_bf` and the ECO'd top `larch_bf_eco1`, and every own
-script passed on the ECO'd top. All are routed to GDS with clean router,
-antenna, DRC and LVS results, and `signoff/pending` is empty. The figures
-below are from run 09 (inputs at commit d44bf8b) and describe the ECO'd top;
-the clean-clone run of release 1.1 gave the same (see Release).
+Release 1.1 (133 MHz) is **signed off** (run 09). Release 1.2 adds the
+**150 MHz grade**, which is **not signed off**: its partition `larch_lane_150`
+has SIGNOFF PASS, and its top `larch_bf_150` ends SIGNOFF OPEN. Every check
+of the grade's top passes but those that replay the locked bench's `workload`
+run. That run's burst measurement assumes that a paused lane, sending at the
+full lane rate of one instant in 60 ns, outruns the core; at 6.62 ns the core
+needs only 52.96 ns an instant, so the run measures 145 cycles for 16
+instants where it expects 128. The same run on the grade's RTL at 7.518 ns
+measures 128. The bench is locked, so the fault is listed in
+`signoff/pending` with the checks that replay the run: bench, coverage,
+mutants, gate-level simulation of that run, power, IR drop and the
+instant-cycles goal (run 13). The grade's timing, layout, DRC, LVS, antenna,
+drop-in (`frozen`) and every other check pass, and every own script passes on
+its top.
 
-| Target (requirements) | Limit | Measured | Run |
+The 150 MHz grade is release 1.1's logic built again by the same flow with
+`GRADE=150`, in release 1.1's outline and pins (a drop-in for it), with one
+function-neutral RTL patch of its top (`grade/larch_bf_150`, run 11) and
+decap cells in the fill (run 12). Release 1.1's databases rebuild unchanged.
+
+| Target (requirements) | Limit | 133 MHz, release 1.1 (run 09) | 150 MHz grade (run 13) |
 |---|---|---|---|
-| Instant spacing, throughput (`FIGURE instant_cycles`) | 8 cycles, 15.36 Msps | 8 cycles, 16.6 Msps | 09 |
-| Lane skew aligned in simulation | 48 lane words | 48 words, bench run `deskew` | 09 |
-| core_clk setup, slow, func | 7.518 ns | partition +0.088 ns, top +0.510 ns, flat +0.317 ns | 09 |
-| cfg_clk setup, slow (15.036 ns) | 0 ns | within the top's +0.510 ns; AXI4-Lite ports +4.114 ns in, +4.451 ns out (flat) | 09 |
-| lane_clk setup, slow (20 ns) | 0 ns | lane inputs +10.938 ns (flat); partition +0.088 ns overall | 09 |
-| Hold, fast, func | 0 ns | partition +0.059 ns, top +0.071 ns, flat +0.053 ns | 09 |
-| Shift mode (20 MHz) setup / hold | 0 ns | partition +3.998 / +0.059 ns, top +22.696 / +0.071 ns, flat +3.992 / +0.053 ns | 09 |
-| Deskew loop u_lane3 to u_lane0 (flat) | one core cycle | +2.175 ns setup, +0.949 ns hold | 09 |
-| Lane data and K at the pins | valid 1.0 to 8.0 ns after lane_clk | setup +10.938 ns, hold +0.859 ns (flat, slow) | 09 |
-| m_axis_tdata/tvalid/tlast output delay | 3.4 ns | setup +1.757 ns, hold +0.168 ns (flat) | 09 |
-| m_axis_tready input delay | 4.1 ns | setup +0.317 ns, hold +0.190 ns (flat) | 09 |
-| slot_strobe, slot_beam_set input delay | 3.8 ns | setup +2.070 ns, hold +0.204 ns (flat) | 09 |
-| s_axil_* input / output delay | 8.3 ns | +4.114 / +4.451 ns setup, +0.168 / +0.185 ns hold (flat) | 09 |
-| Uncertainty core_clk, lane_clk | 0.25 / 0.05 ns, 0.6 / 0.05 ns | as specified in both modes' constraints | 09 |
-| core_clk insertion, skew (flat, slow) | 5.1 ns, 0.8 ns | 2.507 ns, 0.448 ns | 09 |
-| lane_clk insertion, skew (flat, slow) | 4.6 ns, 0.5 ns | 0.678 ns, 0.203 ns | 09 |
-| Gray buses, every bit, spread (own script) | 5.0 ns, 1.0 ns | 2.841 ns, 0.061 ns (slow) | 09 |
-| Static IR, partition, VDD / VSS (sign-off) | 2.0% of the 3% | 0.075% / 0.072% | 09 |
-| Static IR, top with partitions, VDD / VSS (own, estimate) | 1.0% of the 3% | 0.302% / 0.307% | 09 |
-| Static IR, both levels, VDD / VSS (own, estimate) | 3.0% per rail | 0.402% / 0.377% | 09 |
-| Starting utilization, partition / top | 52% | flow setting 0.52 at both; placed 53.1% / 50.4% of the core | 08 |
-| Channels between partitions | 40 um at most | 39.84 um | 09 |
-| Die aspect, outline | about 2 : 1 | 2.04 : 1, 3,059.04 x 1,499.40 um (goal 4,590,000 um2) | 09 |
-| Partition outline | goal 902,000 um2 | 724.80 x 1,243.62 um, 901,376 um2 | 09 |
-| Placed cells, four partitions and the top | about 79,000 | 77,130 after placement, 81,389 routed, at BEAMS = 4 | 09 |
-| Cells, partition / top (synthesized, buffers aside) | about 17,000 / 11,000 | 14,506 / 6,895 | 09 |
-| SRAMs | 15 | 15 (3 in each partition, 3 in the top) | 09 |
-| Routing layers | Metal1 to Metal5 | Metal1 to Metal5; grids on Metal5, TopMetal1, TopMetal2 | 09 |
-| DRC, LVS, router, antenna | 0 | 0 at both levels and on the ECO'd top | 09 |
-| Line, branch coverage | 90% | partition 99.6%, 96.1%; top 99.5%, 98.8% | 09 |
-| Mutants caught, all / control | 85%, 70% | partition 30/30, 19/20; top 27/30, 18/20 | 09 |
-| Power, typical, workload | none | 20.8 mW a partition, 96.4 mW the block | 09 |
-| Reset minimum, core and lane | chain with margin | 200 ns: 5 lane cycles at 40 MHz and 3 more | 09 |
-| ECO: cells moved / added / nets rerouted | 0 / 80 / 317 (from the patch) | 0 / 72 / 267 | 09 |
+| Instant spacing, throughput (`FIGURE instant_cycles`) | 8 cycles, 15.36 Msps | 8 cycles, 16.6 Msps | not measured at 6.62 ns (bench fault); 8 cycles at 7.518 ns; 18.75 Msps by design |
+| Lane skew aligned in simulation | 48 lane words | 48 words, bench run `deskew` | 48 words, bench run `deskew` at 6.62 ns |
+| core_clk setup, slow, func | 7.518 / 6.666 ns | partition +0.088 ns, top +0.510 ns, flat +0.317 ns | partition +0.309 ns, top +0.261 ns, flat +0.170 ns |
+| cfg_clk setup, slow (15.036 / 13.332 ns) | 0 ns | AXI4-Lite ports +4.114 ns in, +4.451 ns out (flat) | +2.539 ns in, +2.815 ns out (flat) |
+| Hold, fast, func | 0 ns | partition +0.059 ns, top +0.071 ns, flat +0.053 ns | partition +0.095 ns, top +0.049 ns, flat +0.032 ns |
+| Shift mode (20 MHz) setup / hold | 0 ns | flat +3.992 / +0.053 ns | flat +4.175 / +0.032 ns |
+| Deskew loop u_lane3 to u_lane0 (flat) | one core cycle | +2.175 ns setup | +0.480 ns setup |
+| Lane data and K at the pins | valid 1.0 to 8.0 ns after lane_clk | setup +10.938 ns, hold +0.859 ns (flat) | setup +11.000 ns, hold +0.835 ns (flat) |
+| m_axis_tdata/tvalid/tlast output delay | 3.4 ns | setup +1.757 ns, hold +0.168 ns (flat) | setup +2.060 ns, hold +0.162 ns (flat) |
+| m_axis_tready input delay | 4.1 ns | setup +0.317 ns, hold +0.190 ns (flat) | setup +0.170 ns, hold +0.114 ns (flat) |
+| slot_strobe, slot_beam_set input delay | 3.8 ns | setup +2.070 ns, hold +0.204 ns (flat) | setup +1.202 ns, hold +0.209 ns (flat) |
+| s_axil_* input / output delay | 8.3 ns | +4.114 / +4.451 ns setup, +0.168 / +0.185 ns hold (flat) | +2.539 / +2.815 ns setup, +0.177 / +0.197 ns hold (flat) |
+| Uncertainty core_clk, lane_clk | 0.25 / 0.05 ns, 0.6 / 0.05 ns | as specified in both modes' constraints | as specified in both modes' constraints |
+| core_clk insertion, skew (flat, slow) | 5.1 ns, 0.8 ns | 2.507 ns, 0.448 ns | 2.512 ns, 0.425 ns |
+| lane_clk insertion, skew (flat, slow) | 4.6 ns, 0.5 ns | 0.678 ns, 0.203 ns | 0.729 ns, 0.206 ns |
+| Gray buses, every bit, spread (own script) | 5.0 ns, 1.0 ns | 2.841 ns, 0.061 ns (slow) | 2.800 ns, 0.052 ns (slow) |
+| Static IR, partition (sign-off) | 2.0% of the 3% | 0.075% / 0.072% | 0.103% |
+| Static IR, top with partitions, VDD / VSS (own, estimate) | 1.0% of the 3% | 0.302% / 0.307% | 0.405% / 0.400% (top's own power estimated, input activity 0.1) |
+| Static IR, both levels, VDD / VSS (own, estimate) | 3.0% per rail | 0.402% / 0.377% | 0.571% / 0.463% |
+| Starting utilization, partition / top strip | 52% | 51.9% / 51.1% (release 1.0's outline, scan twins counted) | 51.6% / 51.0% in the same outline |
+| Channels between partitions | 40 um at most | 39.84 um | 39.84 um |
+| Die, outline | about 2 : 1 | 3,059.04 x 1,499.40 um (goal 4,590,000 um2) | the same; pins, pin order and TopMetal2 straps frozen against release 1.1 |
+| Partition outline | goal 902,000 um2 | 724.80 x 1,243.62 um, 901,376 um2 | the same |
+| Cells, partition / top (synthesized, buffers aside) | about 17,000 / 11,000 | 14,506 / 6,895 | 14,217 / 6,899 (logic) |
+| SRAMs | 15 | 15 | 15 |
+| Routing layers | Metal1 to Metal5 | Metal1 to Metal5; grids on Metal5, TopMetal1, TopMetal2 | the same |
+| DRC, LVS, router, antenna | 0 | 0 at both levels and on the ECO'd top | 0 at both levels |
+| Line, branch coverage | 90% | partition 99.6%, 96.1%; top 99.5%, 98.8% | partition 99.6%, 96.1%; top not measured (bench fault) |
+| Mutants caught, all / control | 85%, 70% | partition 30/30, 19/20; top 27/30, 18/20 | partition 30/30, 19/20; top not measured (bench fault) |
+| Power, typical, workload | none | 20.8 mW a partition, 96.4 mW the block | 20.8 mW a partition at 6.62 ns; block 101.5 mW (estimate) |
+| Reset minimum, core and lane | chain with margin | 200 ns: 5 lane cycles at 40 MHz and 3 more | the same |
+| ECO: cells moved / added / nets rerouted | 0 / 80 / 317 (from the patch) | 0 / 72 / 267 | not an ECO |
 
 Flat figures come from the project's own scripts (`scripts/`) on both levels'
 sign-off netlists and parasitics. Level figures come from the whole sign-off
@@ -69,8 +78,10 @@ the cells' -40 C (see `doc/integration.rst`).
 RTL freeze: the RTL was frozen at commit 852deff. One change followed, with
 its reason from lint (`doc/spec.rst`, section RTL freeze): the packer's
 per-beam tables padded to the beam counter's range (04ab13b). The logic at
-BEAMS = 4 is unchanged. Release 1.1's change is a patch in `eco/`, applied
-to a copy in the build folder, so `rtl/` stays as frozen.
+BEAMS = 4 is unchanged. Release 1.1's change is a patch in `eco/`, and the
+150 MHz grade's top adds a patch in `grade/` after it, named with its report
+in the specification's RTL freeze section; both apply to copies in the build
+folder, so `rtl/` stays as frozen.
 
 `make ci` passed from a clean clone of 72a8221 with an empty build folder:
 19 of 19 steps in 9 min 5 s on 15 cores.
@@ -79,6 +90,7 @@ to a copy in the build folder, so `rtl/` stays as frozen.
 
 | Release | Commit | Signed off by | Content |
 |---|---|---|---|
+| 1.2 | RELEASE-COMMIT | run 13 | release 1.1 unchanged and signed off again; the 150 MHz grade: partition signed off, top not signed off (bench fault) |
 | 1.1 | 43f3c00 | run 09 | ECO 1 on the routed top: `HUNTS` counts losses of alignment only; reset minimum 200 ns; go-spacing probe |
 | 1.0 | f352001 | run 08 | both levels at BEAMS = 4 |
 
@@ -97,6 +109,23 @@ builds its views from the ECO'd top; `views/` holds its abstracts and
 timing models, and `views/1.0/` release 1.0's top. Make still rebuilds
 release 1.0's databases unchanged (DEF 8fb82855 and fcdd8efd), and
 `make signoff` signs off both tops.
+
+RELEASE-RUN
+
+Open items of the 150 MHz grade in release 1.2:
+
+- The grade's top is not signed off. The locked bench's `workload` run fails
+  at 6.62 ns by its own measurement (above), and with it coverage, mutants,
+  gate-level simulation of that run, power, IR drop and the instant-cycles
+  goal of the top (`signoff/pending`). The grade's 8 cycles an instant are
+  shown only at 7.518 ns on the same RTL.
+- The grade's power and its top's IR drop are estimates: the partitions'
+  sign-off power at 6.62 ns and the top's own cells at an input activity of
+  0.1.
+- Global routing of the grade's top ends with 2,265 tracks of overflow
+  against the adjusted capacity, against 416 in release 1.1; detailed
+  routing, DRC and LVS are clean.
+- The open items of release 1.1 below hold for the same logic in the grade.
 
 Open items of release 1.1, none of which fails a check:
 
@@ -131,7 +160,8 @@ Open items of release 1.1, none of which fails a check:
 | `scripts/` | own checks: floorplan, flat timing, clocks, Gray buses, IR, scan enable, model comparison, CI |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `eco/` | patches of release 1.1's ECO to the RTL, model and bench |
-| `views/` | committed abstracts and timing models of release 1.1, and release 1.0's top in `views/1.0` (generated by `make handoff`) |
+| `grade/` | the 150 MHz grade's own RTL patch of the top |
+| `views/` | committed abstracts and timing models of release 1.1, release 1.0's top in `views/1.0` and the 150 MHz grade in `views/150` (generated by `make handoff`) |
 | `runs/` | run table, run records, layout pictures, recorded figures |
 
 ## Tools
@@ -152,15 +182,24 @@ levels signs the design off.
   (partitions as boxes), the ECO'd top's equivalence with the patched RTL,
   the patched model's tests, the floorplan check, and the failing-input
   tests of the lint gate, the X-check, the go-spacing probe, the HUNTS
-  checks, the ECO's proof and the floorplan check.
+  checks, the ECO's proof and the floorplan check. For the 150 MHz grade it
+  runs the lock, design and bench checks of both levels (the bench at
+  6.62 ns), the partition's flow checks, early sign-off, outline goal and
+  floorplan check, and the top's early sign-off on its synthesized netlist.
 - `make gds LEVEL=larch_bf`: both levels from RTL to GDS.
 - `make eco1`: release 1.1's ECO on the released top, to GDS
   (`make eco1-image` draws its region).
-- `make handoff`: every view of release 1.1 in `build/handoff`.
-- `make signoff`: both levels to GDS, the ECO, the hand-off, then the
-  sign-off command on the partition, the released top and the ECO'd top, and
-  the project's own scripts on the ECO'd top. `SIGNOFF_ARGS=--record` renews
-  `runs/signoff.csv`; `SIGNOFF_ARGS=--release` holds the runs to the release
-  bars.
+- `make handoff`: every view of release 1.1 in `build/handoff`, and of the
+  150 MHz grade in `build/handoff/150`.
+- `make gds LEVEL=larch_bf_150`: the 150 MHz grade of both levels to GDS
+  (build folders `build/larch_lane_150` and `build/larch_bf_150`).
+- `make signoff`: both levels of both grades to GDS, the ECO, the hand-off,
+  then the sign-off command on the partition, the released top, the ECO'd
+  top and the grade's partition and top, and the project's own scripts on the
+  ECO'd top and on the grade's top (`LARCH_GRADE=150`). `SIGNOFF_ARGS` go to
+  release 1.1's runs and `GRADE_SIGNOFF_ARGS` to the grade's (by default the
+  same): `--record` renews `runs/signoff.csv`, `--release` holds the runs to
+  the release bars. Release 1.2 runs `make signoff SIGNOFF_ARGS=--release
+  GRADE_SIGNOFF_ARGS=`, since the grade's top has open items.
 - `make views-commit`: copies the built abstracts and timing models to `views/`.
 - `make gatesim BEAMS=3`: the top's bench on synthesized netlists of that size.
