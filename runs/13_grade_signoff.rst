@@ -25,6 +25,11 @@ the grade top's first whole sign-off run, and both were mended in the flow:
 - Decap fill of run 12, at both levels: DRC and LVS passed with 24,162 decap
   cells in the partition and 19,474 in the top.
 
+Global routing of the grade's top ends with 2,265 tracks of overflow against
+the adjusted capacity (release 1.1: 416), which detailed routing resolves
+with no violation; DRC and LVS are clean. We did not trace the difference
+further.
+
 The grade top's worst setup slack in the flow moved from +0.058 ns (run 11,
 H) to +0.074 ns, and hold from +0.091 ns to +0.034 ns, after the new
 abstract changed the top's placement.
@@ -151,3 +156,4 @@ Unchecked and open
   them at 6.62 ns.
 - The open items of release 1.1 hold for the grade where they concern the
   same logic (mutant survivors, the partition's RTL check).
+- The top's global-routing overflow (above) was not traced.
