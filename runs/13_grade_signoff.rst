@@ -142,7 +142,26 @@ The grade's own scripts on the same layouts (``LARCH_GRADE=150``):
 Release run
 -----------
 
-RELEASE-RUN
+One ``make signoff SIGNOFF_ARGS=--release GRADE_SIGNOFF_ARGS=`` on a clean
+clone of commit 1d3a481, with an empty build folder, rebuilt all five
+configurations from synthesis in 47 min 7 s on 8 threads. Release 1.1's runs
+were held to the release bars; the grade's were not, since its top has open
+items. Every DEF came out as in the working tree: partition 8fb82855,
+released top fcdd8efd, ECO'd top 3a97c90d, the grade's partition d7de39e3
+and top d5af59e2. Every record check passed against runs 09 and 13, and every
+own script passed on both tops with the figures above.
+
+::
+
+   SIGNOFF PASS larch_lane: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS larch_bf: 32 passed; not applicable: frozen, faults
+   SIGNOFF PASS larch_bf_eco1: 33 passed; not applicable: faults
+   SIGNOFF PASS larch_lane_150: 32 passed; not applicable: levels, faults
+   SIGNOFF OPEN larch_bf_150 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: faults
+   PASS  record       14 of 14 items passed
+
+Release 1.2 is commit 1d3a481. ``make ci`` from a clean clone of d7cc14a
+with an empty build folder passed 29 of 29 steps in 11 min 42 s on 7 cores.
 
 Unchecked and open
 ------------------

@@ -83,14 +83,14 @@ BEAMS = 4 is unchanged. Release 1.1's change is a patch in `eco/`, and the
 in the specification's RTL freeze section; both apply to copies in the build
 folder, so `rtl/` stays as frozen.
 
-`make ci` passed from a clean clone of 72a8221 with an empty build folder:
-19 of 19 steps in 9 min 5 s on 15 cores.
+`make ci` passed from a clean clone of d7cc14a with an empty build folder:
+29 of 29 steps in 11 min 42 s on 7 cores.
 
 ## Release
 
 | Release | Commit | Signed off by | Content |
 |---|---|---|---|
-| 1.2 | RELEASE-COMMIT | run 13 | release 1.1 unchanged and signed off again; the 150 MHz grade: partition signed off, top not signed off (bench fault) |
+| 1.2 | 1d3a481 | run 13 | release 1.1 unchanged and signed off again; the 150 MHz grade: partition signed off, top not signed off (bench fault) |
 | 1.1 | 43f3c00 | run 09 | ECO 1 on the routed top: `HUNTS` counts losses of alignment only; reset minimum 200 ns; go-spacing probe |
 | 1.0 | f352001 | run 08 | both levels at BEAMS = 4 |
 
@@ -110,7 +110,15 @@ timing models, and `views/1.0/` release 1.0's top. Make still rebuilds
 release 1.0's databases unchanged (DEF 8fb82855 and fcdd8efd), and
 `make signoff` signs off both tops.
 
-RELEASE-RUN
+Release 1.2 was made on a clean clone of 1d3a481 with an empty build folder:
+one `make signoff SIGNOFF_ARGS=--release GRADE_SIGNOFF_ARGS=` rebuilt all
+five configurations in 47 min 7 s and gave SIGNOFF PASS for `larch_lane`,
+`larch_bf`, `larch_bf_eco1` (all three with `--release`) and `larch_lane_150`,
+and SIGNOFF OPEN for `larch_bf_150`, whose open items are the bench fault's
+alone. Every record check passed against runs 09 and 13, every own script
+passed on both tops, and every DEF was as in the working tree (release 1.1's
+8fb82855, fcdd8efd and 3a97c90d; the grade's d7de39e3 and d5af59e2). Later
+commits change only documents.
 
 Open items of the 150 MHz grade in release 1.2:
 
