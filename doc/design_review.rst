@@ -193,3 +193,63 @@ layout.
        its partition's global placement and its top's synthesized netlist.
      - CI, and ``tests/checks/test_grade_early.sh``, which shows each of the
        three cases failing
+
+Review of the throughput measurement
+------------------------------------
+
+The workload's burst measurement of release 1.2 paused one lane and took it
+that the lane then outran the core, which fails at 6.62 ns. Its replacement
+stops ``core_clk`` while every lane runs, and was reviewed in the same way
+before the bench was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The run strobed the slot right after the burst. The strobe's window
+       takes the instants sent in the 500 ns before it, so it assumes that
+       the head is within about 7.7 instants of the newest instant sent.
+       After a 1.2 us stop the head lags by 18.4 - 0.076k instants at
+       7.518 ns, k releases after the resume, so a strobe 30 to 65 releases
+       after it takes effect 6 to 8 instants below the window, and that
+       block differs from the model.
+     - high
+     - The burst waits until a pair of headers is more than 128 cycles
+       apart, which shows that a go waited for a lane and the backlog has
+       drained, before any slot strobe or register access.
+     - ``workload`` at 7.518 and 6.62 ns, whose next strobe is checked
+       against the model
+   * - T2
+     - Headers arrive more than 24 cycles after a block's 16th go, so a pair
+       measured "after the resume" can hold a go from before the stop, and
+       reads about 128 + c - 4 for a stop c cycles after that go. A pair
+       measured after the backlog has drained at 6.62 ns (about 99
+       releases) follows the lanes and reads about 157.
+     - medium
+     - The stop starts just after a header, while the reader is aligned.
+       Blocks b + 32 to b + 80 after the stopped block b start after the
+       resume, and the last pair ends about 77 releases after it.
+     - ``workload`` at both periods gives exactly 128 cycles;
+       ``tests/checks/test_nine_cycle_combine.sh`` holds the combine to
+       9 cycles and sees 144 and the run fail at both
+   * - T3
+     - "Only a stop past 192 words ends in a hunt" was wrong. A lane in Hold
+       with 53 words gains 14 in a 0.3 us stop, passes 64 and drops its
+       marker, so alignment waits a marker period. A backlog delays weight
+       access beyond the 64-word wait that the specification bounds: at
+       48 words of skew a 3.0 us stop makes an AXI4-Lite write time out in
+       the bench (30 us). A stop past about 4.4 us overflows the earliest
+       lane.
+     - medium
+     - The interface specification, section "A stopped core_clk", states
+       the four consequences and tolerates a stop of up to 1.25 us in Run,
+       which keeps the backlog within the 64-word wait; the integration
+       notes state it.
+     - the workload run (1.2 us in Run) and the lane-reset run (stop with
+       the lane sides held) within the bound

@@ -367,6 +367,15 @@ slave serves one access at a time, so a register access behind it waits as
 well. The AXI4-Lite master therefore needs a long timeout. The bench allows
 30 us (2,000 ``cfg_clk`` cycles).
 
+``core_clk`` may stop while the lanes run, for up to 1.25 us in all until the
+backlog that a stop leaves has drained (16.8 us at 133 MHz, 6.3 us at
+150 MHz). Within that bound no word is lost, the block stays aligned, and the
+64-word wait above holds; slot strobes take effect up to 19 instants late
+while the backlog drains. A longer stop makes the top hunt (past 3.0 us) and
+overflows the earliest lane (past 4.4 us), and a stop while the block aligns
+can delay alignment by a marker period. The interface specification, section
+"A stopped core_clk", gives the figures.
+
 - ``DROPS`` counts blocks dropped because both block buffers were full when
   a block completed (the stream consumer stalled). A write with
   ``wstrb[0]`` set clears it.

@@ -171,6 +171,50 @@ hunt takes no sequence number. The discontinuity bit stays pending until a
 block is stored, so if the first block after a hunt is dropped, the next
 stored block carries it.
 
+A stopped core_clk
+------------------
+
+``core_clk`` may stop, low, while the lanes run: a clock generator that
+pauses, or a test that holds it. The lanes go on writing their buffers at the
+lane rate, 46.08 words (15.36 instants) a microsecond, and nothing on the core
+side moves until the clock runs again. What follows depends on the length of
+the stop and on the reader's state. The figures take the specified 48 words of
+lane skew, so that the earliest lane holds up to 48 + 3 + 2 = 53 words and the
+latest up to 5 in steady traffic.
+
+- **Run (aligned).** A stop of up to 1.25 us is tolerated. The latest lane then
+  holds at most 5 + 1.25 x 46.08 = 63 words, so the backlog stays within the
+  64 words from which the specification bounds the weight-access wait. On
+  resume every buffer holds the next instant, and the core releases one every
+  8 cycles until the backlog has drained: after about 16.8 us at 133 MHz
+  (1.27 Minstant/s of margin) and 6.3 us at 150 MHz (3.39 Minstant/s).
+  Meanwhile a slot strobe takes effect at the head, up to the backlog's
+  length (19.2 instants) behind the newest instant sent, and a weight access
+  waits for the backlog to drain, which the 30 us AXI4-Lite timeout of the
+  bench covers. A second stop before the backlog has drained adds to it, so
+  the bound holds for the stops together.
+- **Longer stops in Run.** Past about 3.0 us the earliest lane holds more than
+  192 words, and the top hunts on resume; past about 4.4 us it reaches 256
+  words, drops words and sets its sticky overflow flag. Between 1.25 and
+  3.0 us the block realigns on nothing, but the backlog delays weight access
+  beyond the wait that the specification bounds: at 3.0 us a write can wait
+  about 36 us at 133 MHz, longer than the bench's timeout.
+- **Hold (aligning).** A lane in Hold drops its marker once it holds more than
+  64 words. The earliest lane holds up to 53, so a stop of about 0.25 us can
+  send it back to Hunt, and alignment then waits for the next marker, one
+  marker period (128 instants, 8.3 us) later. The stream has not started, so
+  no data is lost.
+- **Lane resets.** A lane whose reset is released while ``core_clk`` stands
+  still waits for its read side, and its words up to then are dropped (see
+  the specification's reset section).
+
+The bench keeps to the bound: its workload burst stops ``core_clk`` for 1.2 us
+in Run and waits for the backlog to drain before the next strobe or register
+access, and its lane-reset run stops the clock only while every lane side is
+held in reset or waits for its read side. The stalled-reader part of the
+backpressure run goes past 192 and 256 words on purpose, with the lanes held
+at a set word count, to check the hunt and the overflow flag.
+
 Where requests meet
 -------------------
 

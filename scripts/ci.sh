@@ -39,6 +39,7 @@ step bench_larch_bf signoff_step build/ci/bench_larch_bf.log signoff/larch_bf.to
 step bench_larch_lane signoff_step build/ci/bench_larch_lane.log signoff/larch_lane.toml \
   --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_lane
 step go_spacing_fails tests/checks/test_go_spacing.sh
+step nine_cycle_combine_fails tests/checks/test_nine_cycle_combine.sh
 step eco1_sources make eco1-src
 step bench_larch_bf_eco1 signoff_step build/ci/bench_larch_bf_eco1.log signoff/larch_bf_eco1.toml \
   --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_bf_eco1
@@ -68,6 +69,7 @@ step floorplan_check_fails python3 tests/checks/test_check_floorplan.py build/la
 # The grade's top is release 1.1's RTL with the grade's own patch, and it
 # synthesizes against the views of the grade's routed partition.
 step grade_sources make grade-src
+step nine_cycle_combine_fails_150 tests/checks/test_nine_cycle_combine.sh build/larch_bf_150/src build/larch_bf_eco1/src
 step bench_larch_lane_150 signoff_step build/ci/bench_larch_lane_150.log signoff/larch_lane_150.toml \
   --only lock,design,bench --out build/signoff/ci_larch_lane_150
 step bench_larch_bf_150 signoff_step build/ci/bench_larch_bf_150.log signoff/larch_bf_150.toml \

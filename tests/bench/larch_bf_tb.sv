@@ -1144,6 +1144,31 @@ module larch_bf_tb;
   end
 `endif
 
+`ifdef NINE_CYCLE_PROBE
+  // NINE-CYCLE COMBINE
+  // With +nine_cycles, each release is held off for the one cycle in which
+  // the combine's 8-cycle spacing first allows it, so instants are released
+  // 9 cycles apart. The probe reaches into the design, which the sign-off
+  // bench must not do, so it is built only with NINE_CYCLE_PROBE.
+  bit spacing_before = 1'b1;
+
+  initial begin
+    if ($test$plusargs("nine_cycles")) begin
+      $display("combine held to 9 cycles an instant");
+      forever begin
+        @(posedge core_clk);
+        #(DRIVE_NS);
+        if (dut.u_deskew.spacing_done === 1'b1 && spacing_before !== 1'b1) begin
+          force dut.u_deskew.release_allowed = 1'b0;
+        end else begin
+          release dut.u_deskew.release_allowed;
+        end
+        spacing_before = dut.u_deskew.spacing_done;
+      end
+    end
+  end
+`endif
+
   // AXI4-LITE MASTER
   int write_count = 0;
 
@@ -1914,36 +1939,62 @@ module larch_bf_tb;
   endtask
 
   // WORKLOAD
-  // Lane `latest` stops for 1.2 us after the instant that follows marker m and
-  // then sends at the full lane rate, while the other lanes have more than 50
-  // words buffered. From m + 57 on, the paused lane is ahead of the core by
-  // more than a core cycle, so every buffer holds the next instant and releases
-  // are limited by the core alone. The stream shows each block's release as
-  // its first header: with every spacing at least 8, the longest spacing in a
-  // block is at most (header spacing - 15 * 8).
+  // FIGURE instant_cycles is the core's own release spacing, which shows only
+  // while every elastic buffer already holds the next instant. A lane at its
+  // specified rate sends an instant in 65.1 ns, and the core needs 8 cycles:
+  // 60.14 ns at 7.518 ns and 52.96 ns at 6.62 ns, so in steady traffic the
+  // releases follow the lanes. The burst therefore stops core_clk for 1.2 us
+  // just after a block's header, while the reader is aligned, and every lane
+  // goes on sending at its specified rate: each buffer gains 18.4 instants
+  // (55 words). After the resume the backlog drains by 1 - 60.14 / 65.1 =
+  // 0.076 instant a release at 7.518 ns (about 240 releases) and by
+  // 1 - 52.96 / 65.1 = 0.186 at 6.62 ns (about 99).
+  //
+  // A header comes 24 to about 40 cycles after its block's 16th go, so block
+  // b + 16 may start before the stop, and block b + 32 starts after the
+  // resume. The pairs b + 32 / b + 48 to b + 64 / b + 80 are measured; the last
+  // ends at the go of instant b + 95, about 77 releases after the resume. The
+  // burst then waits for a pair spacing above 128 cycles, which shows that a go
+  // waited for a lane and the backlog has drained, before the next slot strobe
+  // or register access.
+  localparam real BURST_STOP_NS = 1200.0;
+  localparam int DRAIN_BLOCKS = 32;
   int figure = 0;
   int figure_samples = 0;
 
   task automatic figure_burst();
-    int lane;
-    longint m;
+    longint g;
+    longint b;
     longint f;
     longint spacing;
+    longint stopped_at;
     int now_slot;
     int before_slot;
-    lane = latest_lane();
-    m = ((newest_done[lane] + 24) / MARKER_PERIOD + 1) * MARKER_PERIOD;
-    pause_at[lane] = m + 1;
-    pause_len[lane] = 1200.0;
-    pause_skip[lane] = 1'b0;
+    int target;
+    bit drained;
     ready_mode = 0;
-    while (last_block_first < m + 112 && !event_pending) @(posedge core_clk);
-    for (int j = 5; j <= 7; j++) begin
-      f = m + 16 * j;
+    // stop just after a header
+    do begin
+      g = grp_cycle;
+      while (grp_cycle == g) @(posedge core_clk);
+    end while (!aligned || event_pending);
+    stop_core_clock();
+    stopped_at = cycle;
+    $display("%0.1f ns: core_clk stopped for %0.1f ns after the header at cycle %0d", $realtime, BURST_STOP_NS,
+             grp_cycle);
+    wait_ns(BURST_STOP_NS);
+    core_hold = 1'b0;
+    // the stopped block's first instant
+    target = blocks_checked + 1;
+    while (blocks_checked < target && !event_pending) @(posedge core_clk);
+    b = last_block_first;
+    while (last_block_first < b + 80 && !event_pending) @(posedge core_clk);
+    for (int j = 3; j <= 5; j++) begin
+      f = b + 16 * j;
       now_slot = int'((f / 16) % HEADERS);
       before_slot = int'(((f - 16) / 16) % HEADERS);
-      if (hdr_first[now_slot] != f || hdr_first[before_slot] != f - 16) begin
-        `TB_ERROR(("%0.1f ns ERROR workload: blocks at %0d and %0d not both seen", $realtime, f - 16, f))
+      if (hdr_first[now_slot] != f || hdr_first[before_slot] != f - 16 || hdr_cycle[before_slot] <= stopped_at) begin
+        `TB_ERROR(("%0.1f ns ERROR workload: blocks at %0d and %0d not both seen after the resume", $realtime, f - 16, f))
       end else begin
         spacing = hdr_cycle[now_slot] - hdr_cycle[before_slot];
         $display("workload: blocks at %0d and %0d, headers %0d cycles apart", f - 16, f, spacing);
@@ -1954,6 +2005,21 @@ module larch_bf_tb;
         if (int'(spacing) - 120 > figure) figure = int'(spacing) - 120;
         figure_samples++;
       end
+    end
+    // drain back to lane-limited spacing
+    drained = 1'b0;
+    for (int k = 0; k < DRAIN_BLOCKS && !drained && !event_pending; k++) begin
+      wait_blocks(1);
+      f = last_block_first;
+      now_slot = int'((f / 16) % HEADERS);
+      before_slot = int'(((f - 16) / 16) % HEADERS);
+      drained = hdr_first[before_slot] == f - 16 && hdr_cycle[now_slot] - hdr_cycle[before_slot] > 128;
+    end
+    if (!drained) begin
+      `TB_ERROR(("%0.1f ns ERROR workload: backlog not drained %0d blocks after the resume", $realtime, DRAIN_BLOCKS))
+    end else begin
+      $display("%0.1f ns: backlog drained, blocks at %0d and %0d %0d cycles apart", $realtime, f - 16, f,
+               hdr_cycle[now_slot] - hdr_cycle[before_slot]);
     end
   endtask
 
