@@ -3,6 +3,16 @@ read_sdc $::env(SDC)
 
 # Timing-driven, with the clock tree's latency estimated at the ports.
 set density 0.60
+
+# STREAM FIFO
+# In the 150 MHz grade the stream FIFO's entry cells packed under the channel
+# between u_lane0 and u_lane1, and the strip there ran out of horizontal
+# tracks. Three sites of padding on each side of every entry cell spread them
+# out. The FIFO's control logic gets none, because it times from
+# m_axis_tready.
+if {$grade == 150 && $level eq "larch_bf"} {
+  set_placement_padding -instances [get_cells u_stream.g_entry*] -left 3 -right 3
+}
 global_placement -timing_driven -virtual_cts -density $density
 
 # PORT REGISTERS

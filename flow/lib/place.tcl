@@ -71,6 +71,26 @@ dict for {row entries} $beside {
   puts "Place: [llength $entries] port buffers side by side in row [$row getName]"
 }
 
+# PORT NETS HELD
+# In the 150 MHz grade's top, setup repair hung the reset synchronizer's
+# first stage straight on core_rst_n, beside the port's buffer, to meet the
+# reset's max delay. Each port net that meets only its buffer is held
+# from here on.
+if {$grade == 150 && $level eq "larch_bf"} {
+  set held 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET} || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    if {[string match sg13g2_buf_* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+      $net setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "Place: $held port nets held"
+}
+
 repair_design
 
 # SETUP REPAIR
