@@ -8,23 +8,25 @@ larch_bf,exceptions,12
 larch_bf,hold_slack_ns,0.070216
 larch_bf,max_delays_ns,5
 larch_bf,period_ns,7.518
-larch_bf,power_mw,96.4138
+larch_bf,power_mw,97.1695
 larch_bf,setup_slack_ns,0.509996
 larch_bf,synth_cells,7372
 larch_bf,timed_endpoints,10278
 larch_bf,wire_length_um,1.27292e+06
-larch_bf_150,cell_area_um2,217264
+larch_bf_150,bench_instant_cycles,8
+larch_bf_150,cell_area_um2,217552
 larch_bf_150,core_area_um2,4.41216e+06
 larch_bf_150,die_area_um2,4.58672e+06
 larch_bf_150,excepted_endpoints,24
 larch_bf_150,exceptions,12
-larch_bf_150,hold_slack_ns,0.048736
+larch_bf_150,hold_slack_ns,0.102152
 larch_bf_150,max_delays_ns,5
 larch_bf_150,period_ns,6.666
-larch_bf_150,setup_slack_ns,0.261406
+larch_bf_150,power_mw,96.8424
+larch_bf_150,setup_slack_ns,0.215373
 larch_bf_150,synth_cells,7395
 larch_bf_150,timed_endpoints,10283
-larch_bf_150,wire_length_um,1.29626e+06
+larch_bf_150,wire_length_um,1.27527e+06
 larch_bf_eco1,bench_instant_cycles,8
 larch_bf_eco1,cell_area_um2,216227
 larch_bf_eco1,core_area_um2,4.41216e+06
@@ -34,7 +36,7 @@ larch_bf_eco1,exceptions,12
 larch_bf_eco1,hold_slack_ns,0.070934
 larch_bf_eco1,max_delays_ns,5
 larch_bf_eco1,period_ns,7.518
-larch_bf_eco1,power_mw,96.4282
+larch_bf_eco1,power_mw,97.1838
 larch_bf_eco1,setup_slack_ns,0.509831
 larch_bf_eco1,synth_cells,7403
 larch_bf_eco1,timed_endpoints,10283
