@@ -9,7 +9,8 @@ The block is delivered as a routed hard macro at BEAMS = 4. Its top ``larch_bf``
 of the lane partition ``larch_lane`` (``u_lane0`` to ``u_lane3``).
 
 These notes describe release 1.1, and the 150 MHz grade that release 1.2
-adds in a section of its own (150 MHz grade), which is not signed off.
+added, in a section of its own (150 MHz grade). Release 1.3 signs off both
+(run 16).
 Release 1.1's partition is release 1.0's, and its
 top is release 1.0's top with one functional ECO (below). One ``make
 signoff`` gave SIGNOFF PASS for the partition, the released top and the
@@ -50,11 +51,10 @@ Release 1.0's top views stay in ``views/1.0/``.
 The 150 MHz grade runs ``core_clk`` at 6.666 ns and ``cfg_clk`` at
 13.332 ns. It is release 1.1's function, ports and registers, built again
 from synthesis in release 1.1's outline, and drops into release 1.1's place
-in the chip. It is **not signed off**: its partition has SIGNOFF PASS, and its
-top SIGNOFF OPEN, open only on the checks that replay the bench's workload
-run, which cannot pass at this period (``signoff/pending``, run 13). Its
+in the chip. Both levels have SIGNOFF PASS in release 1.3 (run 16). Its
 views are in ``build/handoff/150/`` and ``views/150/``. Figures of the grade
-below are from run 13 (layouts at commit 1d3a481).
+below are from run 16 (layouts at commit d8b8d4e; the partition's is run
+13's, the top's run 15's).
 
 What is the same as release 1.1:
 
@@ -65,25 +65,26 @@ What is the same as release 1.1:
   top: sign-off's frozen check against release 1.1's final DEF passes.
 - The partition's outline, ports and pins, and the four partitions' places.
 - Scan: 14 chains, shifted at 20 MHz, with the same lengths; the scan enable
-  settles within one 50 ns shift cycle (latest arrival 10.476 ns).
+  settles within one 50 ns shift cycle (latest arrival 8.560 ns).
 - Every port budget in nanoseconds, the uncertainties, the lane clocks and
   the 200 ns reset minimum.
 
 What differs:
 
 =================================  ========================  ========================
-Item                               Release 1.1 (run 09)      150 MHz grade (run 13)
+Item                               Release 1.1 (run 09)      150 MHz grade (run 16)
 =================================  ========================  ========================
 ``core_clk`` / ``cfg_clk``         7.518 / 15.036 ns         6.666 / 13.332 ns
 Instants, at most                  16.63 Minstant/s          18.75 Minstant/s
-``core_clk`` insertion, skew       2.507 / 0.448 ns          2.512 / 0.425 ns
+``core_clk`` insertion, skew       2.507 / 0.448 ns          2.490 / 0.402 ns
 (flat, slow)
-``cfg_clk`` insertion, skew        2.329 / 0.064 ns          2.413 / 0.098 ns
-Flat setup / hold, func            +0.317 / +0.053 ns        +0.170 / +0.032 ns
-``m_axis_tready`` setup / hold     +0.317 / +0.190 ns        +0.170 / +0.114 ns
-Deskew loop setup (flat)           +2.175 ns                 +0.480 ns
+``cfg_clk`` insertion, skew        2.329 / 0.064 ns          2.356 / 0.075 ns
+Flat setup / hold, func            +0.317 / +0.053 ns        +0.185 / +0.088 ns
+``m_axis_tready`` setup / hold     +0.317 / +0.190 ns        +0.185 / +0.145 ns
+Deskew loop setup (flat)           +2.175 ns                 +0.800 ns
 Partition deskew port budget       6.4 ns for the top        5.0 ns for the top
-Power, typical                     96.4 mW (sign-off)        101.5 mW (estimate, below)
+Power, typical, workload           97.2 mW (sign-off,        96.8 mW (sign-off)
+                                   run 14's workload)
 Partition power, typical           20.8 mW                   20.8 mW at 6.62 ns
 Fill                               plain fill cells          decap cells where they fit
                                                              (24,162 a partition,
@@ -94,16 +95,18 @@ Timing models                      ``views/``                ``views/150/``
 - Timing models: every Liberty arc of both levels is new. The partition's
   abstract also gives each pin's gate area on every layer, which the top's
   antenna repair needs (run 13). The top's model agrees with flat timing
-  within 37.6 ps (setup, lane data), 34.2 ps (hold) and 23.6 ps (outputs) at
+  within 37.6 ps (setup, lane data), 34.0 ps (hold) and 23.5 ps (outputs) at
   the slow corner.
-- Power: sign-off could not measure the grade's top on the workload (see
-  above). The figure is the partitions' sign-off power at 6.62 ns (20.8 mW
-  each) and the top's own cells at an input activity of 0.1
-  (``scripts/ir_drop.sh``, 18.3 mW), an estimate. Release 1.1's top drew
-  13.2 mW of its own on the workload.
+- Power: sign-off's workload power of the grade's top is 96.8 mW at
+  6.62 ns, the partitions included (20.8 mW each). The partition's figure
+  equals release 1.1's only by chance: its bench run does less work a
+  microsecond at 6.62 ns, which offsets the faster clock (run 14).
 - IR drop: the partition's sign-off gives 0.103%. The top with its partitions
-  gives 0.405% VDD and 0.400% VSS, both levels 0.571% and 0.463%, from the
-  estimated power above.
+  gives 0.341% VDD and 0.370% VSS, both levels 0.506% and 0.433%, from the
+  workload power spread by an estimated distribution (run 16).
+- Placement: the stream FIFO's entry cells are padded in the grade top's
+  global placement, so that they do not pack under the channel between
+  ``u_lane0`` and ``u_lane1`` (run 15).
 - Decap: the kit's decap cells break rule M1.b only where they are placed
   over routed Metal1; the router's filler placement keeps them clear, and
   DRC and LVS pass at both levels (run 12).

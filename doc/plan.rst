@@ -44,6 +44,17 @@ At BEAMS = 3 and 5 the last MAC serves one beam and is busy only 4 cycles an
 instant. The budget therefore stays 8 cycles at every BEAMS value. The stream
 load follows BEAMS x 10 / 16 words an instant, 22% at 3 beams and 36% at 5.
 
+The 8-cycle spacing shows only while every elastic buffer already holds the
+next instant: in steady traffic the releases follow the lanes (65.1 ns an
+instant), and the core waits. The bench's workload run measures it by
+stopping ``core_clk`` for 1.2 us while every lane runs at its specified rate,
+which leaves 18.4 instants in each buffer. The backlog drains by
+1 - 60.14 / 65.1 = 0.076 instant a release at 7.518 ns and by
+1 - 52.96 / 65.1 = 0.186 at the 150 MHz grade's 6.62 ns, so it lasts about
+240 and 99 releases; the run measures three pairs of headers within the
+first 80 releases after the resume, and lets the backlog drain before its
+next slot strobe. The interface specification bounds such a stop.
+
 Partitions and sizes
 --------------------
 

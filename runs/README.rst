@@ -219,3 +219,33 @@ paths or report lines, the cause and what followed.
      - 2,265 (global)
      - 0 (deck)
      - 217,264
+   * - `14 throughput measurement at any grade <14_burst.rst>`_
+     - 78b496d
+     - larch_bf, larch_bf_eco1 (bench groups)
+     - sign-off bench, power, coverage, mutants: PASS
+     - +0.510 (unchanged)
+     - 0
+     - +0.071 (unchanged)
+     - 416 (unchanged)
+     - 0 (unchanged)
+     - 216,033 (unchanged)
+   * - `15 grade top: strip overflow <15_strip_overflow.rst>`_
+     - d8b8d4e
+     - larch_bf_150
+     - make signoff --record: PASS
+     - +0.215
+     - 0
+     - +0.102
+     - 490 (global)
+     - 0 (deck)
+     - 217,552
+   * - `16 release 1.3 <16_release_13.rst>`_
+     - d8b8d4e
+     - all five configurations
+     - clean-clone make signoff, --release: PASS
+     - +0.088 / +0.510 / +0.510 / +0.309 / +0.215
+     - 0
+     - +0.059 / +0.070 / +0.071 / +0.095 / +0.102
+     - as runs 09, 13 and 15
+     - 0 (deck)
+     - as runs 09, 13 and 15

@@ -13,47 +13,49 @@ The top (`larch_bf`) adds the partial sums, normalizes the four beams and sends
 
 ## Status
 
-Release 1.1 (133 MHz) is **signed off** (run 09). Release 1.2 adds the
-**150 MHz grade**, which is **not signed off**: its partition `larch_lane_150`
-has SIGNOFF PASS, and its top `larch_bf_150` ends SIGNOFF OPEN. Every check
-of the grade's top passes but those that replay the locked bench's `workload`
-run. That run's burst measurement assumes that a paused lane, sending at the
-full lane rate of one instant in 60 ns, outruns the core; at 6.62 ns the core
-needs only 52.96 ns an instant, so the run measures 145 cycles for 16
-instants where it expects 128. The same run on the grade's RTL at 7.518 ns
-measures 128. The bench is locked, so the fault is listed in
-`signoff/pending` with the checks that replay the run: bench, coverage,
-mutants, gate-level simulation of that run, power, IR drop and the
-instant-cycles goal (run 13). The grade's timing, layout, DRC, LVS, antenna,
-drop-in (`frozen`) and every other check pass, and every own script passes on
-its top.
+Release 1.3 (commit d8b8d4e, run 16) is **signed off** at both grades: one
+`make signoff` with `--release` on a clean clone gave SIGNOFF PASS for
+release 1.1's partition, released top and ECO'd top (133 MHz) and for the
+150 MHz grade's partition `larch_lane_150` and top `larch_bf_150`, and every
+own script passed on both tops. `signoff/pending` is empty.
+
+Release 1.3 changes the top bench's workload run, whose burst measurement
+could not pass at the grade's period: it now stops `core_clk` for 1.2 us
+while every lane runs, so that every elastic buffer holds a backlog, and
+measures the core's own spacing, 128 cycles for 16 instants at both 7.518 and
+6.62 ns; a combine held to 9 cycles fails it at both (run 14). The interface
+specification now bounds a stopped `core_clk` (section "A stopped
+core_clk"). The grade's top is laid out again with the stream FIFO's entry
+cells padded in placement, which took its global-route overflow from 2,265
+to 490 tracks (run 15).
 
 The 150 MHz grade is release 1.1's logic built again by the same flow with
 `GRADE=150`, in release 1.1's outline and pins (a drop-in for it), with one
 function-neutral RTL patch of its top (`grade/larch_bf_150`, run 11) and
-decap cells in the fill (run 12). Release 1.1's databases rebuild unchanged.
+decap cells in the fill (run 12), and the placement fixes of its top in
+run 15. Release 1.1's databases rebuild unchanged.
 
-| Target (requirements) | Limit | 133 MHz, release 1.1 (run 09) | 150 MHz grade (run 13) |
+| Target (requirements) | Limit | 133 MHz, release 1.1 (run 09; power run 14) | 150 MHz grade (run 16, release 1.3) |
 |---|---|---|---|
-| Instant spacing, throughput (`FIGURE instant_cycles`) | 8 cycles, 15.36 Msps | 8 cycles, 16.6 Msps | not measured at 6.62 ns (bench fault); 8 cycles at 7.518 ns; 18.75 Msps by design |
+| Instant spacing, throughput (`FIGURE instant_cycles`) | 8 cycles, 15.36 Msps | 8 cycles, 16.6 Msps | 8 cycles at 6.62 ns, 18.75 Msps |
 | Lane skew aligned in simulation | 48 lane words | 48 words, bench run `deskew` | 48 words, bench run `deskew` at 6.62 ns |
-| core_clk setup, slow, func | 7.518 / 6.666 ns | partition +0.088 ns, top +0.510 ns, flat +0.317 ns | partition +0.309 ns, top +0.261 ns, flat +0.170 ns |
-| cfg_clk setup, slow (15.036 / 13.332 ns) | 0 ns | AXI4-Lite ports +4.114 ns in, +4.451 ns out (flat) | +2.539 ns in, +2.815 ns out (flat) |
-| Hold, fast, func | 0 ns | partition +0.059 ns, top +0.071 ns, flat +0.053 ns | partition +0.095 ns, top +0.049 ns, flat +0.032 ns |
-| Shift mode (20 MHz) setup / hold | 0 ns | flat +3.992 / +0.053 ns | flat +4.175 / +0.032 ns |
-| Deskew loop u_lane3 to u_lane0 (flat) | one core cycle | +2.175 ns setup | +0.480 ns setup |
-| Lane data and K at the pins | valid 1.0 to 8.0 ns after lane_clk | setup +10.938 ns, hold +0.859 ns (flat) | setup +11.000 ns, hold +0.835 ns (flat) |
-| m_axis_tdata/tvalid/tlast output delay | 3.4 ns | setup +1.757 ns, hold +0.168 ns (flat) | setup +2.060 ns, hold +0.162 ns (flat) |
-| m_axis_tready input delay | 4.1 ns | setup +0.317 ns, hold +0.190 ns (flat) | setup +0.170 ns, hold +0.114 ns (flat) |
-| slot_strobe, slot_beam_set input delay | 3.8 ns | setup +2.070 ns, hold +0.204 ns (flat) | setup +1.202 ns, hold +0.209 ns (flat) |
-| s_axil_* input / output delay | 8.3 ns | +4.114 / +4.451 ns setup, +0.168 / +0.185 ns hold (flat) | +2.539 / +2.815 ns setup, +0.177 / +0.197 ns hold (flat) |
+| core_clk setup, slow, func | 7.518 / 6.666 ns | partition +0.088 ns, top +0.510 ns, flat +0.317 ns | partition +0.309 ns, top +0.215 ns, flat +0.185 ns |
+| cfg_clk setup, slow (15.036 / 13.332 ns) | 0 ns | AXI4-Lite ports +4.114 ns in, +4.451 ns out (flat) | +2.524 ns in, +2.891 ns out (flat) |
+| Hold, fast, func | 0 ns | partition +0.059 ns, top +0.071 ns, flat +0.053 ns | partition +0.095 ns, top +0.102 ns, flat +0.088 ns |
+| Shift mode (20 MHz) setup / hold | 0 ns | flat +3.992 / +0.053 ns | flat +4.175 / +0.088 ns |
+| Deskew loop u_lane3 to u_lane0 (flat) | one core cycle | +2.175 ns setup | +0.800 ns setup |
+| Lane data and K at the pins | valid 1.0 to 8.0 ns after lane_clk | setup +10.938 ns, hold +0.859 ns (flat) | setup +10.972 ns, hold +0.795 ns (flat) |
+| m_axis_tdata/tvalid/tlast output delay | 3.4 ns | setup +1.757 ns, hold +0.168 ns (flat) | setup +1.981 ns, hold +0.233 ns (flat) |
+| m_axis_tready input delay | 4.1 ns | setup +0.317 ns, hold +0.190 ns (flat) | setup +0.185 ns, hold +0.145 ns (flat) |
+| slot_strobe, slot_beam_set input delay | 3.8 ns | setup +2.070 ns, hold +0.204 ns (flat) | setup +1.241 ns, hold +0.197 ns (flat) |
+| s_axil_* input / output delay | 8.3 ns | +4.114 / +4.451 ns setup, +0.168 / +0.185 ns hold (flat) | +2.524 / +2.891 ns setup, +0.193 / +0.160 ns hold (flat) |
 | Uncertainty core_clk, lane_clk | 0.25 / 0.05 ns, 0.6 / 0.05 ns | as specified in both modes' constraints | as specified in both modes' constraints |
-| core_clk insertion, skew (flat, slow) | 5.1 ns, 0.8 ns | 2.507 ns, 0.448 ns | 2.512 ns, 0.425 ns |
-| lane_clk insertion, skew (flat, slow) | 4.6 ns, 0.5 ns | 0.678 ns, 0.203 ns | 0.729 ns, 0.206 ns |
-| Gray buses, every bit, spread (own script) | 5.0 ns, 1.0 ns | 2.841 ns, 0.061 ns (slow) | 2.800 ns, 0.052 ns (slow) |
+| core_clk insertion, skew (flat, slow) | 5.1 ns, 0.8 ns | 2.507 ns, 0.448 ns | 2.490 ns, 0.402 ns |
+| lane_clk insertion, skew (flat, slow) | 4.6 ns, 0.5 ns | 0.678 ns, 0.203 ns | 0.728 ns, 0.206 ns |
+| Gray buses, every bit, spread (own script) | 5.0 ns, 1.0 ns | 2.841 ns, 0.061 ns (slow) | 2.829 ns, 0.052 ns (slow) |
 | Static IR, partition (sign-off) | 2.0% of the 3% | 0.075% / 0.072% | 0.103% |
-| Static IR, top with partitions, VDD / VSS (own, estimate) | 1.0% of the 3% | 0.302% / 0.307% | 0.405% / 0.400% (top's own power estimated, input activity 0.1) |
-| Static IR, both levels, VDD / VSS (own, estimate) | 3.0% per rail | 0.402% / 0.377% | 0.571% / 0.463% |
+| Static IR, top with partitions, VDD / VSS (own, estimate) | 1.0% of the 3% | 0.302% / 0.307% (0.319% / 0.324% with run 14's power) | 0.341% / 0.370% |
+| Static IR, both levels, VDD / VSS (own, estimate) | 3.0% per rail | 0.402% / 0.377% (0.419% / 0.394%) | 0.506% / 0.433% |
 | Starting utilization, partition / top strip | 52% | 51.9% / 51.1% (release 1.0's outline, scan twins counted) | 51.6% / 51.0% in the same outline |
 | Channels between partitions | 40 um at most | 39.84 um | 39.84 um |
 | Die, outline | about 2 : 1 | 3,059.04 x 1,499.40 um (goal 4,590,000 um2) | the same; pins, pin order and TopMetal2 straps frozen against release 1.1 |
@@ -62,9 +64,9 @@ decap cells in the fill (run 12). Release 1.1's databases rebuild unchanged.
 | SRAMs | 15 | 15 | 15 |
 | Routing layers | Metal1 to Metal5 | Metal1 to Metal5; grids on Metal5, TopMetal1, TopMetal2 | the same |
 | DRC, LVS, router, antenna | 0 | 0 at both levels and on the ECO'd top | 0 at both levels |
-| Line, branch coverage | 90% | partition 99.6%, 96.1%; top 99.5%, 98.8% | partition 99.6%, 96.1%; top not measured (bench fault) |
-| Mutants caught, all / control | 85%, 70% | partition 30/30, 19/20; top 27/30, 18/20 | partition 30/30, 19/20; top not measured (bench fault) |
-| Power, typical, workload | none | 20.8 mW a partition, 96.4 mW the block | 20.8 mW a partition at 6.62 ns; block 101.5 mW (estimate) |
+| Line, branch coverage | 90% | partition 99.6%, 96.1%; top 99.5%, 98.8% | partition 99.6%, 96.1%; top 99.5%, 98.8% |
+| Mutants caught, all / control | 85%, 70% | partition 30/30, 19/20; top 27/30, 18/20 | partition 30/30, 19/20; top 27/30, 18/20 |
+| Power, typical, workload | none | 20.8 mW a partition, 96.4 mW the block (97.2 mW with run 14's workload) | 20.8 mW a partition at 6.62 ns; 96.8 mW the block |
 | Reset minimum, core and lane | chain with margin | 200 ns: 5 lane cycles at 40 MHz and 3 more | the same |
 | ECO: cells moved / added / nets rerouted | 0 / 80 / 317 (from the patch) | 0 / 72 / 267 | not an ECO |
 
@@ -83,13 +85,15 @@ BEAMS = 4 is unchanged. Release 1.1's change is a patch in `eco/`, and the
 in the specification's RTL freeze section; both apply to copies in the build
 folder, so `rtl/` stays as frozen.
 
-`make ci` passed from a clean clone of d7cc14a with an empty build folder:
-29 of 29 steps in 11 min 42 s on 7 cores.
+`make ci` passed from a clean clone of d8b8d4e with an empty build folder
+and an empty HOME: 31 of 31 steps in 17 min 27 s on 7 cores, beside the
+release run on the other 8.
 
 ## Release
 
 | Release | Commit | Signed off by | Content |
 |---|---|---|---|
+| 1.3 | d8b8d4e | run 16 | both grades signed off: the workload's burst measurement at any grade (run 14); the grade top's strip overflow mended (run 15) |
 | 1.2 | 1d3a481 | run 13 | release 1.1 unchanged and signed off again; the 150 MHz grade: partition signed off, top not signed off (bench fault) |
 | 1.1 | 43f3c00 | run 09 | ECO 1 on the routed top: `HUNTS` counts losses of alignment only; reset minimum 200 ns; go-spacing probe |
 | 1.0 | f352001 | run 08 | both levels at BEAMS = 4 |
@@ -120,19 +124,25 @@ passed on both tops, and every DEF was as in the working tree (release 1.1's
 8fb82855, fcdd8efd and 3a97c90d; the grade's d7de39e3 and d5af59e2). Later
 commits change only documents.
 
-Open items of the 150 MHz grade in release 1.2:
+Release 1.3 was made on a clean clone of d8b8d4e with an empty build folder:
+one `make signoff SIGNOFF_ARGS=--release GRADE_SIGNOFF_ARGS=--release`
+rebuilt all five configurations in 55 min 7 s and gave SIGNOFF PASS for each,
+with every record check passing (16 of 16) and every own script passing on
+both tops (run 16). The DEFs were those of the working tree: release 1.1's
+8fb82855, fcdd8efd and 3a97c90d, the grade's partition d7de39e3 and its top
+9829e281. Later commits change only documents.
 
-- The grade's top is not signed off. The locked bench's `workload` run fails
-  at 6.62 ns by its own measurement (above), and with it coverage, mutants,
-  gate-level simulation of that run, power, IR drop and the instant-cycles
-  goal of the top (`signoff/pending`). The grade's 8 cycles an instant are
-  shown only at 7.518 ns on the same RTL.
-- The grade's power and its top's IR drop are estimates: the partitions'
-  sign-off power at 6.62 ns and the top's own cells at an input activity of
-  0.1.
-- Global routing of the grade's top ends with 2,265 tracks of overflow
-  against the adjusted capacity, against 416 in release 1.1; detailed
-  routing, DRC and LVS are clean.
+Open items of the 150 MHz grade, none of which fails a check:
+
+- Global routing of the grade's top still ends with 490 tracks of overflow,
+  all in the logic strip over the block buffers and at the stream
+  registers, where the frozen outline leaves the strip near its horizontal
+  capacity; detailed routing resolves them with no violation. Their size
+  follows the placer's draw (159 to 838 over six draws, run 15).
+- The partition's power (20.8 mW at both grades) comes from the partition
+  bench's `protocol` run, whose work per microsecond differs with the period
+  (9.70 against 10.50 instants a microsecond); at equal work the grade's
+  partition would draw about 22 mW, an estimate (run 14).
 - The open items of release 1.1 below hold for the same logic in the grade.
 
 Open items of release 1.1, none of which fails a check:
@@ -152,7 +162,8 @@ Open items of release 1.1, none of which fails a check:
   171 nets that it changed; routing only the changed nets left violations.
 - At BEAMS 3 and 5 only the synthesized netlists were simulated (all 12 bench
   runs pass); no layout or sign-off was run at those sizes.
-- The top's IR figures with the partitions are estimates.
+- The top's IR figures with the partitions are estimates: the workload
+  power is measured, but its spread over each level's area is estimated.
 
 ## Layout of the repository
 
@@ -190,7 +201,8 @@ levels signs the design off.
   (partitions as boxes), the ECO'd top's equivalence with the patched RTL,
   the patched model's tests, the floorplan check, and the failing-input
   tests of the lint gate, the X-check, the go-spacing probe, the HUNTS
-  checks, the ECO's proof and the floorplan check. For the 150 MHz grade it
+  checks, the ECO's proof, the floorplan check and the workload's throughput
+  measurement (a combine held to 9 cycles fails it at both grades' periods). For the 150 MHz grade it
   runs the lock, design and bench checks of both levels (the bench at
   6.62 ns), the partition's flow checks, early sign-off, outline goal and
   floorplan check, and the top's early sign-off on its synthesized netlist.
@@ -207,7 +219,7 @@ levels signs the design off.
   ECO'd top and on the grade's top (`LARCH_GRADE=150`). `SIGNOFF_ARGS` go to
   release 1.1's runs and `GRADE_SIGNOFF_ARGS` to the grade's (by default the
   same): `--record` renews `runs/signoff.csv`, `--release` holds the runs to
-  the release bars. Release 1.2 runs `make signoff SIGNOFF_ARGS=--release
-  GRADE_SIGNOFF_ARGS=`, since the grade's top has open items.
+  the release bars. Release 1.3 runs `make signoff SIGNOFF_ARGS=--release
+  GRADE_SIGNOFF_ARGS=--release`.
 - `make views-commit`: copies the built abstracts and timing models to `views/`.
 - `make gatesim BEAMS=3`: the top's bench on synthesized netlists of that size.
