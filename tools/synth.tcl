@@ -68,6 +68,14 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
 read_rtl -top $level {*}$boxes $::env(RTL_FILES)
 read_sdc -read_dir $::env(SDC_DIR) $::env(SDC)
 
+# REVISION CELLS
+# A spared base's revision module keeps its tie and buffer cells as
+# instantiated, so that a later revision moves only jumpers.
+set revision [get_cells -quiet -hierarchical u_revision]
+if {[llength $revision]} {
+  set_dont_touch $revision
+}
+
 # SPEED GRADE
 # The port budgets count from the registers' mean clock arrival, which the
 # estimate only matches with no tree depth added at the ports. The 150 MHz
