@@ -14,9 +14,19 @@ LEVELS    := larch_lane larch_bf
 # with its own constraints; GRADE reaches the layout scripts, which keep the
 # 133 MHz grade's outline and pins for it.
 GRADE_LEVELS := larch_lane_150 larch_bf_150
-BUILDS       := $(LEVELS) $(GRADE_LEVELS)
 $(foreach level,$(LEVELS),$(eval BASE_$(level) := $(level))$(eval GRADE_$(level) := 133))
 $(foreach level,$(LEVELS),$(eval BASE_$(level)_150 := $(level))$(eval GRADE_$(level)_150 := 150))
+
+# SPARED BASE
+# Release 1.4's top is built again from release 1.1's logic, with spare
+# groups and metal-programmable revision cells (spare.mk), in its own build
+# folder, at 133 MHz and with release 1.1's constraints.
+SPARE        := larch_bf_spare
+BASE_$(SPARE)  := larch_bf
+GRADE_$(SPARE) := 133
+SPARES_$(SPARE) := 1
+SDC_NAME_$(SPARE) := larch_bf
+BUILDS       := $(LEVELS) $(GRADE_LEVELS) $(SPARE)
 
 include tools/tools.mk
 
@@ -54,14 +64,20 @@ GRADE_SRC          := $(BUILD)/larch_bf_150/src
 GRADE_PATCHES      := $(sort $(wildcard grade/larch_bf_150/*.patch))
 RTL_larch_lane_150 := $(RTL_larch_lane)
 RTL_larch_bf_150   := $(addprefix $(GRADE_SRC)/,$(RTL_larch_bf))
+# The base's sources are ECO 1's with the base's own patch, which adds the
+# revision module.
+SPARE_SRC          := $(BUILD)/$(SPARE)/src
+RTL_$(SPARE)       := $(addprefix $(SPARE_SRC)/,$(RTL_larch_bf)) $(SPARE_SRC)/rtl/top/larch_revision.sv
 CLOCKS_larch_lane := core_clk lane_clk
 CLOCKS_larch_bf   := core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3
 CLOCKS_larch_lane_150 := $(CLOCKS_larch_lane)
 CLOCKS_larch_bf_150   := $(CLOCKS_larch_bf)
+CLOCKS_$(SPARE)       := $(CLOCKS_larch_bf)
 PARTITIONS_larch_lane :=
 PARTITIONS_larch_bf   := larch_lane
 PARTITIONS_larch_lane_150 :=
 PARTITIONS_larch_bf_150   := larch_lane
+PARTITIONS_$(SPARE)       := larch_lane
 
 # Each grade's partition writes its views into its own build folder, and
 # that grade's top reads them there.
@@ -70,6 +86,7 @@ VIEWS_DIR_larch_lane     := $(VIEWS_DIR)
 VIEWS_DIR_larch_bf       := $(VIEWS_DIR)
 VIEWS_DIR_larch_lane_150 := $(BUILD)/larch_lane_150/views
 VIEWS_DIR_larch_bf_150   := $(BUILD)/larch_lane_150/views
+VIEWS_DIR_$(SPARE)       := $(VIEWS_DIR)
 
 # CONTENT STAMPS
 # $(call stamp,FILE,INPUTS,WORDS) writes the hash of the inputs' contents and
@@ -88,6 +105,7 @@ PARTITION_GDS_larch_lane :=
 PARTITION_GDS_larch_bf   := $(BUILD)/larch_lane/final.gds
 PARTITION_GDS_larch_lane_150 :=
 PARTITION_GDS_larch_bf_150   := $(BUILD)/larch_lane_150/final.gds
+PARTITION_GDS_$(SPARE)       := $(BUILD)/larch_lane/final.gds
 
 # $(call merge_gds,SCRIPT,LOG): the GDS of a level from its DEF and the
 # layouts of its cells, SRAMs and partitions, in KLayout.
@@ -95,8 +113,8 @@ merge_gds = taskset -c $(CPUS) klayout -zz -r $1 > $2 2>&1 || { tail -20 $2; exi
 
 # $(call layout_env,BUILD NAME,INPUT_DB)
 layout_env = LEVEL=$(BASE_$1) GRADE=$(GRADE_$1) FLOW_DIR=flow BUILD_DIR=$(BUILD)/$1 THREADS=$(THREADS) \
-  NETLIST=$(BUILD)/$1/synth.v SDC=constraints/$1.$(MODE).sdc VIEWS_DIR=$(VIEWS_DIR_$1) PINS_DEF=$(PINS_$1) \
-  FLOW_HOME=$(FLOW_HOME) INPUT_DB=$2
+  NETLIST=$(BUILD)/$1/synth.v SDC=constraints/$(or $(SDC_NAME_$1),$1).$(MODE).sdc VIEWS_DIR=$(VIEWS_DIR_$1) PINS_DEF=$(PINS_$1) \
+  SPARES=$(SPARES_$1) FLOW_HOME=$(FLOW_HOME) INPUT_DB=$2
 
 # LEVEL RULES
 # Stages: synthesis, 2 floorplan, 3 scan swap, 4 power grid, 5 global
@@ -114,7 +132,7 @@ $$(B_$1)/synth.stamp: FORCE | $$(PARTITION_VIEWS_$1) $(RTL_PACKAGE) $$(RTL_$1)
 
 $$(B_$1)/synth.v: $$(B_$1)/synth.stamp
 	@mkdir -p $$(B_$1)/synth $$(B_$1)/logs
-	LEVEL=$(BASE_$1) GRADE=$(GRADE_$1) RTL_FILES="$$(RTL_$1)" SDC=constraints/$1.$(MODE).sdc SDC_DIR=/opt/signoff \
+	LEVEL=$(BASE_$1) GRADE=$(GRADE_$1) RTL_FILES="$$(RTL_$1)" SDC=constraints/$(or $(SDC_NAME_$1),$1).$(MODE).sdc SDC_DIR=/opt/signoff \
 	  FLOW_HOME=$(FLOW_HOME) PARTITIONS="$$(PARTITIONS_$1)" PARTITION_LIBS="$$(filter %_slow.lib,$$(PARTITION_VIEWS_$1))" OUT_DIR=$$(B_$1)/synth THREADS=$(THREADS) \
 	  $$(call synthesize,$$(B_$1)/logs/1_synth.log)
 	cp $$(B_$1)/synth/$(BASE_$1).v $$@
@@ -144,7 +162,7 @@ $$(B_$1)/4_pdn.odb: $$(B_$1)/4_pdn.stamp
 	$$(call layout_env,$1,$$(B_$1)/3_scan.odb) $$(call lay_out,flow/lib/pdn.tcl,$$(B_$1)/logs/4_pdn.log)
 
 $$(B_$1)/5_global_place.stamp: FORCE | $$(B_$1)/4_pdn.odb
-	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/global_place.tcl $$(B_$1)/4_pdn.stamp,)
+	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/spares.tcl $$(B_$1)/4_pdn.stamp,)
 
 $$(B_$1)/5_global_place.odb: $$(B_$1)/5_global_place.stamp
 	$$(call layout_env,$1,$$(B_$1)/4_pdn.odb) $$(call lay_out,flow/lib/global_place.tcl,$$(B_$1)/logs/5_global_place.log)
@@ -171,13 +189,13 @@ $$(B_$1)/7_cts.odb: $$(B_$1)/7_cts.stamp
 	$$(call layout_env,$1,$$(B_$1)/6_place.odb) $$(call lay_out,flow/lib/cts.tcl,$$(B_$1)/logs/7_cts.log)
 
 $$(B_$1)/8_global_route.stamp: FORCE | $$(B_$1)/7_cts.odb
-	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/global_route.tcl $$(B_$1)/7_cts.stamp,)
+	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/global_route.tcl flow/lib/spares.tcl $$(B_$1)/7_cts.stamp,)
 
 $$(B_$1)/8_global_route.odb: $$(B_$1)/8_global_route.stamp
 	$$(call layout_env,$1,$$(B_$1)/7_cts.odb) $$(call lay_out,flow/lib/global_route.tcl,$$(B_$1)/logs/8_global_route.log)
 
 $$(B_$1)/9_route.stamp: FORCE | $$(B_$1)/8_global_route.odb
-	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/route.tcl $$(B_$1)/8_global_route.stamp,)
+	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/route.tcl flow/lib/spares.tcl $$(B_$1)/8_global_route.stamp,)
 
 $$(B_$1)/9_route.odb: $$(B_$1)/9_route.stamp
 	$$(call layout_env,$1,$$(B_$1)/8_global_route.odb) $$(call lay_out,flow/lib/route.tcl,$$(B_$1)/logs/9_route.log)
@@ -236,6 +254,7 @@ endef
 # 1.1's floorplan of that level has it.
 PINS_larch_lane_150 := $(BUILD)/larch_lane/2_floorplan.def
 PINS_larch_bf_150   := $(BUILD)/larch_bf/2_floorplan.def
+PINS_$(SPARE)       := $(BUILD)/larch_bf/2_floorplan.def
 
 $(foreach build,$(BUILDS),$(eval $(call level_rules,$(build))))
 
@@ -285,6 +304,7 @@ image_routed: runs/$(LEVEL)_routed.png
 equivalence: $(BUILD)/$(LEVEL)/equivalence.pass
 
 include eco.mk
+include spare.mk
 
 # SOURCES OF THE 150 MHZ GRADE'S TOP
 # A copy of ECO 1's patched RTL with the grade's own patch applied.
@@ -316,16 +336,20 @@ grade-src: $(GRADE_SRC)/applied
 # renews runs/signoff.csv, --release holds a run to the release bars).
 SIGNOFF_CONFIGS       ?= larch_lane larch_bf $(ECO)
 GRADE_SIGNOFF_CONFIGS ?= larch_lane_150 larch_bf_150
+SPARE_SIGNOFF_CONFIGS ?= $(SPARE) $(ECO2)
 GRADE_SIGNOFF_ARGS    ?= $(SIGNOFF_ARGS)
 SIGNOFF_SCRIPTS ?= scripts/flat_timing.sh scripts/clock_tree.sh scripts/gray_buses.sh scripts/utilization.sh \
   scripts/ir_drop.sh scripts/scan_enable.sh scripts/compare_model.sh tools/scan_shift.sh tools/xcheck.sh
-signoff: $(foreach build,$(BUILDS),$(BUILD)/$(build)/final.gds) $(B_ECO)/final.gds $(VIEWS) $(VIEWS_150) handoff
+signoff: $(foreach build,$(BUILDS),$(BUILD)/$(build)/final.gds) $(B_ECO)/final.gds $(B_ECO2)/final.gds $(VIEWS) $(VIEWS_150) handoff
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  taskset -c $(CPUS) signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff/$$config.toml"; \
 	done; \
 	for config in $(GRADE_SIGNOFF_CONFIGS); do \
 	  taskset -c $(CPUS) signoff run signoff/$$config.toml -j $(THREADS) $(GRADE_SIGNOFF_ARGS) || failed="$$failed signoff/$$config.toml"; \
+	done; \
+	for config in $(SPARE_SIGNOFF_CONFIGS); do \
+	  taskset -c $(CPUS) signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff/$$config.toml"; \
 	done; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  LARCH_TOP=$(ECO) LARCH_SOURCES=$(ECO_SRC) $$script || failed="$$failed $$script"; \
@@ -334,6 +358,13 @@ signoff: $(foreach build,$(BUILDS),$(BUILD)/$(build)/final.gds) $(B_ECO)/final.g
 	  LARCH_GRADE=150 LARCH_TOP=larch_bf_150 LARCH_LANE=larch_lane_150 LARCH_SOURCES=$(GRADE_SRC) $$script \
 	    || failed="$$failed $$script(150)"; \
 	done; \
+	for top in $(SPARE) $(ECO2); do \
+	  for script in $(SIGNOFF_SCRIPTS); do \
+	    LARCH_TOP=$$top LARCH_SOURCES=$(BUILD)/$$top/src $$script || failed="$$failed $$script($$top)"; \
+	  done; \
+	done; \
+	python3 scripts/spare_check.py --def $(BUILD)/$(SPARE)/final.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  $(SPARE_LEFS) --report $(BUILD)/$(SPARE)/reports/spare_check.rpt > /dev/null || failed="$$failed scripts/spare_check.py"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # The top's bench on the synthesized netlists of both levels, at the

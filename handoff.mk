@@ -39,6 +39,8 @@ endef
 $(eval $(call top_views_rules,larch_bf,larch_bf))
 $(eval $(call top_views_rules,$(ECO),larch_bf))
 $(eval $(call top_views_rules,larch_bf_150,larch_bf_150))
+$(eval $(call top_views_rules,$(SPARE),larch_bf))
+$(eval $(call top_views_rules,$(ECO2),larch_bf))
 
 # LEVEL VIEWS
 # $(call handoff_rules,LEVEL,BUILD NAME,VIEWS FOLDER,VIEW SCRIPT,HAND-OFF FOLDER,SETTINGS).
@@ -79,6 +81,8 @@ $(eval $(call handoff_rules,larch_bf,$(ECO),$(BUILD)/$(ECO)/views,flow/lib/top_v
 $(eval $(call handoff_rules,larch_bf,larch_bf,$(BUILD)/larch_bf/views,flow/lib/top_views.tcl,$(HANDOFF_DIR)/1.0,larch_bf))
 $(eval $(call handoff_rules,larch_lane,larch_lane_150,$(VIEWS_DIR_larch_lane_150),flow/lib/views.tcl,$(HANDOFF_DIR)/150,larch_lane_150))
 $(eval $(call handoff_rules,larch_bf,larch_bf_150,$(BUILD)/larch_bf_150/views,flow/lib/top_views.tcl,$(HANDOFF_DIR)/150,larch_bf_150))
+$(eval $(call handoff_rules,larch_bf,$(SPARE),$(BUILD)/$(SPARE)/views,flow/lib/top_views.tcl,$(HANDOFF_DIR)/spare,larch_bf))
+$(eval $(call handoff_rules,larch_bf,$(ECO2),$(BUILD)/$(ECO2)/views,flow/lib/top_views.tcl,$(HANDOFF_DIR)/eco2,larch_bf))
 
 # GRAY-BUS REPORTS
 $(HANDOFF_DIR)/gray_buses.rpt: $(BUILD)/larch_lane/final.def $(BUILD)/larch_lane/final.v $(B_ECO)/final.def $(B_ECO)/final.v \
@@ -110,12 +114,24 @@ GRADE_HANDOFF := $(GRADE_VIEWS) \
     $(foreach mode,$(CONSTRAINT_MODES),$(HANDOFF_DIR)/150/$(level).$(mode).sdc)) \
   $(HANDOFF_DIR)/150/gray_buses.rpt
 
-handoff: $(HANDOFF) $(RELEASED_TOP_VIEWS) $(GRADE_HANDOFF)
+# Release 1.4's base and ECO 2 go to the folders spare and eco2; the
+# partition is release 1.1's.
+$(foreach top,spare eco2,$(eval $(top)_VIEWS := $(HANDOFF_DIR)/$(top)/larch_bf.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(top)/larch_bf_$(corner).lib)))
+$(foreach top,spare eco2,$(eval $(top)_HANDOFF := $($(top)_VIEWS) $(HANDOFF_DIR)/$(top)/larch_bf.gds $(HANDOFF_DIR)/$(top)/larch_bf.v \
+  $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/$(top)/larch_bf_$(corner).spef) \
+  $(foreach mode,$(CONSTRAINT_MODES),$(HANDOFF_DIR)/$(top)/larch_bf.$(mode).sdc)))
+
+handoff: $(HANDOFF) $(RELEASED_TOP_VIEWS) $(GRADE_HANDOFF) $(spare_HANDOFF) $(eco2_HANDOFF)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF)) > SHA256SUMS
 	cd $(HANDOFF_DIR)/150 && sha256sum $(notdir $(GRADE_HANDOFF)) > SHA256SUMS
+	cd $(HANDOFF_DIR)/spare && sha256sum $(notdir $(spare_HANDOFF)) > SHA256SUMS
+	cd $(HANDOFF_DIR)/eco2 && sha256sum $(notdir $(eco2_HANDOFF)) > SHA256SUMS
 
-views-commit: $(HANDOFF_VIEWS) $(RELEASED_TOP_VIEWS) $(GRADE_VIEWS)
-	@mkdir -p views/1.0 views/150
+views-commit: $(HANDOFF_VIEWS) $(RELEASED_TOP_VIEWS) $(GRADE_VIEWS) $(spare_VIEWS) $(eco2_VIEWS)
+	@mkdir -p views/1.0 views/150 views/spare views/eco2
 	cp $(HANDOFF_VIEWS) views/
 	cp $(RELEASED_TOP_VIEWS) views/1.0/
 	cp $(GRADE_VIEWS) views/150/
+	cp $(spare_VIEWS) views/spare/
+	cp $(eco2_VIEWS) views/eco2/

@@ -124,10 +124,10 @@ and ignore writes. Every response is OKAY.
 =========  ==============  ======  =====================================================
 Address    Name            Access  Content
 =========  ==============  ======  =====================================================
-0x0000     ID              RO      ``[31:16]`` 0x4C42, ``[15:8]`` 0x01, ``[7:0]`` BEAMS
+0x0000     ID              RO      ``[31:16]`` 0x4C42, ``[15:8]`` revision, ``[7:0]`` BEAMS
 0x0004     CTRL            RW      ``[0]`` ARM: swap halves on the next slot strobe
 0x0008     STATUS          RO      ``[0]`` HALF, ``[1]`` LOCKSTEP, ``[7:4]`` lane faults,
-                                   ``[11:8]`` BEAM_SET
+                                   ``[11:8]`` BEAM_SET, ``[15:12]`` lanes aligned
 0x000C     DROPS           RW      ``[15:0]`` dropped blocks, saturating; a write clears
 0x0010     HUNTS           RW      ``[15:0]`` losses of alignment, saturating; a write
                                    clears
@@ -149,6 +149,19 @@ Address bits 1:0 are ignored. The weight window is 0x8000 to 0xBFFF, and
 ``STATUS.HALF`` is the half that is active from the next instant boundary on
 (the active half with any pending swap applied). ``STATUS.BEAM_SET`` is the
 beam set last sent to the partitions.
+
+The revision byte of ID tells the two register sets apart. They differ only
+in ``STATUS[15:12]``:
+
+========  ===============================  ===================================
+Revision  Releases                         ``STATUS[15:12]``
+========  ===============================  ===================================
+0x01      1.0 to 1.3, 1.4's spared base    0
+0x02      1.4's metal revision (ECO 2)     aligned flags, lane N in bit 12+N
+========  ===============================  ===================================
+
+The aligned flags are those of ``LANE_STATUS_N[2]``, so one read of STATUS
+gives all four from the same cycle. In lockstep they read 0xF.
 
 ``HUNTS`` counts losses of alignment: the cycles in which ``dsk_hunt`` rises
 after the block has been in lockstep at least once since the last core reset.

@@ -89,6 +89,31 @@ step synth_larch_bf_150 make synth LEVEL=larch_bf_150
 step early_larch_bf_150 signoff_step build/ci/early_larch_bf_150.log signoff/larch_bf_150.toml \
   --early build/larch_bf_150/synth.v
 
+# SPARED BASE AND ECO 2, RELEASE 1.4
+# The base's sources, benches and layout, its early sign-off and spare
+# groups; ECO 2's bench, the new register checks failing on release 1.1's
+# and the base's RTL, the mapping's failing case, and the proof of the
+# edited netlist, which fails on the base's.
+step spare_sources make spare-src eco2-src
+step bench_larch_bf_spare signoff_step build/ci/bench_larch_bf_spare.log signoff/larch_bf_spare.toml \
+  --only lock,design,bench --out build/signoff/ci_larch_bf_spare
+step bench_larch_bf_eco2 signoff_step build/ci/bench_larch_bf_eco2.log signoff/larch_bf_eco2.toml \
+  --only lock,design,bench --out build/signoff/ci_larch_bf_eco2
+step status_lanes_fail tests/checks/test_status_lanes.sh
+step eco2_model python3 -m unittest discover -s build/larch_bf_eco2/src/model -p 'test_*.py'
+step flow_larch_bf_spare make gds LEVEL=larch_bf_spare
+step early_larch_bf_spare signoff_step build/ci/early_larch_bf_spare.log signoff/larch_bf_spare.toml \
+  --early build/larch_bf_spare/placed.def
+step early_larch_bf_eco2 signoff_step build/ci/early_larch_bf_eco2.log signoff/larch_bf_eco2.toml \
+  --early build/larch_bf_eco2/synth.v
+step spare_groups bash -c 'L=/opt/orfs/flow/platforms/ihp-sg13g2/lef; python3 scripts/spare_check.py --def build/larch_bf_spare/final.def \
+  --lef $L/sg13g2_tech.lef $L/sg13g2_stdcell.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef build/larch_lane/views/larch_lane.lef \
+  --report build/ci/spare_check.rpt > /dev/null'
+step spare_groups_check_fails tests/checks/test_spare_check.sh
+step spare_map_fails tests/checks/test_spare_map.sh
+step eco2_equivalence make eco2-patch
+step eco2_equivalence_fails tests/checks/test_eco2_equivalence.sh
+
 echo
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -102,9 +102,11 @@ foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
 # LANE PINS
 # Each lane port enters from the north edge straight above the partition pin
 # that it feeds, on that pin's layer.
-# The 150 MHz grade places every pin where release 1.1 has it.
+# The 150 MHz grade and the spared base place every pin where release 1.1
+# has it.
 set lane_ports [ports_with_prefix {lane}]
-if {$grade == 150} {
+set pins_as_released [expr {[info exists ::env(PINS_DEF)] && $::env(PINS_DEF) ne ""}]
+if {$pins_as_released} {
   place_pins_as $::env(PINS_DEF)
 } else {
   foreach name $lane_ports {
@@ -180,8 +182,8 @@ foreach lane $lanes {
   }
 }
 
-# The 150 MHz grade's pins are placed.
-if {$grade == 150} {
+# The pins of the 150 MHz grade and the spared base are placed.
+if {$pins_as_released} {
   return
 }
 

@@ -13,6 +13,14 @@ set density 0.60
 if {$grade == 150 && $level eq "larch_bf"} {
   set_placement_padding -instances [get_cells u_stream.g_entry*] -left 3 -right 3
 }
+
+# REVISION CELLS
+# The revision module's cells and tie nets are held from the first
+# placement on, since the placer's repair takes buffers out.
+source $::env(FLOW_DIR)/lib/spares.tcl
+if {[spared]} {
+  spares_hold_revision
+}
 global_placement -timing_driven -virtual_cts -density $density
 
 # PORT REGISTERS
@@ -43,6 +51,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "Global place: $moved port registers moved to their pins"
+
+# SPARES
+if {[spared]} {
+  spares_insert
+}
 
 report_stage global_place placement
 write_db $build/5_global_place.odb

@@ -60,6 +60,12 @@ if {[llength $guarded]} {
   detailed_placement
 }
 
+# SPARES
+source $::env(FLOW_DIR)/lib/spares.tcl
+if {[spared]} {
+  spares_park
+}
+
 # LAYERS
 # Metal2 and Metal3 keep most of their tracks for pin access and the
 # router's detours.

@@ -8,6 +8,18 @@ set_propagated_clock [all_clocks]
 # grid's own.
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
   -output_drc $build/reports/route_drc.rpt -verbose 1
+
+# SPARE TIES
+# The groups' tie nets are routed last, inside boxes that no other net
+# crosses on Metal1 or Metal2. They start at Metal2, so that each spare pin
+# takes its own via and a later change cuts one pin off without splitting
+# the net.
+source $::env(FLOW_DIR)/lib/spares.tcl
+if {[spared]} {
+  spares_join
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -output_drc $build/reports/route_ties_drc.rpt -verbose 1
+}
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $build/reports/route_antennas.rpt]
 check_placement -verbose

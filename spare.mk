@@ -1,0 +1,164 @@
+# SPARED BASE AND ECO 2, RELEASE 1.4
+# The base (larch_bf_spare) is release 1.1's top built again with spare
+# groups and metal-programmable revision cells; ECO 2 (larch_bf_eco2) is a
+# metal-only change on the base's final layout. Sources build as rtl/, ECO 1's
+# patches, the base's patches (eco/larch_bf_spare), then ECO 2's patches
+# (eco/larch_bf_eco2), each stage in a copy of its own, so that rtl/ and
+# releases 1.0 and 1.1 rebuild unchanged.
+SPARE_PATCHES := $(sort $(wildcard eco/$(SPARE)/*.patch))
+ECO2          := larch_bf_eco2
+B_ECO2        := $(BUILD)/$(ECO2)
+ECO2_SRC      := $(B_ECO2)/src
+ECO2_PATCHES  := $(sort $(wildcard eco/$(ECO2)/*.patch))
+RTL_$(ECO2)   := $(patsubst $(SPARE_SRC)/%,$(ECO2_SRC)/%,$(RTL_$(SPARE)))
+
+.PHONY: spare spare-src eco2 eco2-src eco2-synth eco2-patch eco2-equivalence eco2-prove
+
+# PATCHED SOURCES
+# $(call patched_sources,FOLDER,FROM,PATCHES)
+define patched_sources
+$1.stamp: FORCE | $2/applied
+	$$(call stamp,$$@,$3 $$(sort $$(shell find $2/rtl $2/model $2/tests -type f -not -name '*.pyc' -not -path '*/__pycache__/*')),)
+
+$1/applied: $1.stamp
+	rm -rf $1 && mkdir -p $1
+	cp -r $2/rtl $2/model $2/tests $1/
+	for patch in $3; do \
+	  patch -p1 -s --no-backup-if-mismatch -d $1 < $$$$patch || exit 1; \
+	done
+	@touch $$@
+endef
+
+$(eval $(call patched_sources,$(SPARE_SRC),$(ECO_SRC),$(SPARE_PATCHES)))
+$(eval $(call patched_sources,$(ECO2_SRC),$(SPARE_SRC),$(ECO2_PATCHES)))
+
+$(RTL_$(SPARE)): $(SPARE_SRC)/applied
+	@test -f $@
+
+$(RTL_$(ECO2)): $(ECO2_SRC)/applied
+	@test -f $@
+
+spare-src: $(SPARE_SRC)/applied
+eco2-src: $(ECO2_SRC)/applied
+spare: $(BUILD)/$(SPARE)/final.gds
+
+# SYNTHESIS OF ECO 2'S RTL
+# The same script, constraints and partition views as the released top. Its
+# reference and hints serve the proof of the edited netlist, and its netlist
+# is sign-off's files.synth.
+$(B_ECO2)/synth.stamp: FORCE | $(ECO2_SRC)/applied $(PARTITION_VIEWS_larch_bf)
+	$(call stamp,$@,tools/synth.tcl $(RTL_$(ECO2)) $(wildcard constraints/larch_bf.*sdc) $(PARTITION_VIEWS_larch_bf),$(ECO2) $(MODE))
+
+$(B_ECO2)/synth.v: $(B_ECO2)/synth.stamp
+	@mkdir -p $(B_ECO2)/synth $(B_ECO2)/logs
+	LEVEL=larch_bf RTL_FILES="$(RTL_$(ECO2))" SDC=constraints/larch_bf.$(MODE).sdc SDC_DIR=/opt/signoff \
+	  FLOW_HOME=$(FLOW_HOME) PARTITIONS="$(PARTITIONS_larch_bf)" \
+	  PARTITION_LIBS="$(filter %_slow.lib,$(PARTITION_VIEWS_larch_bf))" OUT_DIR=$(B_ECO2)/synth THREADS=$(THREADS) \
+	  $(call synthesize,$(B_ECO2)/logs/1_synth.log)
+	cp $(B_ECO2)/synth/larch_bf.v $@
+
+# THE EDIT
+# The base's final netlist edited in its spare groups (flow/lib/spare_map.py):
+# the edited netlist, the edit for the layout stage and its report.
+SPARE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(LINT_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef) \
+  $(filter %.lef,$(PARTITION_VIEWS_larch_bf))
+SPARE_REACH ?= 150
+
+# $(call map_spares,NETLIST,DEF,OUT FOLDER)
+map_spares = mkdir -p $3/reports && \
+  python3 flow/lib/spare_map.py --netlist $1 --def $2 --reach $(SPARE_REACH) \
+    --liberty $(firstword $(ECO_LIBERTY)) --lef $(SPARE_LEFS) \
+    --netlist-out $3/edited.v --edit $3/edit.json.new --report $3/reports/patch.rpt > $3/map.log 2>&1 \
+    || { tail -3 $3/map.log; rm -f $3/edit.json.new; exit 1; }; \
+  mv $3/edit.json.new $3/edit.json
+
+$(B_ECO2)/edit.json: $(BUILD)/$(SPARE)/final.v $(BUILD)/$(SPARE)/final.def flow/lib/spare_map.py flow/lib/def_wires.py
+	$(call map_spares,$(BUILD)/$(SPARE)/final.v,$(BUILD)/$(SPARE)/final.def,$(B_ECO2))
+
+$(B_ECO2)/edited.v: $(B_ECO2)/edit.json
+	@test -f $@
+
+# EQUIVALENCE
+# The edited netlist against ECO 2's RTL, before any layout work, and the
+# ECO's final netlist after it (scan_en held at 0, partitions as boxes).
+eco2_prove = $(call prove_stitched,larch_bf,$1,$(CLOCKS_larch_bf),$(EQUIV_LIBS_larch_bf),$2,$(B_ECO2)/synth,$(RTL_$(ECO2)),$(PARTITIONS_larch_bf))
+
+$(B_ECO2)/edited.pass: $(B_ECO2)/edited.v $(B_ECO2)/synth.v tools/equivalence/job.yaml.in tools/tools.mk
+	$(call eco2_prove,$(B_ECO2)/edited.v,$(B_ECO2)/edited_proof)
+	@touch $@
+
+$(B_ECO2)/equivalence.pass: $(B_ECO2)/final.v $(B_ECO2)/synth.v tools/equivalence/job.yaml.in tools/tools.mk
+	$(call eco2_prove,$(B_ECO2)/final.v,$(B_ECO2)/equivalence)
+	@touch $@
+
+ECO2_PROOF_NETLIST ?= $(B_ECO2)/edited.v
+ECO2_PROOF_DIR     ?= $(BUILD)/checks/eco2_proof
+eco2-prove: $(ECO2_PROOF_NETLIST) $(B_ECO2)/synth.v
+	$(call eco2_prove,$(ECO2_PROOF_NETLIST),$(ECO2_PROOF_DIR))
+
+eco2-synth: $(B_ECO2)/synth.v
+eco2-patch: $(B_ECO2)/edited.pass
+	@cat $(B_ECO2)/reports/patch.rpt
+eco2-equivalence: $(B_ECO2)/equivalence.pass
+
+# THE ECO STAGE
+# On the base's final layout, from its DEF: the edit's connections changed,
+# each removed connection cut at its Via1 with the Metal1 to Via2 pieces that
+# it leaves dangling, the new pieces routed on Metal1 to Metal3 in a scratch
+# design that holds every other net as special wiring, and spliced in (flow/
+# lib/eco2_def.py). No cell is added, removed or moved, and every standing
+# wire stays. Then the database, the design-rule and antenna checks, the
+# netlist and the timing of the changed registers' paths in both modes, for
+# the ECO and for the base.
+ECO2_ENV = $(call layout_env,$(SPARE),$(B_ECO2)/final.odb) BUILD_DIR=$(B_ECO2) NETLIST=$(B_ECO2)/edited.v
+ECO2_STAGE := flow/lib/eco2_def.py flow/lib/def_wires.py flow/larch_bf/eco2_lefs.tcl flow/larch_bf/eco2_route.tcl \
+  flow/larch_bf/eco2_load.tcl flow/larch_bf/eco2_check.tcl
+
+$(B_ECO2)/final.stamp: FORCE | $(B_ECO2)/edited.pass $(BUILD)/$(SPARE)/final.def
+	$(call stamp,$@,$(FLOW_COMMON) $(ECO2_STAGE) $(B_ECO2)/edit.json $(BUILD)/$(SPARE)/final.def,)
+
+$(B_ECO2)/final.odb: $(B_ECO2)/final.stamp
+	@mkdir -p $(B_ECO2)/logs $(B_ECO2)/reports $(B_ECO2)/scratch
+	python3 flow/lib/eco2_def.py prepare --def $(BUILD)/$(SPARE)/final.def --edit $(B_ECO2)/edit.json \
+	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef $(SPARE_LEFS) \
+	  --patched $(B_ECO2)/scratch/patched.def --scratch $(B_ECO2)/scratch/scratch.def \
+	  --pieces $(B_ECO2)/scratch/pieces.json --log $(B_ECO2)/reports/eco2_cuts.rpt > $(B_ECO2)/logs/11_prepare.log 2>&1 \
+	  || { tail -5 $(B_ECO2)/logs/11_prepare.log; exit 1; }
+	$(ECO2_ENV) SCRATCH_DEF=$(B_ECO2)/scratch/scratch.def ROUTED_DEF=$(B_ECO2)/scratch/routed.def \
+	  $(call lay_out,flow/larch_bf/eco2_route.tcl,$(B_ECO2)/logs/11_route.log)
+	python3 flow/lib/eco2_def.py splice --patched $(B_ECO2)/scratch/patched.def --routed $(B_ECO2)/scratch/routed.def \
+	  --pieces $(B_ECO2)/scratch/pieces.json --final $(B_ECO2)/scratch/spliced.def > $(B_ECO2)/logs/11_splice.log 2>&1 \
+	  || { tail -5 $(B_ECO2)/logs/11_splice.log; exit 1; }
+	$(ECO2_ENV) FINAL_DEF=$(B_ECO2)/scratch/spliced.def $(call lay_out,flow/larch_bf/eco2_load.tcl,$(B_ECO2)/logs/11_load.log)
+	cp $(BUILD)/$(SPARE)/reports/scan_chains.rpt $(B_ECO2)/reports/scan_chains.rpt
+	$(ECO2_ENV) MODE_NAME=func WRITE_FINAL=1 REPORT_DIR=$(B_ECO2)/reports \
+	  $(call lay_out,flow/larch_bf/eco2_check.tcl,$(B_ECO2)/logs/11_check.log)
+	for mode in shift; do \
+	  $(call layout_env,$(SPARE),$(B_ECO2)/final.odb) BUILD_DIR=$(B_ECO2) NETLIST=$(B_ECO2)/edited.v \
+	    SDC=constraints/larch_bf.$$mode.sdc MODE_NAME=$$mode REPORT_DIR=$(B_ECO2)/reports \
+	    $(call lay_out,flow/larch_bf/eco2_check.tcl,$(B_ECO2)/logs/11_check_$$mode.log); \
+	done
+	for mode in func shift; do \
+	  $(call layout_env,$(SPARE),$(BUILD)/$(SPARE)/final.odb) BUILD_DIR=$(B_ECO2)/base NETLIST=$(B_ECO2)/edited.v \
+	    SDC=constraints/larch_bf.$$mode.sdc MODE_NAME=$$mode REPORT_DIR=$(B_ECO2)/reports/base \
+	    $(call lay_out,flow/larch_bf/eco2_check.tcl,$(B_ECO2)/logs/11_check_base_$$mode.log); \
+	done
+
+$(B_ECO2)/final.def $(B_ECO2)/final.v: $(B_ECO2)/final.odb
+	@test -f $@
+
+$(B_ECO2)/final.gds: $(B_ECO2)/final.def flow/lib/gds.py $(PARTITION_GDS_larch_bf)
+	FLOW_HOME=$(FLOW_HOME) INPUT_DEF=$< OUTPUT_GDS=$@ PARTITION_LEFS="$(filter %.lef,$(PARTITION_VIEWS_larch_bf))" \
+	  PARTITION_GDS="$(PARTITION_GDS_larch_bf)" $(call merge_gds,flow/lib/gds.py,$(B_ECO2)/logs/12_gds.log)
+
+eco2: $(B_ECO2)/final.gds
+	@cat $(B_ECO2)/reports/eco.rpt
+
+# The mapping alone, on another netlist and DEF (tests/checks/test_spare_map.sh).
+SPARE_NETLIST ?= $(BUILD)/$(SPARE)/final.v
+SPARE_DEF     ?= $(BUILD)/$(SPARE)/final.def
+SPARE_OUT     ?= $(BUILD)/checks/spare_map
+.PHONY: map-spares
+map-spares:
+	$(call map_spares,$(SPARE_NETLIST),$(SPARE_DEF),$(SPARE_OUT))
