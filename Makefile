@@ -26,6 +26,11 @@ BASE_$(SPARE)  := larch_bf
 GRADE_$(SPARE) := 133
 SPARES_$(SPARE) := 1
 SDC_NAME_$(SPARE) := larch_bf
+# The strip sits at its horizontal capacity, and with the spares its global
+# route overflowed 2,236 to 3,302 tracks in four of six placer draws (the
+# flow's own among them) and 254 and 469 in the other two (run 17). The base
+# takes the best of them.
+PLACE_SEED_$(SPARE) := 33
 BUILDS       := $(LEVELS) $(GRADE_LEVELS) $(SPARE)
 
 include tools/tools.mk
@@ -114,7 +119,7 @@ merge_gds = taskset -c $(CPUS) klayout -zz -r $1 > $2 2>&1 || { tail -20 $2; exi
 # $(call layout_env,BUILD NAME,INPUT_DB)
 layout_env = LEVEL=$(BASE_$1) GRADE=$(GRADE_$1) FLOW_DIR=flow BUILD_DIR=$(BUILD)/$1 THREADS=$(THREADS) \
   NETLIST=$(BUILD)/$1/synth.v SDC=constraints/$(or $(SDC_NAME_$1),$1).$(MODE).sdc VIEWS_DIR=$(VIEWS_DIR_$1) PINS_DEF=$(PINS_$1) \
-  SPARES=$(SPARES_$1) FLOW_HOME=$(FLOW_HOME) INPUT_DB=$2
+  SPARES=$(SPARES_$1) PLACE_SEED=$(or $(PLACE_SEED),$(PLACE_SEED_$1)) FLOW_HOME=$(FLOW_HOME) INPUT_DB=$2
 
 # LEVEL RULES
 # Stages: synthesis, 2 floorplan, 3 scan swap, 4 power grid, 5 global
@@ -162,7 +167,7 @@ $$(B_$1)/4_pdn.odb: $$(B_$1)/4_pdn.stamp
 	$$(call layout_env,$1,$$(B_$1)/3_scan.odb) $$(call lay_out,flow/lib/pdn.tcl,$$(B_$1)/logs/4_pdn.log)
 
 $$(B_$1)/5_global_place.stamp: FORCE | $$(B_$1)/4_pdn.odb
-	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/spares.tcl $$(B_$1)/4_pdn.stamp,)
+	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/spares.tcl $$(B_$1)/4_pdn.stamp,$(or $(PLACE_SEED),$(PLACE_SEED_$1)))
 
 $$(B_$1)/5_global_place.odb: $$(B_$1)/5_global_place.stamp
 	$$(call layout_env,$1,$$(B_$1)/4_pdn.odb) $$(call lay_out,flow/lib/global_place.tcl,$$(B_$1)/logs/5_global_place.log)

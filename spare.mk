@@ -63,7 +63,9 @@ $(B_ECO2)/synth.v: $(B_ECO2)/synth.stamp
 SPARE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(LINT_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef) \
   $(filter %.lef,$(PARTITION_VIEWS_larch_bf))
-SPARE_REACH ?= 150
+# A register may take a group up to the far pitch away, since the four bits
+# share the groups nearest the read-data registers.
+SPARE_REACH ?= 200
 
 # $(call map_spares,NETLIST,DEF,OUT FOLDER)
 map_spares = mkdir -p $3/reports && \
@@ -105,12 +107,13 @@ eco2-equivalence: $(B_ECO2)/equivalence.pass
 # THE ECO STAGE
 # On the base's final layout, from its DEF: the edit's connections changed,
 # each removed connection cut at its Via1 with the Metal1 to Via2 pieces that
-# it leaves dangling, the new pieces routed on Metal1 to Metal3 in a scratch
-# design that holds every other net as special wiring, and spliced in (flow/
-# lib/eco2_def.py). No cell is added, removed or moved, and every standing
-# wire stays. Then the database, the design-rule and antenna checks, the
-# netlist and the timing of the changed registers' paths in both modes, for
-# the ECO and for the base.
+# it leaves dangling, the new pieces routed on Metal2 and Metal3 in a
+# scratch design in which every other shape is a blockage, and spliced in
+# (flow/lib/eco2_def.py). No cell is added, removed or moved, and every
+# standing wire that still serves a connection stays. Then the database, the
+# design-rule and antenna checks, a patch over any gap that the check finds
+# between two shapes of one net, the netlist and the timing of the changed
+# registers' paths in both modes, for the ECO and for the base.
 ECO2_ENV = $(call layout_env,$(SPARE),$(B_ECO2)/final.odb) BUILD_DIR=$(B_ECO2) NETLIST=$(B_ECO2)/edited.v
 ECO2_STAGE := flow/lib/eco2_def.py flow/lib/def_wires.py flow/larch_bf/eco2_lefs.tcl flow/larch_bf/eco2_route.tcl \
   flow/larch_bf/eco2_load.tcl flow/larch_bf/eco2_check.tcl
@@ -132,6 +135,11 @@ $(B_ECO2)/final.odb: $(B_ECO2)/final.stamp
 	  || { tail -5 $(B_ECO2)/logs/11_splice.log; exit 1; }
 	$(ECO2_ENV) FINAL_DEF=$(B_ECO2)/scratch/spliced.def $(call lay_out,flow/larch_bf/eco2_load.tcl,$(B_ECO2)/logs/11_load.log)
 	cp $(BUILD)/$(SPARE)/reports/scan_chains.rpt $(B_ECO2)/reports/scan_chains.rpt
+	$(ECO2_ENV) MODE_NAME=func WRITE_FINAL=1 REPORT_DIR=$(B_ECO2)/reports \
+	  $(call lay_out,flow/larch_bf/eco2_check.tcl,$(B_ECO2)/logs/11_check_first.log)
+	python3 flow/lib/eco2_def.py fill --def $(B_ECO2)/final.def --drc $(B_ECO2)/reports/eco2_drc.rpt \
+	  --out $(B_ECO2)/scratch/filled.def > $(B_ECO2)/logs/11_fill.log 2>&1 || { tail -5 $(B_ECO2)/logs/11_fill.log; exit 1; }
+	$(ECO2_ENV) FINAL_DEF=$(B_ECO2)/scratch/filled.def $(call lay_out,flow/larch_bf/eco2_load.tcl,$(B_ECO2)/logs/11_load_filled.log)
 	$(ECO2_ENV) MODE_NAME=func WRITE_FINAL=1 REPORT_DIR=$(B_ECO2)/reports \
 	  $(call lay_out,flow/larch_bf/eco2_check.tcl,$(B_ECO2)/logs/11_check.log)
 	for mode in shift; do \
@@ -162,3 +170,19 @@ SPARE_OUT     ?= $(BUILD)/checks/spare_map
 .PHONY: map-spares
 map-spares:
 	$(call map_spares,$(SPARE_NETLIST),$(SPARE_DEF),$(SPARE_OUT))
+
+# PICTURES
+# The strip with the spare groups (red), the revision cells (blue) and the
+# spares that ECO 2 uses (black); and ECO 2's region, with the changed nets'
+# standing wire orange, their new pieces red and the cut pieces blue.
+ECO2_IMAGE_AREA := 1250 100 1700 210
+runs/$(SPARE)_strip.png: $(BUILD)/$(SPARE)/final.def $(B_ECO2)/edit.json flow/lib/spare_image.py flow/lib/eco_image.py
+	cd flow/lib && python3 spare_image.py --lef $(abspath $(SPARE_LEFS)) --def $(abspath $<) --area 0 0 3059.04 230 \
+	  --scale 0.8 --edit $(abspath $(B_ECO2)/edit.json) --png $(abspath $@)
+
+runs/$(ECO2)_region.png: $(B_ECO2)/final.def $(BUILD)/$(SPARE)/final.def flow/lib/eco_image.py
+	python3 flow/lib/eco_image.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --pieces \
+	  --before $(BUILD)/$(SPARE)/final.def --after $(B_ECO2)/final.def --area $(ECO2_IMAGE_AREA) --png $@
+
+.PHONY: spare-images
+spare-images: runs/$(SPARE)_strip.png runs/$(ECO2)_region.png

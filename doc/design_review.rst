@@ -253,3 +253,82 @@ before the bench was changed.
        notes state it.
      - the workload run (1.2 us in Run) and the lane-reset run (stop with
        the lane sides held) within the bound
+
+Review of the spare-cell and metal-only ECO plan
+------------------------------------------------
+
+The plan for a spared base of the 133 MHz top and a metal-only change on it
+was reviewed against the released scripts and records before any of its
+scripts were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Copying the changed registers' fan-in cones from a new synthesis, as
+       ECO 1 did, brings whole cones of ``s_axil_rdata[15:12]`` in kinds
+       that no group holds (NAND3, NAND4, A221OI, MUX4), and a revision
+       read through kept cells as logic becomes two new cones. No cell could
+       be added, so that way cannot work.
+     - high
+     - ECO 2 is an edit of the base's netlist in the spare kinds that reuses
+       standing nets: per bit an AOI22 and an inverter OR (STATUS select,
+       aligned flag) into the standing D net, and the revision by two jumper
+       moves. The edited netlist is proved equal to ECO 2's RTL before
+       layout.
+     - ``make eco2-patch`` (the proof, which
+       ``tests/checks/test_eco2_equivalence.sh`` sees fail on the base's
+       netlist); ECO 2's goals cells_added 0 and cells_moved 0 (run 18)
+   * - E2
+     - An ECO stage that destroys and reroutes every changed net uses up to
+       Metal5, where the strip routes signals, so a frozen Metal4 and Metal5
+       fail; and with other wires held, pins under them have no access.
+     - high
+     - The base keeps other nets' Metal1 and Metal2 off every group by
+       routing the groups' ties last, with those layers blocked over the
+       groups meanwhile. The ECO keeps every standing wire that still serves
+       a connection, cuts at Via1 or Via2, and routes the new pieces on
+       Metal2 and Metal3 from the DEF with every other shape held.
+       Metal4, Metal5, Via3 and Via4 unchanged is a target, the top metals a
+       keep.
+     - ``scripts/spare_check.py`` on the base (no other net over a group;
+       ``tests/checks/test_spare_check.sh`` sees it fail on a crossing
+       wire); ECO 2's frozen layers and its list of changed masks (run 18)
+   * - E3
+     - Scan stitching takes every scan flop after global placement. A spare
+       flop with its scan enable tied shifts a constant into the rest of its
+       chain; one left off the chains breaks the floorplan check's scan
+       rules.
+     - medium
+     - Spare flops are placed before stitching, with scan enable on
+       ``scan_en``, D and reset on the group's tie nets and the clock on the
+       ungated ``core_clk`` net. A later change reconnects only D and Q.
+     - the scan shift simulation and the floorplan check on the base
+       (run 17)
+   * - E4
+     - A 100 um pitch over the whole strip in two rows is about 60 groups,
+       5% of the cell area, and lands over block buffer 0, the strip's
+       largest overflow region.
+     - medium
+     - About 25 groups: a 100 um pitch around the register file, the
+       AXI4-Lite slave and the stream unit, 200 um elsewhere; starting
+       utilization stated against 52%; overflow judged over several placer
+       draws before routing.
+     - ``scripts/spare_check.py`` (24 groups, 1.83%);
+       ``scripts/spare_draws.sh`` (run 17)
+   * - E5
+     - ``rtl/`` must stay as released, and ECO 1's sign-off excepts gates by
+       their synthesized names, so the revision cells must be a patch. ECO 2
+       written against ECO 1's sources would not apply after the base's, and
+       ECO 2's RTL would lack the revision cells that its layout has.
+     - medium
+     - Sources build in stages: ``rtl/``, ECO 1's patches, the base's, then
+       ECO 2's, written against the base's sources (``spare.mk``).
+     - release 1.1's DEFs unchanged in the release run, and the
+       equivalence of the base and of ECO 2 (run 19)

@@ -519,3 +519,71 @@ at the south-west corner, is synchronized once in the top and fans out as a
 ``core_clk``-timed net to the top and all four partitions, which leave reset on
 the same cycle. Each ``laneN_rst_n`` enters with its lane pins on the north
 edge and is synchronized inside its partition, in both domains.
+
+Spare cells and a metal-only ECO (release 1.4)
+----------------------------------------------
+
+Release 1.1's top has no spare cells, so a change of its logic needs new base
+masks. Release 1.4 builds the 133 MHz top again as a base that carries spares
+and a revision byte set in metal (``larch_bf_spare``), and makes the first
+metal-only change on it (ECO 2, ``larch_bf_eco2``). The partition and the
+150 MHz grade are not changed.
+
+The base has release 1.1's function. Its own RTL patch, applied after ECO 1's,
+moves the revision byte of ID (``[15:8]``, 0x01) into eight ``sg13g2_buf_1``
+cells. Each buffer sits between a tie-high and a tie-low cell of its own and
+takes one of them through a short Metal1/Metal2 jumper. Synthesis keeps the
+buffers and the tie cells that they use, and layout puts back the unused tie
+cell of each bit. The 24 cells stand in one row at the register file's centre.
+
+Each spare group holds two inverters, a NAND2, a NOR2, an AOI22, an OAI21, a
+MUX2, an XOR2, a buffer and an antenna diode on one row, and on the row above
+a tie-high cell, a tie-low cell and a reset scan flop (169 um2). The group's
+tie cells hold every spare input (the flop's reset at 1, every other input at
+0) and give a later change its constants. Groups alternate between two bands
+of rows, at 45% and 80% of the strip's height, so that successive groups lie
+about 100 um apart from 200 um west of the stream unit's centre to 200 um east
+of the register file's, and about 200 um apart elsewhere. That gives 24
+groups, 1.8% of the top's cell area.
+
+The combinational spares and tie cells are placed and fixed after global
+placement, dont_touch. The spare flops are placed then too, before the scan
+chains are stitched, with their scan enable on ``scan_en``, their clock on
+the ungated ``core_clk`` net and their D and reset on the group's tie nets,
+so the chains and the clock tree take them like any other flop. Global and
+detailed routing run with every load of the groups' tie nets and of the
+revision jumpers taken off, and with Metal1 and Metal2 blocked over the
+spares, the tie cells and the buffers' input halves. The ties and jumpers are
+routed afterwards from Metal2 up, each pin by a via of its own, so that a
+later change can take one pin off its tie net without splitting it, and no
+other net has Metal1 or Metal2 over a group.
+
+The base keeps release 1.1's die, core, partition places, pins, pin order and
+TopMetal2 straps, and is signed off like release 1.1's top.
+
+ECO 2 makes ``STATUS[15:12]`` read the four lanes' aligned flags
+(``LANE_STATUS_N[2]``) and ID's revision byte read 0x02. The read-data
+registers ``s_axil_rdata[15:12]`` already capture reg_rdata behind the weight
+select, and STATUS reaches them through the standing STATUS select (the
+register word is 2 and the slave is not waiting for a partition). For each bit
+an AOI22 takes (select, ``lane_aligned[n]``) and (old D, 1), and an inverter of
+the same group drives the register's D pin, which ORs the flag into the old D
+net. The revision moves two jumpers. No resynthesized cone is used, since it
+maps to kinds that no group holds.
+
+The change is an edit of the base's final netlist (``flow/lib/spare_map.py``).
+It finds the STATUS select and the aligned flags by their function among the
+standing nets, takes for each bit the nearest group with a free AOI22 and
+inverter, and stops with an error when none lies within 200 um of the
+register. The edited netlist is proved equal to ECO 2's RTL before any layout
+work. The layout stage works on the base's final DEF. It cuts each removed
+connection at its Via1, with the Metal1 to Via2 pieces that it leaves
+dangling, routes the new pieces on Metal2 and Metal3 in a scratch design in
+which every other shape is a blockage, splices them in, and fills any gap
+that the check then finds between two shapes of one net. No cell is added,
+removed, moved or resized, fill included, and Metal4 and up, Via3 and up,
+placement and the clock tree stay as in the base, so the change costs the
+masks Metal1 to Metal3, Via1 and Via2.
+
+The partition, placed four times, has no spares. A metal-only change inside a
+lane would need a new partition base.

@@ -430,6 +430,15 @@ Release 1.1 changes the ``HUNTS`` count as described under Deskew combine.
 It is made as an ECO on the released layout, from a patch to a copy of the
 RTL, so the RTL of release 1.0 stays as it was frozen.
 
+Release 1.4's base has one function-neutral patch of its own, applied after
+ECO 1's (``eco/larch_bf_spare/rtl.patch``): ID's revision byte comes from
+eight kept buffer cells, each tied by a Metal1/Metal2 jumper to a tie cell,
+so that a later revision changes metal alone. Its reason is the plan's
+section on spare cells: release 1.1's top could take no change of its logic
+without new base masks. ECO 2's patch, applied after the base's
+(``eco/larch_bf_eco2``), makes ``STATUS[15:12]`` read the lanes' aligned flags
+and the revision 0x02.
+
 The 150 MHz grade's top has one patch of its own, applied after ECO 1's
 (``grade/larch_bf_150/rtl.patch``). Its report is run C of run 11
 (``runs/11_stream_ready.rst``): with synthesis at 6.666 ns and useful skew at

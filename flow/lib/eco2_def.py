@@ -228,8 +228,6 @@ def cut(pieces, vias, removed_pins, kept_pins, log, name):
                     del kept[index]
                     changed = True
                     break
-            if any(touch(shapes, pin) for pin in kept_pins):
-                continue
             # A wire with a bare end goes when all that it touches lies at its
             # other end.
             if not piece[2] and len(piece[1]) == 2 and not piece[3]:
@@ -249,6 +247,8 @@ def cut(pieces, vias, removed_pins, kept_pins, log, name):
                             break
                 if changed:
                     break
+            if any(touch(shapes, pin) for pin in kept_pins):
+                continue
             # A piece that a Via3 or anything above holds stays, so that
             # Metal4 and up keep their shapes.
             held = any(not {layer for layer, rect in kept[other][1]} <= (PRUNED | PRUNED_CUTS) for other in neighbours)
@@ -289,6 +289,7 @@ def prepare(args):
     pieces_to_route = []
     patched_pieces = {}
     held_out = set()
+    blocked_cuts = []
     for name, change in sorted(changes.items()):
         if name not in nets:
             raise SystemExit("error: no net %s in the DEF" % name)
@@ -333,24 +334,21 @@ def prepare(args):
                 kind, thing, shapes = items[index]
                 if kind == "piece" and len(thing[1]) == 2 and thing[0] in ("Metal2", "Metal3") and not thing[2]:
                     layer, rect = shapes[0]
-                    if max(rect[2] - rect[0], rect[3] - rect[1]) >= 2500:
+                    if max(rect[2] - rect[0], rect[3] - rect[1]) >= 1000:
                         wires.append((gap(rect), layer, rect, thing))
             if wires:
                 distance, layer, rect, thing = min(wires)
-                ends.append(("wire", layer, rect))
                 held_out.add(id(thing))
-                # The vias at the chosen wire's ends are the net's own, and
-                # no blockage, so that the piece may also join it there.
-                for index in group:
-                    kind, other, shapes = items[index]
-                    if kind == "piece" and other[2] and touch(shapes, [(layer, rect)]):
-                        held_out.add(id(other))
+                # The vias on the chosen wire stay blockages, so that every
+                # piece keeps its distance from them; a gap that this leaves
+                # between a piece and its own net is filled after the check.
+                ends.append(("wire", [(layer, rect)]))
             else:
                 pin = min((items[index] for index in group if items[index][0] == "pin"), key=lambda item: gap(item[2][0][1]))
                 ends.append(("pin", pin[1], None))
         pieces_to_route.append({"net": name, "pins": new_pins, "ends": ends})
         log.append("%s: route %s to %s" % (name, " ".join("%s/%s" % pin for pin in new_pins),
-                                             " ".join("%s %s" % (end[1], end[2]) if end[0] == "wire" else "%s/%s" % end[1] for end in ends)))
+                                             " ".join("%s %s" % end[1][0] if end[0] == "wire" else "%s/%s" % end[1] for end in ends)))
 
     # PATCHED DEF
     patched = []
@@ -373,7 +371,7 @@ def prepare(args):
                 window = rect if window is None else (min(window[0], rect[0]), min(window[1], rect[1]),
                                                       max(window[2], rect[2]), max(window[3], rect[3]))
         for end in piece["ends"]:
-            rect = end[2] if end[0] == "wire" else placed_rects(macros, cells[end[1][0]], end[1][1])[0][1]
+            rect = end[1][0][1] if end[0] == "wire" else placed_rects(macros, cells[end[1][0]], end[1][1])[0][1]
             window = (min(window[0], rect[0]), min(window[1], rect[1]), max(window[2], rect[2]), max(window[3], rect[3]))
     margin = args.margin * 1000
     window = (window[0] - margin, window[1] - margin, window[2] + margin, window[3] + margin)
@@ -389,6 +387,8 @@ def prepare(args):
             for layer, rect in def_wires.shapes(piece, vias, rule, grow=True):
                 if layer in SCRATCH_LAYERS and def_wires.overlaps(rect, window):
                     blockages.append("    - LAYER %s RECT ( %d %d ) ( %d %d ) ;" % ((layer,) + rect))
+    for layer, rect in blocked_cuts:
+        blockages.append("    - LAYER %s RECT ( %d %d ) ( %d %d ) ;" % ((layer,) + rect))
     routed = []
     ports = []
     for index, piece in enumerate(pieces_to_route):
@@ -398,11 +398,14 @@ def prepare(args):
             if end[0] == "pin":
                 terminals.append(end[1])
                 continue
-            kind, layer, rect = end
+            kind, pads = end
             port = "eco_end_%d_%d" % (index, number)
+            rect = pads[0][1]
             cx, cy = (rect[0] + rect[2]) // 2, (rect[1] + rect[3]) // 2
-            ports.append("    - %s + NET %s + DIRECTION INPUT + USE SIGNAL\n      + LAYER %s ( %d %d ) ( %d %d )\n      + FIXED ( %d %d ) N ;"
-                         % (port, piece["scratch"], layer, rect[0] - cx, rect[1] - cy, rect[2] - cx, rect[3] - cy, cx, cy))
+            layers = "".join("\n      + LAYER %s ( %d %d ) ( %d %d )" % (layer, a - cx, b - cy, c - cx, d - cy)
+                             for layer, (a, b, c, d) in pads)
+            ports.append("    - %s + NET %s + DIRECTION INPUT + USE SIGNAL%s\n      + FIXED ( %d %d ) N ;"
+                         % (port, piece["scratch"], layers, cx, cy))
             terminals.append(("PIN", port))
         routed.append(regular_statement(piece["scratch"], terminals, []))
     scratch = patched_text
@@ -447,6 +450,28 @@ def splice(args):
         print("%s: %d pieces added" % (piece["net"], len(added[piece["net"]])))
 
 
+def fill(args):
+    """Fills the gaps that the check finds between two shapes of one net, on
+    Metal1 to Metal3, with a patch of that net."""
+    text = open(args.def_path).read()
+    report = open(args.drc).read()
+    patches = {}
+    for match in re.finditer(r"violation type: Metal Spacing\s+srcs: net:(\S+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (Metal[123])\b", report):
+        name = match.group(1)
+        x0, y0, x1, y1 = (round(float(value) * 1000) for value in match.group(2, 3, 4, 5))
+        patches.setdefault(name, []).append(def_wires.Piece(match.group(6), [(x0, y0, None)], None, (0, 0, x1 - x0, y1 - y0)))
+    match, statements = split_nets(text)
+    out = []
+    for name, pins, rest, raw in statements:
+        if name in patches:
+            out.append(regular_statement(name, pins, def_wires.wiring(rest) + patches[name], use_of(rest)))
+            print("%s: %d gaps filled" % (name, len(patches[name])))
+        else:
+            out.append(raw)
+    filled = text[:match.start()] + "\nNETS %d ;\n" % len(statements) + "\n".join(out) + "\nEND NETS" + text[match.end():]
+    open(args.out, "w").write(filled)
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -465,8 +490,12 @@ def main():
     second.add_argument("--routed", required=True)
     second.add_argument("--pieces", required=True)
     second.add_argument("--final", required=True)
+    third = commands.add_parser("fill")
+    third.add_argument("--def", dest="def_path", required=True)
+    third.add_argument("--drc", required=True)
+    third.add_argument("--out", required=True)
     args = parser.parse_args()
-    prepare(args) if args.command == "prepare" else splice(args)
+    {"prepare": prepare, "splice": splice, "fill": fill}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -5,7 +5,8 @@
 
 Standing cells are grey, the places of removed cells blue and cells that
 the ECO added red, on top. Wires of nets whose pins changed are orange, and
-the pieces of wire that the router moved on other nets green. Areas are in
+the pieces of wire that the router moved on other nets green. With --pieces,
+the new wire of those nets is red and their removed wire blue. Areas are in
 microns.
 """
 
@@ -81,6 +82,8 @@ def main():
     parser.add_argument("--after", required=True)
     parser.add_argument("--area", nargs=4, type=float, required=True)
     parser.add_argument("--png", required=True)
+    parser.add_argument("--pieces", action="store_true",
+                        help="on nets whose pins changed, draw new wire red and removed wire blue")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
@@ -130,18 +133,30 @@ def main():
         if old == entry:
             continue
         if old is None or pins(old) != pins(entry):
+            kept = set(segments(old, units)) if old else set()
             for a, b in segments(entry, units):
-                line(a, b, COLOURS["touched"])
+                line(a, b, COLOURS["touched"] if (a, b) in kept or not args.pieces else COLOURS["added"])
+            if args.pieces and old:
+                now = set(segments(entry, units))
+                for a, b in kept - now:
+                    line(a, b, COLOURS["removed"])
         else:
             kept = set(segments(old, units))
             for a, b in segments(entry, units):
                 if (a, b) not in kept:
                     line(a, b, COLOURS["moved"])
 
+    write_png(args.png, image)
+
+
+def write_png(path, image):
+    height, width = image.shape[:2]
     rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
     def chunk(kind, data):
         return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-    with open(args.png, "wb") as channel:
+
+    with open(path, "wb") as channel:
         channel.write(b"\x89PNG\r\n\x1a\n")
         channel.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
         channel.write(chunk(b"IDAT", zlib.compress(rows, 9)))

@@ -21,7 +21,12 @@ source $::env(FLOW_DIR)/lib/spares.tcl
 if {[spared]} {
   spares_hold_revision
 }
-global_placement -timing_driven -virtual_cts -density $density
+# Another placer draw for an overflow study, where PLACE_SEED is set.
+set draw {}
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+  set draw [list -random_seed $::env(PLACE_SEED)]
+}
+global_placement -timing_driven -virtual_cts -density $density {*}$draw
 
 # PORT REGISTERS
 # A register that takes a port straight at its D pin, or drives a port

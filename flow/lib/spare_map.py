@@ -7,8 +7,10 @@ takes (STATUS select, lane_aligned[n]) and (old D, tie-high), and an inverter
 of the same group drives the register's D pin. The STATUS select and the
 aligned flags are standing nets, found by their function. The revision byte
 goes from 0x01 to 0x02 by moving two jumpers between the revision cells' tie
-nets. Each bit takes the nearest group that still has a free AOI22 and a free
-inverter; the script stops with an error when none lies within reach.
+nets. Each bit takes, among the groups within reach of its register that still
+have a free AOI22 and a free inverter, the one nearest to all the pins that
+it reaches (register, select, flag); the script stops with an error when no
+such group lies within reach.
 
 Writes the edited netlist, the edit as JSON for the layout stage, and a
 report of the endpoints, spares, distances and nets touched.
@@ -135,7 +137,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the base's final DEF")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--reach", type=float, default=150.0, help="largest distance from a register to its group (um)")
+    parser.add_argument("--reach", type=float, default=200.0, help="largest distance from a register to its group (um)")
     parser.add_argument("--netlist-out", required=True)
     parser.add_argument("--edit", required=True)
     parser.add_argument("--report", required=True)
@@ -241,10 +243,16 @@ def main():
             if not aoi or aoi in used or not free(aoi, group) or not inverters:
                 continue
             x, y = centre(aoi)
-            choices.append((math.hypot(x - place[0], y - place[1]), group, aoi, inverters[0]))
+            distance = math.hypot(x - place[0], y - place[1])
+            if distance > args.reach:
+                continue
+            # Among the groups in reach, the one nearest to all the pins that
+            # the bit reaches: the register, the select and the flag.
+            wire = distance + nearest_pin(select_nets, (x, y))[0] + nearest_pin(aligned_nets[lane], (x, y))[0]
+            choices.append((wire, distance, group, aoi, inverters[0]))
         if not choices:
-            raise SystemExit("error: no group with a free AOI22 and inverter for %s" % target)
-        distance, group, aoi, inverter = min(choices)
+            raise SystemExit("error: no group with a free AOI22 and inverter within %.0f um of %s" % (args.reach, target))
+        wire, distance, group, aoi, inverter = min(choices)
         if distance > args.reach:
             raise SystemExit("error: the nearest free AOI22 and inverter for %s, in %s, lie %.1f um away, beyond the reach of %.1f um"
                              % (target, group, distance, args.reach))
