@@ -41,6 +41,34 @@ larch_bf_eco1,setup_slack_ns,0.509831
 larch_bf_eco1,synth_cells,7403
 larch_bf_eco1,timed_endpoints,10283
 larch_bf_eco1,wire_length_um,1.2822e+06
+larch_bf_eco2,bench_instant_cycles,8
+larch_bf_eco2,cell_area_um2,222088
+larch_bf_eco2,core_area_um2,4.41216e+06
+larch_bf_eco2,die_area_um2,4.58672e+06
+larch_bf_eco2,excepted_endpoints,24
+larch_bf_eco2,exceptions,12
+larch_bf_eco2,hold_slack_ns,0.092638
+larch_bf_eco2,max_delays_ns,5
+larch_bf_eco2,period_ns,7.518
+larch_bf_eco2,power_mw,97.3545
+larch_bf_eco2,setup_slack_ns,0.393052
+larch_bf_eco2,synth_cells,7421
+larch_bf_eco2,timed_endpoints,10331
+larch_bf_eco2,wire_length_um,1.28696e+06
+larch_bf_spare,bench_instant_cycles,8
+larch_bf_spare,cell_area_um2,222088
+larch_bf_spare,core_area_um2,4.41216e+06
+larch_bf_spare,die_area_um2,4.58672e+06
+larch_bf_spare,excepted_endpoints,24
+larch_bf_spare,exceptions,12
+larch_bf_spare,hold_slack_ns,0.092626
+larch_bf_spare,max_delays_ns,5
+larch_bf_spare,period_ns,7.518
+larch_bf_spare,power_mw,97.3523
+larch_bf_spare,setup_slack_ns,0.39312
+larch_bf_spare,synth_cells,7405
+larch_bf_spare,timed_endpoints,10331
+larch_bf_spare,wire_length_um,1.28503e+06
 larch_lane,bench_instant_cycles,8
 larch_lane,cell_area_um2,286167
 larch_lane,core_area_um2,781731
