@@ -6,10 +6,15 @@ lefs="$lefs $(ls $kit/sg13g2_sram/lef/RM_IHPSG13_*.lef | tr '\n' ' ')"
 entries=()
 for stage in $(option stages "placed final"); do
   for level in larch_lane larch_bf; do
-    # An ECO'd top keeps the released placement, so its placed stage is the
-    # grade's own build.
+    # An ECO'd top keeps its base's placement, so its placed stage is the
+    # grade's own build, or the spared base's for release 1.4.
     def=build/$(build_of $level)/$stage.def
-    [ $stage = placed ] && def=build/$(grade_of $level)/$stage.def
+    if [ $stage = placed ]; then
+      case $(build_of $level) in
+        larch_bf_spare|larch_bf_eco2) def=build/larch_bf_spare/placed.def ;;
+        *) def=build/$(grade_of $level)/placed.def ;;
+      esac
+    fi
     if [ $level = larch_lane ]; then
       def=$(option lane-def "$def")
       level_lefs=$lefs
