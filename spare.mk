@@ -115,8 +115,8 @@ eco2-equivalence: $(B_ECO2)/equivalence.pass
 # between two shapes of one net, the netlist and the timing of the changed
 # registers' paths in both modes, for the ECO and for the base.
 ECO2_ENV = $(call layout_env,$(SPARE),$(B_ECO2)/final.odb) BUILD_DIR=$(B_ECO2) NETLIST=$(B_ECO2)/edited.v
-ECO2_STAGE := flow/lib/eco2_def.py flow/lib/def_wires.py flow/larch_bf/eco2_lefs.tcl flow/larch_bf/eco2_route.tcl \
-  flow/larch_bf/eco2_load.tcl flow/larch_bf/eco2_check.tcl
+ECO2_STAGE := flow/lib/eco2_def.py flow/lib/def_wires.py flow/eco2/lefs.tcl flow/eco2/route.tcl \
+  flow/eco2/load.tcl flow/eco2/check.tcl
 
 $(B_ECO2)/final.stamp: FORCE | $(B_ECO2)/edited.pass $(BUILD)/$(SPARE)/final.def
 	$(call stamp,$@,$(FLOW_COMMON) $(ECO2_STAGE) $(B_ECO2)/edit.json $(BUILD)/$(SPARE)/final.def,)
@@ -129,28 +129,28 @@ $(B_ECO2)/final.odb: $(B_ECO2)/final.stamp
 	  --pieces $(B_ECO2)/scratch/pieces.json --log $(B_ECO2)/reports/eco2_cuts.rpt > $(B_ECO2)/logs/11_prepare.log 2>&1 \
 	  || { tail -5 $(B_ECO2)/logs/11_prepare.log; exit 1; }
 	$(ECO2_ENV) SCRATCH_DEF=$(B_ECO2)/scratch/scratch.def ROUTED_DEF=$(B_ECO2)/scratch/routed.def \
-	  $(call lay_out,flow/larch_bf/eco2_route.tcl,$(B_ECO2)/logs/11_route.log)
+	  $(call lay_out,flow/eco2/route.tcl,$(B_ECO2)/logs/11_route.log)
 	python3 flow/lib/eco2_def.py splice --patched $(B_ECO2)/scratch/patched.def --routed $(B_ECO2)/scratch/routed.def \
 	  --pieces $(B_ECO2)/scratch/pieces.json --final $(B_ECO2)/scratch/spliced.def > $(B_ECO2)/logs/11_splice.log 2>&1 \
 	  || { tail -5 $(B_ECO2)/logs/11_splice.log; exit 1; }
-	$(ECO2_ENV) FINAL_DEF=$(B_ECO2)/scratch/spliced.def $(call lay_out,flow/larch_bf/eco2_load.tcl,$(B_ECO2)/logs/11_load.log)
+	$(ECO2_ENV) FINAL_DEF=$(B_ECO2)/scratch/spliced.def $(call lay_out,flow/eco2/load.tcl,$(B_ECO2)/logs/11_load.log)
 	cp $(BUILD)/$(SPARE)/reports/scan_chains.rpt $(B_ECO2)/reports/scan_chains.rpt
 	$(ECO2_ENV) MODE_NAME=func WRITE_FINAL=1 REPORT_DIR=$(B_ECO2)/reports \
-	  $(call lay_out,flow/larch_bf/eco2_check.tcl,$(B_ECO2)/logs/11_check_first.log)
+	  $(call lay_out,flow/eco2/check.tcl,$(B_ECO2)/logs/11_check_first.log)
 	python3 flow/lib/eco2_def.py fill --def $(B_ECO2)/final.def --drc $(B_ECO2)/reports/eco2_drc.rpt \
 	  --out $(B_ECO2)/scratch/filled.def > $(B_ECO2)/logs/11_fill.log 2>&1 || { tail -5 $(B_ECO2)/logs/11_fill.log; exit 1; }
-	$(ECO2_ENV) FINAL_DEF=$(B_ECO2)/scratch/filled.def $(call lay_out,flow/larch_bf/eco2_load.tcl,$(B_ECO2)/logs/11_load_filled.log)
+	$(ECO2_ENV) FINAL_DEF=$(B_ECO2)/scratch/filled.def $(call lay_out,flow/eco2/load.tcl,$(B_ECO2)/logs/11_load_filled.log)
 	$(ECO2_ENV) MODE_NAME=func WRITE_FINAL=1 REPORT_DIR=$(B_ECO2)/reports \
-	  $(call lay_out,flow/larch_bf/eco2_check.tcl,$(B_ECO2)/logs/11_check.log)
+	  $(call lay_out,flow/eco2/check.tcl,$(B_ECO2)/logs/11_check.log)
 	for mode in shift; do \
 	  $(call layout_env,$(SPARE),$(B_ECO2)/final.odb) BUILD_DIR=$(B_ECO2) NETLIST=$(B_ECO2)/edited.v \
 	    SDC=constraints/larch_bf.$$mode.sdc MODE_NAME=$$mode REPORT_DIR=$(B_ECO2)/reports \
-	    $(call lay_out,flow/larch_bf/eco2_check.tcl,$(B_ECO2)/logs/11_check_$$mode.log); \
+	    $(call lay_out,flow/eco2/check.tcl,$(B_ECO2)/logs/11_check_$$mode.log); \
 	done
 	for mode in func shift; do \
 	  $(call layout_env,$(SPARE),$(BUILD)/$(SPARE)/final.odb) BUILD_DIR=$(B_ECO2)/base NETLIST=$(B_ECO2)/edited.v \
 	    SDC=constraints/larch_bf.$$mode.sdc MODE_NAME=$$mode REPORT_DIR=$(B_ECO2)/reports/base \
-	    $(call lay_out,flow/larch_bf/eco2_check.tcl,$(B_ECO2)/logs/11_check_base_$$mode.log); \
+	    $(call lay_out,flow/eco2/check.tcl,$(B_ECO2)/logs/11_check_base_$$mode.log); \
 	done
 
 $(B_ECO2)/final.def $(B_ECO2)/final.v: $(B_ECO2)/final.odb

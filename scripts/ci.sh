@@ -106,6 +106,7 @@ step early_larch_bf_spare signoff_step build/ci/early_larch_bf_spare.log signoff
   --early build/larch_bf_spare/placed.def
 step early_larch_bf_eco2 signoff_step build/ci/early_larch_bf_eco2.log signoff/larch_bf_eco2.toml \
   --early build/larch_bf_eco2/synth.v
+step floorplan_larch_bf_spare python3 scripts/check_floorplan.py build/larch_bf_spare/placed.def
 step spare_groups bash -c 'L=/opt/orfs/flow/platforms/ihp-sg13g2/lef; python3 scripts/spare_check.py --def build/larch_bf_spare/final.def \
   --lef $L/sg13g2_tech.lef $L/sg13g2_stdcell.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef build/larch_lane/views/larch_lane.lef \
   --report build/ci/spare_check.rpt > /dev/null'

@@ -2,7 +2,7 @@
 # The scratch design holds every standing net as special wiring, so the
 # router lays only the pieces of the changed nets, on Metal2 and Metal3, with
 # Via1 down to the cells' pins.
-source $::env(FLOW_DIR)/larch_bf/eco2_lefs.tcl
+source $::env(FLOW_DIR)/eco2/lefs.tcl
 read_def $::env(SCRATCH_DEF)
 
 set_routing_layers -signal Metal2-Metal3 -clock Metal2-Metal3
