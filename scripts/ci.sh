@@ -104,8 +104,6 @@ step eco2_model python3 -m unittest discover -s build/larch_bf_eco2/src/model -p
 step flow_larch_bf_spare make gds LEVEL=larch_bf_spare
 step early_larch_bf_spare signoff_step build/ci/early_larch_bf_spare.log signoff/larch_bf_spare.toml \
   --early build/larch_bf_spare/placed.def
-step early_larch_bf_eco2 signoff_step build/ci/early_larch_bf_eco2.log signoff/larch_bf_eco2.toml \
-  --early build/larch_bf_eco2/synth.v
 step floorplan_larch_bf_spare python3 scripts/check_floorplan.py build/larch_bf_spare/placed.def
 step spare_groups bash -c 'L=/opt/orfs/flow/platforms/ihp-sg13g2/lef; python3 scripts/spare_check.py --def build/larch_bf_spare/final.def \
   --lef $L/sg13g2_tech.lef $L/sg13g2_stdcell.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef build/larch_lane/views/larch_lane.lef \
@@ -113,6 +111,8 @@ step spare_groups bash -c 'L=/opt/orfs/flow/platforms/ihp-sg13g2/lef; python3 sc
 step spare_groups_check_fails tests/checks/test_spare_check.sh
 step spare_map_fails tests/checks/test_spare_map.sh
 step eco2_equivalence make eco2-patch
+step early_larch_bf_eco2 signoff_step build/ci/early_larch_bf_eco2.log signoff/larch_bf_eco2.toml \
+  --early build/larch_bf_eco2/synth.v
 step eco2_equivalence_fails tests/checks/test_eco2_equivalence.sh
 
 echo
