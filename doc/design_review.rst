@@ -320,7 +320,7 @@ scripts were written.
        AXI4-Lite slave and the stream unit, 200 um elsewhere; starting
        utilization stated against 52%; overflow judged over several placer
        draws before routing.
-     - ``scripts/spare_check.py`` (24 groups, 1.83%);
+     - ``scripts/spare_check.py`` (24 groups, 1.82%);
        ``scripts/spare_draws.sh`` (run 17)
    * - E5
      - ``rtl/`` must stay as released, and ECO 1's sign-off excepts gates by

@@ -10,7 +10,8 @@ of the lane partition ``larch_lane`` (``u_lane0`` to ``u_lane3``).
 
 These notes describe release 1.1, and the 150 MHz grade that release 1.2
 added, in a section of its own (150 MHz grade). Release 1.3 signs off both
-(run 16).
+(run 16). Release 1.4 adds a spared base of the 133 MHz top and a metal-only
+change on it (section Release 1.4).
 Release 1.1's partition is release 1.0's, and its
 top is release 1.0's top with one functional ECO (below). One ``make
 signoff`` gave SIGNOFF PASS for the partition, the released top and the
@@ -111,6 +112,73 @@ Timing models                      ``views/``                ``views/150/``
   over routed Metal1; the router's filler placement keeps them clear, and
   DRC and LVS pass at both levels (run 12).
 
+Release 1.4: spared base and ECO 2
+----------------------------------
+
+Release 1.4 adds two 133 MHz tops, both drop-ins for release 1.1 (same
+outline, pins, pin order and TopMetal2 straps, frozen against release 1.1's
+final DEF): the spared base ``larch_bf_spare`` and ``larch_bf_eco2``, a
+metal-only change on it. The partition is release 1.1's. Figures are from
+run 19 unless noted.
+
+=======================  ======================  ===========  ==============  =================
+Product                  Function                ID[15:8]     STATUS[15:12]   Timing models
+=======================  ======================  ===========  ==============  =================
+133 MHz, release 1.1     release 1.1             0x01         0               ``views/``
+150 MHz grade            release 1.1             0x01         0               ``views/150/``
+133 MHz, 1.4 base        release 1.1             0x01         0               ``views/spare/``
+133 MHz, 1.4 ECO 2       release 1.1 and lane    0x02         lanes' aligned  ``views/eco2/``
+                         flags in STATUS                      flags
+=======================  ======================  ===========  ==============  =================
+
+Software can tell the products apart by ID's revision byte, and the two
+grades by the clock they are given. On the base and ECO 2, bit 12 + N of
+STATUS is lane N's aligned flag, as in ``LANE_STATUS_N[2]`` (interface
+specification, Registers); on the others these bits read 0.
+
+What differs from release 1.1 on the base:
+
+- 24 spare groups in the strip (run 17): 48 inverters and 24 each of NAND2,
+  NOR2, AOI22, OAI21, MUX2, XOR2, buffer, tie-high, tie-low, antenna diode and
+  reset scan flop, 1.8% of the cell area. The spare flops are on chains 12 and
+  13 (1,088 flops each) and on the ungated ``core_clk`` tree.
+- The revision row: eight buffers, each between its own tie-high and tie-low
+  cell, at the register file.
+- A layout of its own: ``core_clk`` insertion 2.486 ns and skew 0.445 ns
+  (flat, slow), sign-off setup +0.393 ns and hold +0.093 ns, workload power
+  97.35 mW.
+- Its timing models differ from flat timing by up to 59.9 ps at
+  ``lane2_data[5]`` (release 1.1: 37.6 ps); this is open.
+
+ECO 2 leaves every cell, the placement, the clock tree, Metal4 and up and
+Via3 and up as in the base, and changes Metal1 to Metal3, Via1 and Via2 (run
+18). It uses the AOI22 and one inverter of groups g11 to g14.
+
+A later metal-only change on the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Specify it in the interface specification, and write its RTL, model and
+   bench patches in ``eco/NAME``, against the sources of the product that it
+   changes (the base's or ECO 2's), so that they apply after those.
+2. Write it as an edit of that product's final netlist in the kinds that the
+   groups hold, reusing standing nets, and extend ``flow/lib/spare_map.py``
+   with it, so that it names the spares and the standing nets by function and
+   stops when a kind is out of reach. Prove the edited netlist equal to the
+   new RTL before any layout work.
+3. Lay it out as ``make eco2`` does: cut at Via1 or Via2, route the new
+   pieces on Metal2 and Metal3 with every other shape held, and splice them
+   in. Sign it off with a ``[frozen]`` table against the product's final
+   layout that keeps the base layers, placement, clock tree, pins and the
+   metals above Metal3.
+
+The revision byte moves by its jumpers in the same way. After ECO 2 the base
+has 20 free AOI22 and 44 free inverters, and every other kind in all 24
+groups. Each group's tie-high and tie-low nets give a change its constants,
+and each spare flop takes a new D and Q only.
+
+The partition, placed four times, has no spares: a metal-only change inside
+a lane needs a new partition base first.
+
 Hand-off
 --------
 
@@ -134,7 +202,9 @@ Gray-bus report         ``gray_buses.rpt``, slow and fast       in the top's rep
   ``views/``, and each sign-off run checks them against the ones it has just
   built (sign-off check ``rebuilt``). The top's views are release 1.1's, from
   the ECO'd top; ``views/1.0/`` holds release 1.0's, which its own sign-off
-  still checks.
+  still checks. Release 1.4's base and ECO 2 have their top's views in
+  ``build/handoff/spare/`` and ``build/handoff/eco2/`` (committed in
+  ``views/spare/`` and ``views/eco2/``), beside release 1.1's partition.
 - The Liberty corners are the kit's slow (1.08 V, 125 C), typ (1.20 V, 25 C)
   and fast (1.32 V, -40 C). Each model is written in a session of its own
   corner, on that corner's extraction, from constraints without the driving

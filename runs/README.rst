@@ -249,3 +249,33 @@ paths or report lines, the cause and what followed.
      - as runs 09, 13 and 15
      - 0 (deck)
      - as runs 09, 13 and 15
+   * - `17 spared base <17_spare_base.rst>`_
+     - bf714ba
+     - larch_bf_spare
+     - signoff --record: PASS
+     - +0.393
+     - 0
+     - +0.093
+     - 254 (global; 254 to 3,302 over six draws)
+     - 0 (deck)
+     - 222,088
+   * - `18 ECO 2, metal-only <18_eco2.rst>`_
+     - bf714ba
+     - larch_bf_eco2
+     - signoff --record: PASS; frozen Metal4 and up
+     - +0.393
+     - 0
+     - +0.093
+     - not global-routed (scratch route of 28 pieces)
+     - 0 (deck)
+     - 222,088
+   * - `19 release 1.4 <19_release_14.rst>`_
+     - bf714ba
+     - all seven configurations
+     - clean-clone make signoff, --release: PASS (7 of 7); own model comparison open on the base and ECO 2
+     - +0.088 / +0.510 / +0.510 / +0.309 / +0.215 / +0.393 / +0.393
+     - 0
+     - +0.059 / +0.070 / +0.071 / +0.095 / +0.102 / +0.093 / +0.093
+     - as runs 09, 13, 15, 17 and 18
+     - 0 (deck)
+     - as runs 09, 13, 15, 17 and 18

@@ -13,62 +13,70 @@ The top (`larch_bf`) adds the partial sums, normalizes the four beams and sends
 
 ## Status
 
-Release 1.3 (commit d8b8d4e, run 16) is **signed off** at both grades: one
+Release 1.4 (commit bf714ba, run 19) signs off seven configurations: one
 `make signoff` with `--release` on a clean clone gave SIGNOFF PASS for
-release 1.1's partition, released top and ECO'd top (133 MHz) and for the
-150 MHz grade's partition `larch_lane_150` and top `larch_bf_150`, and every
-own script passed on both tops. `signoff/pending` is empty.
+release 1.1's partition, released top and ECO'd top, the 150 MHz grade's
+partition and top, and release 1.4's two new 133 MHz tops, with every record
+check passing. Every own script passed on the four tops but one: the timing
+models of the new tops differ from flat timing by 59.9 ps (setup) and
+54.3 ps (hold) at `lane2_data[5]`, over the script's 50 ps, which
+`signoff/pending` lists (run 17).
 
-Release 1.3 changes the top bench's workload run, whose burst measurement
-could not pass at the grade's period: it now stops `core_clk` for 1.2 us
-while every lane runs, so that every elastic buffer holds a backlog, and
-measures the core's own spacing, 128 cycles for 16 instants at both 7.518 and
-6.62 ns; a combine held to 9 cycles fails it at both (run 14). The interface
-specification now bounds a stopped `core_clk` (section "A stopped
-core_clk"). The grade's top is laid out again with the stream FIFO's entry
-cells padded in placement, which took its global-route overflow from 2,265
-to 490 tracks (run 15).
+Release 1.4 adds `larch_bf_spare`, release 1.1's top built again as a base
+with 24 spare groups (1.8% of the cell area) and ID's revision byte set by
+Metal1/Metal2 jumpers (run 17), and `larch_bf_eco2`, a metal-only change on
+it: `STATUS[15:12]` reads the four lanes' aligned flags and the revision
+reads 0x02 (run 18). ECO 2 adds, moves and resizes no cell. It is an edit of
+the base's netlist in its spares, proved equal to ECO 2's RTL before layout,
+and its layout keeps Metal4 and up, Via3 and up, placement and the clock tree
+of the base, so it costs the masks Metal1 to Metal3, Via1 and Via2. Both are
+drop-ins for release 1.1 (outline, pins, pin order and TopMetal2 straps
+frozen against it). Releases 1.0 to 1.3, the partition and the 150 MHz grade
+rebuild unchanged (same DEFs). The integration notes say which product
+carries which function and revision.
 
-The 150 MHz grade is release 1.1's logic built again by the same flow with
-`GRADE=150`, in release 1.1's outline and pins (a drop-in for it), with one
-function-neutral RTL patch of its top (`grade/larch_bf_150`, run 11) and
-decap cells in the fill (run 12), and the placement fixes of its top in
-run 15. Release 1.1's databases rebuild unchanged.
+Release 1.3 (d8b8d4e, run 16) signed off both grades: the workload's burst
+measurement stops `core_clk` for 1.2 us while every lane runs (run 14), and
+the grade's top has the stream FIFO's entry cells padded in placement
+(run 15). The 150 MHz grade is release 1.1's logic built again with
+`GRADE=150`, in release 1.1's outline and pins, with one function-neutral RTL
+patch of its top (`grade/larch_bf_150`, run 11) and decap cells in the fill
+(run 12).
 
-| Target (requirements) | Limit | 133 MHz, release 1.1 (run 09; power run 14) | 150 MHz grade (run 16, release 1.3) |
-|---|---|---|---|
-| Instant spacing, throughput (`FIGURE instant_cycles`) | 8 cycles, 15.36 Msps | 8 cycles, 16.6 Msps | 8 cycles at 6.62 ns, 18.75 Msps |
-| Lane skew aligned in simulation | 48 lane words | 48 words, bench run `deskew` | 48 words, bench run `deskew` at 6.62 ns |
-| core_clk setup, slow, func | 7.518 / 6.666 ns | partition +0.088 ns, top +0.510 ns, flat +0.317 ns | partition +0.309 ns, top +0.215 ns, flat +0.185 ns |
-| cfg_clk setup, slow (15.036 / 13.332 ns) | 0 ns | AXI4-Lite ports +4.114 ns in, +4.451 ns out (flat) | +2.524 ns in, +2.891 ns out (flat) |
-| Hold, fast, func | 0 ns | partition +0.059 ns, top +0.071 ns, flat +0.053 ns | partition +0.095 ns, top +0.102 ns, flat +0.088 ns |
-| Shift mode (20 MHz) setup / hold | 0 ns | flat +3.992 / +0.053 ns | flat +4.175 / +0.088 ns |
-| Deskew loop u_lane3 to u_lane0 (flat) | one core cycle | +2.175 ns setup | +0.800 ns setup |
-| Lane data and K at the pins | valid 1.0 to 8.0 ns after lane_clk | setup +10.938 ns, hold +0.859 ns (flat) | setup +10.972 ns, hold +0.795 ns (flat) |
-| m_axis_tdata/tvalid/tlast output delay | 3.4 ns | setup +1.757 ns, hold +0.168 ns (flat) | setup +1.981 ns, hold +0.233 ns (flat) |
-| m_axis_tready input delay | 4.1 ns | setup +0.317 ns, hold +0.190 ns (flat) | setup +0.185 ns, hold +0.145 ns (flat) |
-| slot_strobe, slot_beam_set input delay | 3.8 ns | setup +2.070 ns, hold +0.204 ns (flat) | setup +1.241 ns, hold +0.197 ns (flat) |
-| s_axil_* input / output delay | 8.3 ns | +4.114 / +4.451 ns setup, +0.168 / +0.185 ns hold (flat) | +2.524 / +2.891 ns setup, +0.193 / +0.160 ns hold (flat) |
-| Uncertainty core_clk, lane_clk | 0.25 / 0.05 ns, 0.6 / 0.05 ns | as specified in both modes' constraints | as specified in both modes' constraints |
-| core_clk insertion, skew (flat, slow) | 5.1 ns, 0.8 ns | 2.507 ns, 0.448 ns | 2.490 ns, 0.402 ns |
-| lane_clk insertion, skew (flat, slow) | 4.6 ns, 0.5 ns | 0.678 ns, 0.203 ns | 0.728 ns, 0.206 ns |
-| Gray buses, every bit, spread (own script) | 5.0 ns, 1.0 ns | 2.841 ns, 0.061 ns (slow) | 2.829 ns, 0.052 ns (slow) |
-| Static IR, partition (sign-off) | 2.0% of the 3% | 0.075% / 0.072% | 0.103% |
-| Static IR, top with partitions, VDD / VSS (own, estimate) | 1.0% of the 3% | 0.302% / 0.307% (0.319% / 0.324% with run 14's power) | 0.341% / 0.370% |
-| Static IR, both levels, VDD / VSS (own, estimate) | 3.0% per rail | 0.402% / 0.377% (0.419% / 0.394%) | 0.506% / 0.433% |
-| Starting utilization, partition / top strip | 52% | 51.9% / 51.1% (release 1.0's outline, scan twins counted) | 51.6% / 51.0% in the same outline |
-| Channels between partitions | 40 um at most | 39.84 um | 39.84 um |
-| Die, outline | about 2 : 1 | 3,059.04 x 1,499.40 um (goal 4,590,000 um2) | the same; pins, pin order and TopMetal2 straps frozen against release 1.1 |
-| Partition outline | goal 902,000 um2 | 724.80 x 1,243.62 um, 901,376 um2 | the same |
-| Cells, partition / top (synthesized, buffers aside) | about 17,000 / 11,000 | 14,506 / 6,895 | 14,217 / 6,899 (logic) |
-| SRAMs | 15 | 15 | 15 |
-| Routing layers | Metal1 to Metal5 | Metal1 to Metal5; grids on Metal5, TopMetal1, TopMetal2 | the same |
-| DRC, LVS, router, antenna | 0 | 0 at both levels and on the ECO'd top | 0 at both levels |
-| Line, branch coverage | 90% | partition 99.6%, 96.1%; top 99.5%, 98.8% | partition 99.6%, 96.1%; top 99.5%, 98.8% |
-| Mutants caught, all / control | 85%, 70% | partition 30/30, 19/20; top 27/30, 18/20 | partition 30/30, 19/20; top 27/30, 18/20 |
-| Power, typical, workload | none | 20.8 mW a partition, 96.4 mW the block (97.2 mW with run 14's workload) | 20.8 mW a partition at 6.62 ns; 96.8 mW the block |
-| Reset minimum, core and lane | chain with margin | 200 ns: 5 lane cycles at 40 MHz and 3 more | the same |
-| ECO: cells moved / added / nets rerouted | 0 / 80 / 317 (from the patch) | 0 / 72 / 267 | not an ECO |
+| Target (requirements) | Limit | 133 MHz, release 1.1 (run 09; power run 14) | 150 MHz grade (run 16, release 1.3) | 133 MHz 1.4 base (run 19) | 133 MHz 1.4 ECO 2 (run 19) |
+|---|---|---|---|---|---|
+| Instant spacing, throughput (`FIGURE instant_cycles`) | 8 cycles, 15.36 Msps | 8 cycles, 16.6 Msps | 8 cycles at 6.62 ns, 18.75 Msps | 8 cycles | 8 cycles |
+| Lane skew aligned in simulation | 48 lane words | 48 words, bench run `deskew` | 48 words, bench run `deskew` at 6.62 ns | 48 words | 48 words |
+| core_clk setup, slow, func | 7.518 / 6.666 ns | partition +0.088 ns, top +0.510 ns, flat +0.317 ns | partition +0.309 ns, top +0.215 ns, flat +0.185 ns | top +0.393 ns, flat +0.246 ns | top +0.393 ns, flat +0.246 ns |
+| cfg_clk setup, slow (15.036 / 13.332 ns) | 0 ns | AXI4-Lite ports +4.114 ns in, +4.451 ns out (flat) | +2.524 ns in, +2.891 ns out (flat) | +3.979 ns in, +4.202 ns out (flat) | +3.982 ns in, +4.197 ns out (flat) |
+| Hold, fast, func | 0 ns | partition +0.059 ns, top +0.071 ns, flat +0.053 ns | partition +0.095 ns, top +0.102 ns, flat +0.088 ns | top +0.093 ns, flat +0.053 ns | top +0.093 ns, flat +0.053 ns |
+| Shift mode (20 MHz) setup / hold | 0 ns | flat +3.992 / +0.053 ns | flat +4.175 / +0.088 ns | flat +3.992 / +0.053 ns | flat +3.992 / +0.053 ns |
+| Deskew loop u_lane3 to u_lane0 (flat) | one core cycle | +2.175 ns setup | +0.800 ns setup | +2.106 ns setup | +2.106 ns setup |
+| Lane data and K at the pins | valid 1.0 to 8.0 ns after lane_clk | setup +10.938 ns, hold +0.859 ns (flat) | setup +10.972 ns, hold +0.795 ns (flat) | setup +10.819 ns, hold +0.870 ns (flat) | the same |
+| m_axis_tdata/tvalid/tlast output delay | 3.4 ns | setup +1.757 ns, hold +0.168 ns (flat) | setup +1.981 ns, hold +0.233 ns (flat) | setup +1.695 ns, hold +0.197 ns (flat) | the same |
+| m_axis_tready input delay | 4.1 ns | setup +0.317 ns, hold +0.190 ns (flat) | setup +0.185 ns, hold +0.145 ns (flat) | setup +0.246 ns, hold +0.249 ns (flat) | the same |
+| slot_strobe, slot_beam_set input delay | 3.8 ns | setup +2.070 ns, hold +0.204 ns (flat) | setup +1.241 ns, hold +0.197 ns (flat) | setup +2.168 ns, hold +0.158 ns (flat) | the same |
+| s_axil_* input / output delay | 8.3 ns | +4.114 / +4.451 ns setup, +0.168 / +0.185 ns hold (flat) | +2.524 / +2.891 ns setup, +0.193 / +0.160 ns hold (flat) | +3.979 / +4.202 ns setup, +0.187 / +0.189 ns hold (flat) | +3.982 / +4.197 ns setup, the same hold |
+| Uncertainty core_clk, lane_clk | 0.25 / 0.05 ns, 0.6 / 0.05 ns | as specified in both modes' constraints | as specified in both modes' constraints | as release 1.1 | as release 1.1 |
+| core_clk insertion, skew (flat, slow) | 5.1 ns, 0.8 ns | 2.507 ns, 0.448 ns | 2.490 ns, 0.402 ns | 2.486 ns, 0.445 ns | 2.486 ns, 0.445 ns |
+| lane_clk insertion, skew (flat, slow) | 4.6 ns, 0.5 ns | 0.678 ns, 0.203 ns | 0.728 ns, 0.206 ns | 0.676 ns, 0.203 ns | 0.676 ns, 0.203 ns |
+| Gray buses, every bit, spread (own script) | 5.0 ns, 1.0 ns | 2.841 ns, 0.061 ns (slow) | 2.829 ns, 0.052 ns (slow) | 2.820 ns, 0.061 ns (slow) | the same |
+| Static IR, partition (sign-off) | 2.0% of the 3% | 0.075% / 0.072% | 0.103% | release 1.1's partition | release 1.1's partition |
+| Static IR, top with partitions, VDD / VSS (own, estimate) | 1.0% of the 3% | 0.302% / 0.307% (0.319% / 0.324% with run 14's power) | 0.341% / 0.370% | 0.388% / 0.394% | 0.388% / 0.394% |
+| Static IR, both levels, VDD / VSS (own, estimate) | 3.0% per rail | 0.402% / 0.377% (0.419% / 0.394%) | 0.506% / 0.433% | 0.487% / 0.464% | 0.487% / 0.464% |
+| Starting utilization, partition / top strip | 52% | 51.9% / 51.1% (release 1.0's outline, scan twins counted) | 51.6% / 51.0% in the same outline | 51.0% of the strip with the spares (1.8% of the cell area) | the base's placement |
+| Channels between partitions | 40 um at most | 39.84 um | 39.84 um | 39.84 um | 39.84 um |
+| Die, outline | about 2 : 1 | 3,059.04 x 1,499.40 um (goal 4,590,000 um2) | the same; pins, pin order and TopMetal2 straps frozen against release 1.1 | frozen against release 1.1 | frozen against release 1.1 and the base |
+| Partition outline | goal 902,000 um2 | 724.80 x 1,243.62 um, 901,376 um2 | the same | release 1.1's partition | release 1.1's partition |
+| Cells, partition / top (synthesized, buffers aside) | about 17,000 / 11,000 | 14,506 / 6,895 | 14,217 / 6,899 (logic) | 14,506 / 7,405 (synthesized, revision cells included) | the base's cells, none added |
+| SRAMs | 15 | 15 | 15 | 15 | 15 |
+| Routing layers | Metal1 to Metal5 | Metal1 to Metal5; grids on Metal5, TopMetal1, TopMetal2 | the same | Metal1 to Metal5 | new pieces on Metal2 and Metal3 only |
+| DRC, LVS, router, antenna | 0 | 0 at both levels and on the ECO'd top | 0 at both levels | 0 | 0 |
+| Line, branch coverage | 90% | partition 99.6%, 96.1%; top 99.5%, 98.8% | partition 99.6%, 96.1%; top 99.5%, 98.8% | top 99.5%, 98.8% | top 99.5%, 98.8% |
+| Mutants caught, all / control | 85%, 70% | partition 30/30, 19/20; top 27/30, 18/20 | partition 30/30, 19/20; top 27/30, 18/20 | top 26/30, 18/20 | top 26/30, 18/20 |
+| Power, typical, workload | none | 20.8 mW a partition, 96.4 mW the block (97.2 mW with run 14's workload) | 20.8 mW a partition at 6.62 ns; 96.8 mW the block | 97.35 mW | 97.35 mW |
+| Reset minimum, core and lane | chain with margin | 200 ns: 5 lane cycles at 40 MHz and 3 more | the same | the same | the same |
+| ECO: cells moved / added / nets rerouted | 0 / 80 / 317 (from the patch) | 0 / 72 / 267 | not an ECO | not an ECO | 0 / 0 / 30 (goals 0 / 0 / 30 from the patch) |
 
 Flat figures come from the project's own scripts (`scripts/`) on both levels'
 sign-off netlists and parasitics. Level figures come from the whole sign-off
@@ -83,16 +91,20 @@ per-beam tables padded to the beam counter's range (04ab13b). The logic at
 BEAMS = 4 is unchanged. Release 1.1's change is a patch in `eco/`, and the
 150 MHz grade's top adds a patch in `grade/` after it, named with its report
 in the specification's RTL freeze section; both apply to copies in the build
-folder, so `rtl/` stays as frozen.
+folder, so `rtl/` stays as frozen. Release 1.4's base and ECO 2 add
+patches in `eco/larch_bf_spare` and `eco/larch_bf_eco2` after ECO 1's, in
+the same way.
 
-`make ci` passed from a clean clone of d8b8d4e with an empty build folder
-and an empty HOME: 31 of 31 steps in 17 min 27 s on 7 cores, beside the
-release run on the other 8.
+`make ci` from a clean clone of cd7cff2 with an empty build folder and an
+empty HOME passed 44 of 45 steps in 17 min 20 s on 7 cores: ECO 2's early
+sign-off ran before the netlist that it reads was built. fab8c73 moves that
+step after ECO 2's synthesis; CI_RESULT
 
 ## Release
 
 | Release | Commit | Signed off by | Content |
 |---|---|---|---|
+| 1.4 | bf714ba | run 19 | the spared base of the 133 MHz top (run 17) and ECO 2, metal-only, on it (run 18); releases 1.0 to 1.3 unchanged |
 | 1.3 | d8b8d4e | run 16 | both grades signed off: the workload's burst measurement at any grade (run 14); the grade top's strip overflow mended (run 15) |
 | 1.2 | 1d3a481 | run 13 | release 1.1 unchanged and signed off again; the 150 MHz grade: partition signed off, top not signed off (bench fault) |
 | 1.1 | 43f3c00 | run 09 | ECO 1 on the routed top: `HUNTS` counts losses of alignment only; reset minimum 200 ns; go-spacing probe |
@@ -131,6 +143,34 @@ with every record check passing (16 of 16) and every own script passing on
 both tops (run 16). The DEFs were those of the working tree: release 1.1's
 8fb82855, fcdd8efd and 3a97c90d, the grade's partition d7de39e3 and its top
 9829e281. Later commits change only documents.
+
+Release 1.4 was made on a clean clone of bf714ba with an empty build folder:
+one `make signoff SIGNOFF_ARGS=--release GRADE_SIGNOFF_ARGS=--release`
+rebuilt all seven configurations in 72 min 21 s and gave SIGNOFF PASS for
+each, with every record check passing (16 of 16) (run 19). Its only failing
+own script is the model comparison of the base and ECO 2, listed in
+`signoff/pending`. The DEFs were release 1.1's 8fb82855, fcdd8efd and
+3a97c90d, the grade's d7de39e3 and 9829e281, the base's 28fd3568 and ECO 2's
+ace65e59. Later commits move ECO 2's layout scripts to `flow/eco2` (same
+DEF), fix the order of CI's steps, and change documents.
+
+Open items of release 1.4:
+
+- `signoff/pending`: the base's and ECO 2's timing models differ from flat
+  timing by 59.9 ps (setup) and 54.3 ps (hold) at `lane2_data[5]`, over the
+  50 ps of `scripts/compare_model.sh`. The base's placer draw left that
+  input's port buffer at `sg13g2_buf_1` (release 1.1 has `sg13g2_buf_2`), and
+  the partition's view departs further from its netlist at the slower edge.
+- The base's global-route overflow follows the placer's draw: 254 to 3,302
+  tracks over six draws, release 1.1's being 416. The base takes the draw with
+  254 (run 17); it is a choice among draws, not a cure.
+- No simulation takes one lane out of alignment while the others stay
+  aligned, so the order of the flags in `STATUS[15:12]` rests on the
+  equivalence proof alone (run 18).
+- The partition has no spares: a metal-only change inside a lane needs a new
+  partition base.
+- One new mutant survives in the base and ECO 2: the unused tie net of the
+  revision's bit 7 stuck at its own value, which no test can show.
 
 Open items of the 150 MHz grade, none of which fails a check:
 
@@ -178,9 +218,9 @@ Open items of release 1.1, none of which fails a check:
 | `tools/` | tool-specific scripts and notes (`tools/README.rst`) |
 | `scripts/` | own checks: floorplan, flat timing, clocks, Gray buses, IR, scan enable, model comparison, CI |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `eco/` | patches of release 1.1's ECO to the RTL, model and bench |
+| `eco/` | patches to the RTL, model and bench: release 1.1's ECO 1, release 1.4's spared base and its ECO 2 |
 | `grade/` | the 150 MHz grade's own RTL patch of the top |
-| `views/` | committed abstracts and timing models of release 1.1, release 1.0's top in `views/1.0` and the 150 MHz grade in `views/150` (generated by `make handoff`) |
+| `views/` | committed abstracts and timing models of release 1.1, release 1.0's top in `views/1.0`, the 150 MHz grade in `views/150`, and release 1.4's base and ECO 2 in `views/spare` and `views/eco2` (generated by `make handoff`) |
 | `runs/` | run table, run records, layout pictures, recorded figures |
 
 ## Tools
@@ -206,6 +246,12 @@ levels signs the design off.
   runs the lock, design and bench checks of both levels (the bench at
   6.62 ns), the partition's flow checks, early sign-off, outline goal and
   floorplan check, and the top's early sign-off on its synthesized netlist.
+  For release 1.4 it runs the bench checks of the base and ECO 2, ECO 2's new
+  register checks failing on release 1.1's and the base's RTL, ECO 2's model
+  tests, the base's layout, floorplan check, early sign-off and spare-group
+  check (and its failing case), ECO 2's early sign-off, the mapping script's
+  failing case, and the proof of ECO 2's edited netlist, which fails on the
+  base's.
 - `make gds LEVEL=larch_bf`: both levels from RTL to GDS.
 - `make eco1`: release 1.1's ECO on the released top, to GDS
   (`make eco1-image` draws its region).
@@ -213,13 +259,21 @@ levels signs the design off.
   150 MHz grade in `build/handoff/150`.
 - `make gds LEVEL=larch_bf_150`: the 150 MHz grade of both levels to GDS
   (build folders `build/larch_lane_150` and `build/larch_bf_150`).
-- `make signoff`: both levels of both grades to GDS, the ECO, the hand-off,
-  then the sign-off command on the partition, the released top, the ECO'd
-  top and the grade's partition and top, and the project's own scripts on the
-  ECO'd top and on the grade's top (`LARCH_GRADE=150`). `SIGNOFF_ARGS` go to
+- `make signoff`: both levels of both grades, the spared base and both ECOs
+  to GDS, the hand-off, then the sign-off command on the partition, the
+  released top, the ECO'd top, the grade's partition and top, the spared base
+  and ECO 2, the project's own scripts on the ECO'd top, the grade's top
+  (`LARCH_GRADE=150`), the base and ECO 2, and the base's spare-group check. `SIGNOFF_ARGS` go to
   release 1.1's runs and `GRADE_SIGNOFF_ARGS` to the grade's (by default the
   same): `--record` renews `runs/signoff.csv`, `--release` holds the runs to
-  the release bars. Release 1.3 runs `make signoff SIGNOFF_ARGS=--release
-  GRADE_SIGNOFF_ARGS=--release`.
+  the release bars; the base and ECO 2 take `SIGNOFF_ARGS`. Release 1.4 runs
+  `make signoff SIGNOFF_ARGS=--release GRADE_SIGNOFF_ARGS=--release`.
+- `make gds LEVEL=larch_bf_spare`: release 1.4's spared base to GDS
+  (`spare.mk`; build folder `build/larch_bf_spare`).
+- `make eco2-patch`: ECO 2's edit of the base's netlist in its spares and its
+  proof against ECO 2's RTL; `make eco2`: its metal-only layout on the base's
+  final DEF, to GDS; `make spare-images`: the strip with the groups and ECO 2's
+  region; `scripts/spare_draws.sh`: the base's global-route overflow over
+  several placer draws.
 - `make views-commit`: copies the built abstracts and timing models to `views/`.
 - `make gatesim BEAMS=3`: the top's bench on synthesized netlists of that size.
