@@ -67,8 +67,11 @@ survivors are release 1.1's.
 CI
 --
 
-``make ci`` from a clean clone of fab8c73, with an empty build folder and
-an empty HOME, on 8 cores (see the README for its result).
+``make ci`` from a clean clone of cd7cff2 passed 44 of 45 steps in
+17 min 20 s: ECO 2's early sign-off ran before ECO 2's netlist was built.
+With that step moved after ECO 2's synthesis (fab8c73), ``make ci`` from a
+clean clone, with an empty build folder and an empty HOME, passed 45 of 45
+steps in 14 min 54 s on 8 cores.
 
 Open
 ----

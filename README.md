@@ -98,7 +98,9 @@ the same way.
 `make ci` from a clean clone of cd7cff2 with an empty build folder and an
 empty HOME passed 44 of 45 steps in 17 min 20 s on 7 cores: ECO 2's early
 sign-off ran before the netlist that it reads was built. fab8c73 moves that
-step after ECO 2's synthesis; CI_RESULT
+step after ECO 2's synthesis, and `make ci` from a clean clone of fab8c73,
+with an empty build folder and an empty HOME, passed 45 of 45 steps in
+14 min 54 s on 8 cores.
 
 ## Release
 
