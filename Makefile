@@ -117,7 +117,7 @@ PARTITION_GDS_$(SPARE)       := $(BUILD)/larch_lane/final.gds
 merge_gds = taskset -c $(CPUS) klayout -zz -r $1 > $2 2>&1 || { tail -20 $2; exit 1; }
 
 # $(call layout_env,BUILD NAME,INPUT_DB)
-layout_env = LEVEL=$(BASE_$1) GRADE=$(GRADE_$1) FLOW_DIR=flow BUILD_DIR=$(BUILD)/$1 THREADS=$(THREADS) \
+layout_env = LEVEL=$(BASE_$1) GRADE=$(GRADE_$1) FLOW_DIR=$(or $(FLOW_DIR_$1),flow) BUILD_DIR=$(BUILD)/$1 THREADS=$(THREADS) \
   NETLIST=$(BUILD)/$1/synth.v SDC=constraints/$(or $(SDC_NAME_$1),$1).$(MODE).sdc VIEWS_DIR=$(VIEWS_DIR_$1) PINS_DEF=$(PINS_$1) \
   SPARES=$(SPARES_$1) PLACE_SEED=$(or $(PLACE_SEED),$(PLACE_SEED_$1)) FLOW_HOME=$(FLOW_HOME) INPUT_DB=$2
 
@@ -129,7 +129,7 @@ layout_env = LEVEL=$(BASE_$1) GRADE=$(GRADE_$1) FLOW_DIR=flow BUILD_DIR=$(BUILD)
 # and DEF, and the next starts from them.
 define level_rules
 B_$1 := $(BUILD)/$1
-F_$1 := flow/$(BASE_$1)
+F_$1 := $(or $(FLOW_DIR_$1),flow)/$(BASE_$1)
 PARTITION_VIEWS_$1 := $$(foreach p,$$(PARTITIONS_$1),$(VIEWS_DIR_$1)/$$(p)_slow.lib $(VIEWS_DIR_$1)/$$(p)_fast.lib $(VIEWS_DIR_$1)/$$(p).lef)
 
 $$(B_$1)/synth.stamp: FORCE | $$(PARTITION_VIEWS_$1) $(RTL_PACKAGE) $$(RTL_$1)
@@ -144,7 +144,7 @@ $$(B_$1)/synth.v: $$(B_$1)/synth.stamp
 	@cat $$(B_$1)/synth/counts.txt
 
 $$(B_$1)/2_floorplan.stamp: FORCE | $$(B_$1)/synth.v $$(PINS_$1)
-	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/floorplan.tcl $$(F_$1)/setup.tcl $$(F_$1)/floorplan.tcl \
+	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/floorplan.tcl $$(F_$1)/setup.tcl $$(F_$1)/floorplan.tcl $(FLOW_FILES_$1) \
 	  $$(sort $$(wildcard constraints/$1.*sdc constraints/$(BASE_$1).*sdc)) $$(B_$1)/synth.v $$(PARTITION_VIEWS_$1) $$(PINS_$1),$(MODE))
 
 $$(B_$1)/2_floorplan.odb: $$(B_$1)/2_floorplan.stamp
@@ -161,7 +161,7 @@ $$(B_$1)/3_scan.odb: $$(B_$1)/3_scan.stamp
 	$$(call layout_env,$1,$$(B_$1)/2_floorplan.odb) $$(call lay_out,flow/lib/scan.tcl,$$(B_$1)/logs/3_scan.log)
 
 $$(B_$1)/4_pdn.stamp: FORCE | $$(B_$1)/3_scan.odb
-	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/pdn.tcl $$(F_$1)/pdn.tcl $$(B_$1)/3_scan.stamp,)
+	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/pdn.tcl $$(F_$1)/pdn.tcl $(FLOW_FILES_$1) $$(B_$1)/3_scan.stamp,)
 
 $$(B_$1)/4_pdn.odb: $$(B_$1)/4_pdn.stamp
 	$$(call layout_env,$1,$$(B_$1)/3_scan.odb) $$(call lay_out,flow/lib/pdn.tcl,$$(B_$1)/logs/4_pdn.log)
@@ -188,7 +188,7 @@ $$(B_$1)/placed.def: $$(B_$1)/6_place.odb
 	@test -f $$@
 
 $$(B_$1)/7_cts.stamp: FORCE | $$(B_$1)/6_place.odb
-	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/cts.tcl $$(F_$1)/cts.tcl $$(B_$1)/6_place.stamp,)
+	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/cts.tcl $$(F_$1)/cts.tcl $(FLOW_FILES_$1) $$(B_$1)/6_place.stamp,)
 
 $$(B_$1)/7_cts.odb: $$(B_$1)/7_cts.stamp
 	$$(call layout_env,$1,$$(B_$1)/6_place.odb) $$(call lay_out,flow/lib/cts.tcl,$$(B_$1)/logs/7_cts.log)
@@ -214,7 +214,7 @@ $$(B_$1)/10_finish.odb: $$(B_$1)/10_finish.stamp
 # The ECO stage repairs what still misses on extracted parasitics, and
 # changes nothing where nothing misses.
 $$(B_$1)/final.stamp: FORCE | $$(B_$1)/10_finish.odb
-	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/eco.tcl $$(F_$1)/eco.tcl $$(B_$1)/10_finish.stamp,)
+	$$(call stamp,$$@,$(FLOW_COMMON) flow/lib/eco.tcl $$(F_$1)/eco.tcl $(FLOW_FILES_$1) $$(B_$1)/10_finish.stamp,)
 
 $$(B_$1)/final.odb: $$(B_$1)/final.stamp
 	$$(call layout_env,$1,$$(B_$1)/10_finish.odb) $$(call lay_out,$$(F_$1)/eco.tcl,$$(B_$1)/logs/11_eco.log)
@@ -310,6 +310,7 @@ equivalence: $(BUILD)/$(LEVEL)/equivalence.pass
 
 include eco.mk
 include spare.mk
+include b5.mk
 
 # SOURCES OF THE 150 MHZ GRADE'S TOP
 # A copy of ECO 1's patched RTL with the grade's own patch applied.
