@@ -39,6 +39,12 @@ set margin_y [expr {5 * $row_height}]
 set lane_count [llength $lanes]
 set width [expr {$lane_count * $lane_width + ($lane_count - 1) * $channel}]
 set area [expr {[cell_area_with_scan] + [macro_area] - $lane_count * $lane_width * $lane_height}]
+# A level whose setup names a starting utilization sizes its strip from the
+# netlist instead, with a share of the cell area for its spare groups.
+if {[info exists strip_utilization]} {
+  set area [expr {$area + $spare_share * [cell_area_with_scan]}]
+  set strip_rows [expr {int(ceil($area / $width / $strip_utilization / $row_height))}]
+}
 set strip_height [expr {$strip_rows * $row_height}]
 set height [snap_up [expr {$strip_height + $lane_height}] $row_height]
 
@@ -78,12 +84,25 @@ foreach lane $lanes {
 set stream_gap 80.0
 set centre [expr {$margin_x + $width / 2}]
 set sram_gap 40.0
-place_macro -macro_name [[lindex $block_buffers 0] getName] -orientation MX -exact \
-  -location "[expr {$centre - $stream_gap / 2 - $buffer_width}] $margin_y"
-place_macro -macro_name [[lindex $block_buffers 1] getName] -orientation MX -exact \
-  -location "[expr {$centre + $stream_gap / 2}] $margin_y"
-set history_x [expr {$centre - $stream_gap / 2 - $buffer_width - $sram_gap - $history_width}]
-place_macro -macro_name [$history getName] -orientation MX -exact -location "$history_x $margin_y"
+if {![info exists sram_ends]} {
+  place_macro -macro_name [[lindex $block_buffers 0] getName] -orientation MX -exact \
+    -location "[expr {$centre - $stream_gap / 2 - $buffer_width}] $margin_y"
+  place_macro -macro_name [[lindex $block_buffers 1] getName] -orientation MX -exact \
+    -location "[expr {$centre + $stream_gap / 2}] $margin_y"
+  set history_x [expr {$centre - $stream_gap / 2 - $buffer_width - $sram_gap - $history_width}]
+  place_macro -macro_name [$history getName] -orientation MX -exact -location "$history_x $margin_y"
+} else {
+  # A strip whose setup asks for the SRAMs at its ends leaves its centre,
+  # where every lane's nets meet the combiner and the packer, without
+  # macros. Block buffer 0 goes flush with the west end, the history flush
+  # with the east end and block buffer 1 beside it, so that the packer's
+  # reads of buffer 1 stay west of the history.
+  place_macro -macro_name [[lindex $block_buffers 0] getName] -orientation MX -exact -location "$margin_x $margin_y"
+  set history_x [expr {$margin_x + $width - $history_width}]
+  place_macro -macro_name [$history getName] -orientation MX -exact -location "$history_x $margin_y"
+  place_macro -macro_name [[lindex $block_buffers 1] getName] -orientation MX -exact \
+    -location "[expr {$history_x - $sram_gap - $buffer_width}] $margin_y"
+}
 foreach sram $srams {
   $sram setPlacementStatus LOCKED
 }
@@ -97,6 +116,14 @@ foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
   set box [odb::dbBlockage_create $block [[$west getBBox] xMax] [[$west getBBox] yMin] \
     [[$east getBBox] xMin] [[$east getBBox] yMax]]
   $box setSoft
+}
+
+# The channel between block buffer 1 and the history gets no logic either:
+# cells there overflowed its mouth.
+if {[info exists sram_ends]} {
+  set west [[lindex $block_buffers 1] getBBox]
+  set east [$history getBBox]
+  odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [expr {max([$west yMax], [$east yMax])}]
 }
 
 # LANE PINS
@@ -139,7 +166,10 @@ foreach row [$block getRows] {
   }
 }
 set site [[lindex [$block getRows] 0] getSite]
-set port_buffer_width [um [[[ord::get_db] findMaster sg13g2_buf_1] getWidth]]
+if {![info exists port_buffer_cell]} {
+  set port_buffer_cell sg13g2_buf_1
+}
+set port_buffer_width [um [[[ord::get_db] findMaster $port_buffer_cell] getWidth]]
 set north_y [expr {$partition_top + $north_gap}]
 set slot_pins {}
 foreach lane $lanes {
@@ -196,9 +226,16 @@ place_pin -pin_name core_rst_n -layer Metal3 -location "0 [expr {$margin_y + 12.
 # Configuration west of the history, stream and slot between the block
 # buffers, test ports east of them.
 set west_end [expr {$history_x - $macro_halo}]
-set_io_pin_constraint -pin_names [ports_with_prefix {s_axil cfg_phase}] -region bottom:$margin_x-$west_end
+set config_region bottom:$margin_x-$west_end
+if {[info exists sram_ends]} {
+  set config_region bottom:[expr {[um [[[lindex $block_buffers 0] getBBox] xMax]] + $macro_halo}]-[expr {$centre - $stream_gap}]
+}
+set_io_pin_constraint -pin_names [ports_with_prefix {s_axil cfg_phase}] -region $config_region
 set_io_pin_constraint -pin_names [ports_with_prefix {m_axis slot}] \
   -region bottom:[expr {$centre - $stream_gap / 2}]-[expr {$centre + $stream_gap / 2}]
-set_io_pin_constraint -pin_names [ports_with_prefix {scan test_mode}] \
-  -region bottom:[expr {[um [[[lindex $block_buffers 1] getBBox] xMax]] + $macro_halo}]-[expr {$margin_x + $width}]
+set test_region bottom:[expr {[um [[[lindex $block_buffers 1] getBBox] xMax]] + $macro_halo}]-[expr {$margin_x + $width}]
+if {[info exists sram_ends]} {
+  set test_region bottom:[expr {$centre + $stream_gap}]-[expr {[um [[[lindex $block_buffers 1] getBBox] xMin]] - $macro_halo}]
+}
+set_io_pin_constraint -pin_names [ports_with_prefix {scan test_mode}] -region $test_region
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4}

@@ -7,6 +7,31 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 buffer_ports
 
+# LANE PORT BUFFER SIZE
+# A top whose setup names a port buffer cell gives it to the buffer of every
+# lane data and K input and holds it there, so that the edge at each partition pin is
+# set by rule and not by the placer's draw: the partition's timing view
+# departs from its netlist as that edge slows.
+if {[info exists port_buffer_cell]} {
+  set master [[ord::get_db] findMaster $port_buffer_cell]
+  set sized 0
+  foreach name [ports_with_prefix {lane}] {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {[$bterm getIoType] ne "INPUT" || ![regexp {^lane\d+_(data|k)} $name]} {
+      continue
+    }
+    set iterms [[$bterm getNet] getITerms]
+    set buffer [[lindex $iterms 0] getInst]
+    if {[llength $iterms] != 1 || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      error "lane port $name has no buffer of its own"
+    }
+    $buffer swapMaster $master
+    $buffer setDoNotTouch 1
+    incr sized
+  }
+  puts "Place: $sized lane port buffers are $port_buffer_cell"
+}
+
 # PARTITION PORT BUFFERS
 # An input port whose buffer drives only partition pins close by, within
 # 50 um, has that buffer in the row nearest its pin: in the top, the lane

@@ -34,6 +34,13 @@ set spare_far_pitch 200.0
 set spare_near 200.0
 set spare_bands {0.45 0.80}
 
+# A partition's groups stand on a square grid over its whole core instead
+# (flow/b5/larch_lane/setup.tcl). Those within spare_near of the writer's
+# centre get a second flop on the lane clock.
+if {![info exists spare_grid]} {
+  set spare_grid ""
+}
+
 proc spared {} {
   return [expr {[info exists ::env(SPARES)] && $::env(SPARES) ne ""}]
 }
@@ -60,8 +67,12 @@ proc spare_ties {group} {
       }
     }
   }
-  set flop [$block findInst spare_${group}_flop]
-  lappend ties [list $flop D spare_${group}_low] [list $flop RESET_B spare_${group}_high]
+  foreach kind {flop lane_flop} {
+    set flop [$block findInst spare_${group}_$kind]
+    if {$flop ne "NULL"} {
+      lappend ties [list $flop D spare_${group}_low] [list $flop RESET_B spare_${group}_high]
+    }
+  }
   return $ties
 }
 
@@ -125,7 +136,7 @@ proc strip_rows {} {
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $ceiling} {
+    if {$ceiling eq "" || [$box yMax] <= $ceiling} {
       dict lappend rows [$box yMin] $row
     }
   }
@@ -183,11 +194,70 @@ proc new_net {name} {
   return $net
 }
 
+# Macros with their halo and placement blockages, as boxes in DBU.
+proc spare_blocked {} {
+  set block [ord::get_db_block]
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set halo [dbu 10.0]
+      lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $blocked
+}
+
+# One group at a free site pair: its cells placed and fixed, inputs tied,
+# and each flop (kind and clock net) on scan_en and its own clock.
+proc spare_group {group lower upper upper_kinds clocks scan_enable} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  lassign $lower row left
+  set low [new_net spare_${group}_low]
+  set high [new_net spare_${group}_high]
+  foreach {kinds place_row} [list $::spare_kinds $row $upper_kinds [lindex $upper 0]] {
+    set at $left
+    foreach {kind master} $kinds {
+      set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_$kind]
+      place_fixed $inst $at $place_row
+      incr at [[$inst getMaster] getWidth]
+    }
+  }
+  [[$block findInst spare_${group}_tie_low] findITerm L_LO] connect $low
+  [[$block findInst spare_${group}_tie_high] findITerm L_HI] connect $high
+  foreach tie [spare_ties $group] {
+    lassign $tie inst pin name
+    [$inst findITerm $pin] connect [$block findNet $name]
+  }
+  foreach {kind clock} $clocks {
+    set flop [$block findInst spare_${group}_$kind]
+    set output [new_net spare_${group}_${kind}_q]
+    [$flop findITerm Q] connect $output
+    [$flop findITerm SCD] connect $output
+    [$flop findITerm SCE] connect $scan_enable
+    [$flop findITerm CLK] connect $clock
+  }
+  foreach {kind master} [concat $::spare_kinds [lrange $::spare_upper_kinds 0 3]] {
+    [$block findInst spare_${group}_$kind] setDoNotTouch 1
+  }
+  $low setDoNotTouch 1
+  $high setDoNotTouch 1
+}
+
 # SPARE GROUPS
 # Inserted after global placement: placed and fixed at their sites, inputs
 # tied, dont_touch. The flops stay free of dont_touch, which the tree builder
 # refuses, and join the chains and the ungated core_clk tree like any flop.
 proc spares_insert {} {
+  if {$::spare_grid ne ""} {
+    spares_insert_grid
+    return
+  }
   set db [ord::get_db]
   set block [ord::get_db_block]
   set rows [strip_rows]
@@ -203,18 +273,7 @@ proc spares_insert {} {
   set separation [expr {abs([lindex $bands 1] - [lindex $bands 0])}]
   set width [expr {max([spare_width $::spare_kinds], [spare_width $::spare_upper_kinds])}]
 
-  set blocked {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      set halo [dbu 10.0]
-      lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
+  set blocked [spare_blocked]
 
   set centres [lmap prefix {u_registers. u_axil. u_stream.} {centre_x $prefix}]
   set near_west [expr {[tcl::mathfunc::min {*}$centres] - [dbu $::spare_near]}]
@@ -253,33 +312,7 @@ proc spares_insert {} {
     incr count
     lassign $site lower upper
     lassign $lower row left
-    set low [new_net spare_${group}_low]
-    set high [new_net spare_${group}_high]
-    foreach {kinds place_row} [list $::spare_kinds $row $::spare_upper_kinds [lindex $upper 0]] {
-      set at $left
-      foreach {kind master} $kinds {
-        set inst [odb::dbInst_create $block [$db findMaster $master] spare_${group}_$kind]
-        place_fixed $inst $at $place_row
-        incr at [[$inst getMaster] getWidth]
-      }
-    }
-    [[$block findInst spare_${group}_tie_low] findITerm L_LO] connect $low
-    [[$block findInst spare_${group}_tie_high] findITerm L_HI] connect $high
-    foreach tie [spare_ties $group] {
-      lassign $tie inst pin name
-      [$inst findITerm $pin] connect [$block findNet $name]
-    }
-    set flop [$block findInst spare_${group}_flop]
-    set output [new_net spare_${group}_flop_q]
-    [$flop findITerm Q] connect $output
-    [$flop findITerm SCD] connect $output
-    [$flop findITerm SCE] connect $scan_enable
-    [$flop findITerm CLK] connect $clock
-    foreach {kind master} [concat $::spare_kinds [lrange $::spare_upper_kinds 0 3]] {
-      [$block findInst spare_${group}_$kind] setDoNotTouch 1
-    }
-    $low setDoNotTouch 1
-    $high setDoNotTouch 1
+    spare_group $group $lower $upper $::spare_upper_kinds [list flop $clock] $scan_enable
     lappend blocked [list $left [[[lindex $lower 0] getBBox] yMin] [expr {$left + $width}] [[[lindex $upper 0] getBBox] yMax]]
     puts $report [format "%s %.2f %.2f" $group [um $left] [um [[$row getBBox] yMin]]]
   }
@@ -287,6 +320,85 @@ proc spares_insert {} {
   puts "Spares: $count groups"
   spares_place_revision $rows $blocked
   global_connect
+}
+
+# A partition's groups: one at each point of a square grid over the core,
+# at the nearest free site pair within a few rows and 60 um.
+proc spares_insert_grid {} {
+  set block [ord::get_db_block]
+  set rows [strip_rows]
+  set ys [lsort -integer [dict keys $rows]]
+  set blocked [spare_blocked]
+  set pitch [dbu $::spare_grid]
+  set lane_kinds [concat $::spare_upper_kinds {lane_flop sg13g2_sdfrbpq_1}]
+  set writer [spare_centre u_writer.]
+  set clock [[$block findBTerm core_clk] getNet]
+  set lane_clock [[$block findBTerm lane_clk] getNet]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set core [$block getCoreArea]
+  set count 0
+  set lane_count 0
+  set report [open $::build/reports/spares.rpt w]
+  puts $report "# group, x and y of its lower left corner (um), flops"
+  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+      set near [expr {hypot($x - [lindex $writer 0], $y - [lindex $writer 1]) <= [dbu $::spare_near]}]
+      set upper_kinds [expr {$near ? $lane_kinds : $::spare_upper_kinds}]
+      set width [expr {max([spare_width $::spare_kinds], [spare_width $upper_kinds])}]
+      set nearest [lindex [lsort -command [list apply {{target a b} {expr {abs($a - $target) < abs($b - $target) ? -1 : 1}}} $y] $ys] 0]
+      set index [lsearch -exact $ys $nearest]
+      set site {}
+      foreach rows_off {0 -1 1 -2 2 -3 3} {
+        set lower_y [lindex $ys [expr {$index + $rows_off}]]
+        if {$lower_y eq ""} {
+          continue
+        }
+        foreach shift {0 -10 10 -20 20 -30 30 -40 40 -50 50 -60 60} {
+          set site [spare_site $rows $lower_y [expr {$x - $width / 2 + [dbu $shift]}] $width $blocked]
+          if {[llength $site]} {
+            break
+          }
+        }
+        if {[llength $site]} {
+          break
+        }
+      }
+      if {![llength $site]} {
+        continue
+      }
+      set group [format g%02d $count]
+      incr count
+      lassign $site lower upper
+      lassign $lower row left
+      set clocks [list flop $clock]
+      if {$near} {
+        lappend clocks lane_flop $lane_clock
+        incr lane_count
+      }
+      spare_group $group $lower $upper $upper_kinds $clocks $scan_enable
+      lappend blocked [list $left [[[lindex $lower 0] getBBox] yMin] [expr {$left + $width}] [[[lindex $upper 0] getBBox] yMax]]
+      puts $report [format "%s %.2f %.2f %s" $group [um $left] [um [[$row getBBox] yMin]] [dict keys $clocks]]
+    }
+  }
+  close $report
+  puts "Spares: $count groups, $lane_count of them with a lane clock flop"
+  global_connect
+}
+
+# Mean place of the cells whose names begin with a prefix, in DBU.
+proc spare_centre {prefix} {
+  set xs {}
+  set ys {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $prefix* [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+      lappend xs [lindex [$inst getLocation] 0]
+      lappend ys [lindex [$inst getLocation] 1]
+    }
+  }
+  if {![llength $xs]} {
+    error "no cells named $prefix*"
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
 }
 
 # REVISION CELLS
@@ -391,14 +503,16 @@ proc spares_park {} {
   set tech [ord::get_db_tech]
   set ::revision_parked {}
   set index 0
-  foreach tie [revision_ties] {
+  set revision_ties [expr {[has_revision] ? [revision_ties] : {}}]
+  set revision_boxes [expr {[has_revision] ? [revision_boxes] : {}}]
+  foreach tie $revision_ties {
     dict set ::revision_parked $index [lindex $tie 2]
     incr index
   }
-  set all_ties [concat [revision_ties] {*}[lmap group [spare_groups] {spare_ties $group}]]
-  set all_boxes [concat [revision_boxes] {*}[lmap group [spare_groups] {spare_boxes $group}]]
+  set all_ties [concat $revision_ties {*}[lmap group [spare_groups] {spare_ties $group}]]
+  set all_boxes [concat $revision_boxes {*}[lmap group [spare_groups] {spare_boxes $group}]]
   set revision_record [open $::build/reports/revision_ties.txt w]
-  foreach tie [revision_ties] {
+  foreach tie $revision_ties {
     puts $revision_record [lindex $tie 2]
   }
   close $revision_record
@@ -429,7 +543,7 @@ proc spares_join {} {
   foreach index {0 1 2 3 4 5 6 7} name $names {
     dict set ::revision_parked $index $name
   }
-  set boxes [revision_boxes]
+  set boxes [expr {[has_revision] ? [revision_boxes] : {}}]
   foreach group [spare_groups] {
     lappend boxes {*}[spare_boxes $group]
   }
@@ -445,7 +559,7 @@ proc spares_join {} {
     error "$removed group obstructions found, not [expr {2 * [llength $boxes]}]"
   }
   global_route -start_incremental
-  foreach tie [revision_ties] {
+  foreach tie [expr {[has_revision] ? [revision_ties] : {}}] {
     lassign $tie inst pin name
     set net [$block findNet $name]
     set held [$inst isDoNotTouch]
@@ -468,6 +582,10 @@ proc spares_join {} {
     }
   }
   global_route -end_incremental
+}
+
+proc has_revision {} {
+  return [expr {[[ord::get_db_block] findInst "u_registers.u_revision.g_bit\\\[0\\\].u_cell"] ne "NULL"}]
 }
 
 proc spares_hold_revision {} {
