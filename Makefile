@@ -310,7 +310,6 @@ equivalence: $(BUILD)/$(LEVEL)/equivalence.pass
 
 include eco.mk
 include spare.mk
-include b5.mk
 
 # SOURCES OF THE 150 MHZ GRADE'S TOP
 # A copy of ECO 1's patched RTL with the grade's own patch applied.
@@ -408,6 +407,7 @@ ci:
 	bash scripts/ci.sh
 
 include handoff.mk
+include b5.mk
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(BUILDS))

@@ -64,3 +64,20 @@ VIEW_FILES_$(B5_TOP) := $(VIEWS_B5)
 .PHONY: b5 views_b5
 views_b5: $(VIEWS_B5)
 b5: $(BUILD)/$(B5_TOP)/final.gds $(VIEWS_B5)
+
+# VIEWS FOR THE OWN CHECKS
+# The routed top's abstract and timing models, and both levels' netlists,
+# parasitics and constraints in the folder b5 of the hand-off, which the
+# model comparison and the other own checks of the derivative read. They are
+# not committed before the derivative's release.
+$(eval $(call top_views_rules,$(B5_TOP),$(B5_TOP)))
+$(eval $(call handoff_rules,larch_lane,$(B5_LANE),$(VIEWS_DIR_$(B5_LANE)),flow/lib/views.tcl,$(HANDOFF_DIR)/b5,$(B5_LANE)))
+$(eval $(call handoff_rules,larch_bf,$(B5_TOP),$(BUILD)/$(B5_TOP)/views,flow/lib/top_views.tcl,$(HANDOFF_DIR)/b5,$(B5_TOP)))
+B5_HANDOFF := $(foreach level,$(LEVELS),$(HANDOFF_DIR)/b5/$(level).lef $(HANDOFF_DIR)/b5/$(level).gds $(HANDOFF_DIR)/b5/$(level).v \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/b5/$(level)_$(corner).lib) \
+  $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/b5/$(level)_$(corner).spef) \
+  $(foreach mode,$(CONSTRAINT_MODES),$(HANDOFF_DIR)/b5/$(level).$(mode).sdc))
+
+.PHONY: handoff-b5
+handoff-b5: $(B5_HANDOFF)
+	cd $(HANDOFF_DIR)/b5 && sha256sum $(notdir $(B5_HANDOFF)) > SHA256SUMS

@@ -70,7 +70,7 @@ $5/$1_%.spef: $3/$1_%.lib
 
 # Each mode's constraints as the routed level reads them, with the port
 # budgets referred to registers of its clock trees.
-$5/$1.%.sdc: constraints/$6.%.sdc flow/lib/constraints.tcl $(foreach corner,$(SPEF_CORNERS),$3/$1_$(corner).lib)
+$5/$1.%.sdc: constraints/$(or $(SDC_NAME_$6),$6).%.sdc flow/lib/constraints.tcl $(foreach corner,$(SPEF_CORNERS),$3/$1_$(corner).lib)
 	@mkdir -p $$(dir $$@) $(BUILD)/$2/logs
 	$$(call layout_env,$6,$(BUILD)/$2/final.odb) BUILD_DIR=$(BUILD)/$2 SDC=$$< HANDOFF_SDC=$$@ \
 	  $$(call lay_out,flow/lib/constraints.tcl,$(BUILD)/$2/logs/constraints_$$*.log)

@@ -61,6 +61,13 @@ def macro_sizes():
             sizes[m.group(1)] = (float(m.group(2)), float(m.group(3)))
     if len(sizes) == 1:
         fail("no SRAM LEF found under $PDK_ROOT")
+    # Another partition's outline, such as the 5-beam derivative's, from its abstract.
+    partition_lef = os.environ.get("LARCH_PARTITION_LEF")
+    if partition_lef:
+        found = re.search(r"MACRO larch_lane\b.*?SIZE ([\d.]+) BY ([\d.]+)", open(partition_lef).read(), re.S)
+        if not found:
+            fail(f"{partition_lef}: no larch_lane size")
+        sizes["larch_lane"] = (float(found.group(1)), float(found.group(2)))
     return sizes
 
 
