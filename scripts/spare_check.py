@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare groups of a routed top: contents, spread, and other nets over them.
+"""Spare groups of a routed top or partition: contents, spread, and other nets over them.
 
 Fails when a group lacks a kind, or when a net without a pin in a group has
 Metal1 or Metal2 over that group's spares or tie cells.
@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell LEFs")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--partition", action="store_true", help="the DEF is a partition: groups serve all its logic")
     args = parser.parse_args()
 
     text = open(args.def_path).read()
@@ -87,7 +88,9 @@ def main():
     # Largest distance from a logic cell of the strip below the partitions to
     # the centre of its nearest group.
     ceiling = min((y for name, (master, x, y, orient) in cells.items() if master == "larch_lane"), default=None)
-    if ceiling is None:
+    if args.partition:
+        ceiling = math.inf
+    elif ceiling is None:
         failures.append("no partition found")
         ceiling = 0
     centres = []

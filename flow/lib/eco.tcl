@@ -76,12 +76,24 @@ proc eco_unroute {snapshot} {
   return $unrouted
 }
 
-# Routing of the nets without wires, antenna repair and fill.
+# Routing of the nets without wires, antenna repair and fill. A spared
+# level whose setup sets spare_eco_keepout routes them with its groups kept
+# out, as the route stage does.
+source $::env(FLOW_DIR)/lib/spares.tcl
 proc eco_route {} {
+  set kept [expr {[info exists ::spare_eco_keepout] && [spared]}]
+  if {$kept} {
+    spares_eco_park
+  }
   global_route -end_incremental
   repair_antennas sg13g2_antennanp -ratio_margin 30
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc $::build/reports/eco_drc.rpt -verbose 1
+  if {$kept} {
+    spares_join
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+      -output_drc $::build/reports/eco_ties_drc.rpt -verbose 1
+  }
   filler_placement [fill_masters]
   global_connect
   check_placement -verbose

@@ -29,10 +29,12 @@ set spare_upper_kinds {
 # of the easternmost) and elsewhere. Groups alternate between two bands of
 # rows, at these fractions of the strip's height, so that the pitch is the
 # distance between successive groups.
-set spare_near_pitch 100.0
-set spare_far_pitch 200.0
-set spare_near 200.0
-set spare_bands {0.45 0.80}
+# A level's setup may set its own.
+foreach {name value} {spare_near_pitch 100.0 spare_far_pitch 200.0 spare_near 200.0 spare_bands {0.45 0.80}} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
 
 # A partition's groups stand on a square grid over its whole core instead
 # (flow/b5/larch_lane/setup.tcl). Those within spare_near of the writer's
@@ -532,6 +534,24 @@ proc spares_park {} {
     }
   }
   puts "Spares: [llength [spare_groups]] groups and the revision cells kept out of routing"
+}
+
+# In an ECO round of a level whose setup asks for it, the groups are kept
+# out of the new wires too: their tie nets lose their wires and loads until
+# spares_join routes them again.
+proc spares_eco_park {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach tie [concat [expr {[has_revision] ? [revision_ties] : {}}] {*}[lmap group [spare_groups] {spare_ties $group}]] {
+    dict set names [lindex $tie 2] 1
+  }
+  spares_park
+  foreach name [dict keys $names] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
 }
 
 proc spares_join {} {
