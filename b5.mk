@@ -81,3 +81,30 @@ B5_HANDOFF := $(foreach level,$(LEVELS),$(HANDOFF_DIR)/b5/$(level).lef $(HANDOFF
 .PHONY: handoff-b5
 handoff-b5: $(B5_HANDOFF)
 	cd $(HANDOFF_DIR)/b5 && sha256sum $(notdir $(B5_HANDOFF)) > SHA256SUMS
+
+# SYNTHESIS-STAGE VIEWS
+# CI builds the top's netlist against the partition's views from its
+# floorplan, before any placement, in a folder of their own; its early
+# sign-off reads them where the routed views would stand, which CI never
+# builds.
+B5_EARLY_VIEWS := $(BUILD)/$(B5_LANE)/early_views
+$(B5_EARLY_VIEWS)/larch_lane_%.lib: $(BUILD)/$(B5_LANE)/4_pdn.odb flow/lib/early_views.tcl
+	$(call layout_env,$(B5_LANE),$<) CORNER=$* EARLY_VIEWS_DIR=$(B5_EARLY_VIEWS) \
+	  $(call lay_out,flow/lib/early_views.tcl,$(BUILD)/$(B5_LANE)/logs/early_views_$*.log)
+
+$(B5_EARLY_VIEWS)/larch_lane.lef: $(B5_EARLY_VIEWS)/larch_lane_slow.lib
+	@test -f $@
+
+B5_EARLY := $(foreach corner,slow typ fast,$(B5_EARLY_VIEWS)/larch_lane_$(corner).lib) $(B5_EARLY_VIEWS)/larch_lane.lef
+
+.PHONY: b5-early-synth
+b5-early-synth: $(B5_EARLY)
+	$(MAKE) synth LEVEL=$(B5_TOP) VIEWS_DIR_$(B5_TOP)=$(B5_EARLY_VIEWS)
+
+# EQUIVALENCE OF THE SYNTHESIZED NETLISTS
+# Each 5-beam level's netlist against its RTL, scan_en held at 0 and the
+# partition a box at the top.
+.PHONY: b5-equivalence
+b5-equivalence: $(BUILD)/$(B5_LANE)/synth.v $(BUILD)/$(B5_TOP)/synth.v
+	$(call prove,larch_lane,$(BUILD)/$(B5_LANE)/synth.v,$(CLOCKS_larch_lane),$(EQUIV_LIBS_$(B5_LANE)),$(BUILD)/$(B5_LANE)/synth_proof,$(BUILD)/$(B5_LANE)/synth)
+	$(call prove,larch_bf,$(BUILD)/$(B5_TOP)/synth.v,$(CLOCKS_larch_bf),$(EQUIV_LIBS_$(B5_TOP)),$(BUILD)/$(B5_TOP)/synth_proof,$(BUILD)/$(B5_TOP)/synth)

@@ -115,6 +115,29 @@ step early_larch_bf_eco2 signoff_step build/ci/early_larch_bf_eco2.log signoff/l
   --early build/larch_bf_eco2/synth.v
 step eco2_equivalence_fails tests/checks/test_eco2_equivalence.sh
 
+# 5-BEAM DERIVATIVE
+# The derivative's sources and benches at five beams, the probes that break
+# MAC 2 and the combine's cycle count, the early sign-off of the partition on
+# its netlist and of the top on its netlist with the partition's views from
+# its floorplan, both netlists proved against their RTL, and the spare check
+# failing on the partition's first placement. The derivative's partition is
+# placed only for that check.
+step b5_sources make b5-src
+step bench_larch_lane_b5 signoff_step build/ci/bench_larch_lane_b5.log signoff/larch_lane_b5.toml \
+  --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_lane_b5
+step bench_larch_bf_b5 signoff_step build/ci/bench_larch_bf_b5.log signoff/larch_bf_b5.toml \
+  --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_bf_b5
+step b5_model python3 -m unittest discover -s build/b5/src/model -p 'test_*.py'
+step synth_larch_lane_b5 make synth LEVEL=larch_lane_b5
+step early_larch_lane_b5 signoff_step build/ci/early_larch_lane_b5.log signoff/larch_lane_b5.toml \
+  --early build/larch_lane_b5/synth.v
+step synth_larch_bf_b5 make b5-early-synth
+step early_views_b5 bash -c 'mkdir -p build/larch_lane_b5/views && cp build/larch_lane_b5/early_views/* build/larch_lane_b5/views/'
+step early_larch_bf_b5 signoff_step build/ci/early_larch_bf_b5.log signoff/larch_bf_b5.toml \
+  --early build/larch_bf_b5/synth.v
+step equivalence_b5 make b5-equivalence VIEWS_DIR_larch_bf_b5=build/larch_lane_b5/early_views
+step spare_groups_check_fails_b5 tests/checks/test_spare_check.sh larch_lane_b5
+
 echo
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
