@@ -128,6 +128,8 @@ step bench_larch_lane_b5 signoff_step build/ci/bench_larch_lane_b5.log signoff/l
 step bench_larch_bf_b5 signoff_step build/ci/bench_larch_bf_b5.log signoff/larch_bf_b5.toml \
   --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_bf_b5
 step b5_model python3 -m unittest discover -s build/b5/src/model -p 'test_*.py'
+step nine_cycle_combine_fails_b5 tests/checks/test_nine_cycle_combine_b5.sh
+step mac2_probe_fails tests/checks/test_mac2_probe.sh
 step synth_larch_lane_b5 make synth LEVEL=larch_lane_b5
 step early_larch_lane_b5 signoff_step build/ci/early_larch_lane_b5.log signoff/larch_lane_b5.toml \
   --early build/larch_lane_b5/synth.v
