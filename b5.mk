@@ -108,3 +108,27 @@ b5-early-synth: $(B5_EARLY)
 b5-equivalence: $(BUILD)/$(B5_LANE)/synth.v $(BUILD)/$(B5_TOP)/synth.v
 	$(call prove,larch_lane,$(BUILD)/$(B5_LANE)/synth.v,$(CLOCKS_larch_lane),$(EQUIV_LIBS_$(B5_LANE)),$(BUILD)/$(B5_LANE)/synth_proof,$(BUILD)/$(B5_LANE)/synth)
 	$(call prove,larch_bf,$(BUILD)/$(B5_TOP)/synth.v,$(CLOCKS_larch_bf),$(EQUIV_LIBS_$(B5_TOP)),$(BUILD)/$(B5_TOP)/synth_proof,$(BUILD)/$(B5_TOP)/synth)
+
+# SIGN-OFF OF THE DERIVATIVE
+# Both 5-beam levels, then the project's own scripts on the 5-beam top with
+# their own scratch folder, and the spare check on both levels. Every step
+# runs, and any failure fails the target. The release job adds these to
+# make signoff.
+B5_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+B5_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(LINT_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+.PHONY: signoff-b5
+signoff-b5: b5 handoff-b5
+	@failed=""; \
+	for config in $(B5_LANE) $(B5_TOP); do \
+	  taskset -c $(CPUS) signoff run signoff/$$config.toml -j $(THREADS) $(B5_SIGNOFF_ARGS) || failed="$$failed signoff/$$config.toml"; \
+	done; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  LARCH_TOP=$(B5_TOP) LARCH_LANE=$(B5_LANE) LARCH_SOURCES=$(B5_SRC) LARCH_SCRATCH=$(BUILD)/checks_signoff_b5 $$script \
+	    || failed="$$failed $$script(b5)"; \
+	done; \
+	python3 scripts/spare_check.py --partition --def $(BUILD)/$(B5_LANE)/final.def --lef $(B5_LEFS) \
+	  --report $(BUILD)/$(B5_LANE)/reports/spare_check.rpt > /dev/null || failed="$$failed scripts/spare_check.py($(B5_LANE))"; \
+	python3 scripts/spare_check.py --def $(BUILD)/$(B5_TOP)/final.def --lef $(B5_LEFS) $(VIEWS_DIR_$(B5_TOP))/larch_lane.lef \
+	  --report $(BUILD)/$(B5_TOP)/reports/spare_check.rpt > /dev/null || failed="$$failed scripts/spare_check.py($(B5_TOP))"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
