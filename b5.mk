@@ -44,8 +44,9 @@ CLOCKS_$(B5_LANE)   := $(CLOCKS_larch_lane)
 CLOCKS_$(B5_TOP)    := $(CLOCKS_larch_bf)
 PARTITIONS_$(B5_LANE) :=
 PARTITIONS_$(B5_TOP)  := larch_lane
-VIEWS_DIR_$(B5_LANE)  := $(BUILD)/$(B5_LANE)/views
-VIEWS_DIR_$(B5_TOP)   := $(BUILD)/$(B5_LANE)/views
+VIEWS_DIR_$(B5_LANE)  := $(BUILD)/$(B5_LANE)/raw_views
+B5_VIEWS              := $(BUILD)/$(B5_LANE)/views
+VIEWS_DIR_$(B5_TOP)   := $(B5_VIEWS)
 PARTITION_GDS_$(B5_LANE) :=
 PARTITION_GDS_$(B5_TOP)  := $(BUILD)/$(B5_LANE)/final.gds
 # The derivative's layout scripts, and the 4-beam ones that they source.
@@ -58,7 +59,35 @@ $(RTL_$(B5_LANE)) $(RTL_$(B5_TOP)): $(B5_SRC)/cases.done
 $(foreach build,$(B5_LANE) $(B5_TOP),$(eval $(call level_rules,$(build))))
 $(eval $(call partition_views_rules,$(B5_LANE)))
 
-VIEWS_B5 := $(foreach corner,slow typ fast,$(VIEWS_DIR_$(B5_LANE))/larch_lane_$(corner).lib) $(VIEWS_DIR_$(B5_LANE))/larch_lane.lef
+# MENDED VIEWS
+# The partition's view gives each input pin its whole net, wire and gates,
+# while a driver at the pin sees less through the net's resistance, so a
+# weak top buffer read a slower edge through the view than flat (up to
+# 70 ps behind sg13g2_buf_1). Each data input pin of the derivative's views
+# carries instead the load that a sg13g2_buf_2 meets there on the partition's
+# own wires. The view sessions write raw_views; the top, its sign-off and the
+# own checks read the mended views.
+B5_RAW_VIEWS  := $(VIEWS_DIR_$(B5_LANE))
+B5_PIN_LOADS  := $(BUILD)/$(B5_LANE)/pin_loads
+B5_PIN_DRIVER := sg13g2_buf_2
+
+$(B5_PIN_LOADS)/pin_loads_%.txt: $(B5_RAW_VIEWS)/larch_lane_%.lib $(B5_RAW_VIEWS)/larch_lane.lef scripts/view_slews.sh scripts/view_slews.tcl
+	@mkdir -p $(dir $@)
+	LARCH_LANE=$(B5_LANE) LARCH_SCRATCH=$(B5_PIN_LOADS) taskset -c $(CPUS) scripts/view_slews.sh \
+	  --views $(B5_RAW_VIEWS) --corners $* --drivers $(B5_PIN_DRIVER) --pin-loads $@
+
+$(B5_VIEWS)/larch_lane_%.lib: $(B5_RAW_VIEWS)/larch_lane_%.lib $(B5_PIN_LOADS)/pin_loads_%.txt flow/lib/pin_loads.py
+	@mkdir -p $(dir $@)
+	python3 flow/lib/pin_loads.py --view $< --loads $(word 2,$^) --driver $(B5_PIN_DRIVER) --output $@
+
+$(B5_VIEWS)/larch_lane.lef: $(B5_RAW_VIEWS)/larch_lane.lef
+	@mkdir -p $(dir $@)
+	cp $< $@
+	cp $(B5_RAW_VIEWS)/larch_lane.v $(dir $@)larch_lane.v
+
+.SECONDARY: $(foreach corner,slow typ fast,$(B5_PIN_LOADS)/pin_loads_$(corner).txt)
+
+VIEWS_B5 := $(foreach corner,slow typ fast,$(B5_VIEWS)/larch_lane_$(corner).lib) $(B5_VIEWS)/larch_lane.lef
 VIEW_FILES_$(B5_TOP) := $(VIEWS_B5)
 
 .PHONY: b5 views_b5
@@ -71,7 +100,7 @@ b5: $(BUILD)/$(B5_TOP)/final.gds $(VIEWS_B5)
 # model comparison and the other own checks of the derivative read. They are
 # not committed before the derivative's release.
 $(eval $(call top_views_rules,$(B5_TOP),$(B5_TOP)))
-$(eval $(call handoff_rules,larch_lane,$(B5_LANE),$(VIEWS_DIR_$(B5_LANE)),flow/lib/views.tcl,$(HANDOFF_DIR)/b5,$(B5_LANE)))
+$(eval $(call handoff_rules,larch_lane,$(B5_LANE),$(B5_VIEWS),flow/lib/views.tcl,$(HANDOFF_DIR)/b5,$(B5_LANE)))
 $(eval $(call handoff_rules,larch_bf,$(B5_TOP),$(BUILD)/$(B5_TOP)/views,flow/lib/top_views.tcl,$(HANDOFF_DIR)/b5,$(B5_TOP)))
 B5_HANDOFF := $(foreach level,$(LEVELS),$(HANDOFF_DIR)/b5/$(level).lef $(HANDOFF_DIR)/b5/$(level).gds $(HANDOFF_DIR)/b5/$(level).v \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/b5/$(level)_$(corner).lib) \
@@ -111,7 +140,8 @@ b5-equivalence: $(BUILD)/$(B5_LANE)/synth.v $(BUILD)/$(B5_TOP)/synth.v
 
 # SIGN-OFF OF THE DERIVATIVE
 # Both 5-beam levels, then the project's own scripts on the 5-beam top with
-# their own scratch folder, and the spare check on both levels. Every step
+# their own scratch folder, the partition's views against its netlist behind
+# the top's drivers, and the spare check on both levels. Every step
 # runs, and any failure fails the target. The release job adds these to
 # make signoff.
 B5_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
@@ -123,7 +153,7 @@ signoff-b5: b5 handoff-b5
 	for config in $(B5_LANE) $(B5_TOP); do \
 	  taskset -c $(CPUS) signoff run signoff/$$config.toml -j $(THREADS) $(B5_SIGNOFF_ARGS) || failed="$$failed signoff/$$config.toml"; \
 	done; \
-	for script in $(SIGNOFF_SCRIPTS); do \
+	for script in $(SIGNOFF_SCRIPTS) scripts/view_slews.sh; do \
 	  LARCH_TOP=$(B5_TOP) LARCH_LANE=$(B5_LANE) LARCH_SOURCES=$(B5_SRC) LARCH_SCRATCH=$(BUILD)/checks_signoff_b5 $$script \
 	    || failed="$$failed $$script(b5)"; \
 	done; \
