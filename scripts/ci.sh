@@ -109,6 +109,7 @@ step spare_groups bash -c 'L=/opt/orfs/flow/platforms/ihp-sg13g2/lef; python3 sc
   --lef $L/sg13g2_tech.lef $L/sg13g2_stdcell.lef $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef build/larch_lane/views/larch_lane.lef \
   --report build/ci/spare_check.rpt > /dev/null'
 step spare_groups_check_fails tests/checks/test_spare_check.sh
+step view_check_fails tests/checks/test_view_slews.sh
 step spare_map_fails tests/checks/test_spare_map.sh
 step eco2_equivalence make eco2-patch
 step early_larch_bf_eco2 signoff_step build/ci/early_larch_bf_eco2.log signoff/larch_bf_eco2.toml \
