@@ -77,11 +77,15 @@ def read_liberty(path, cells):
         raise ParseError(f"{path}: unbalanced braces or trailing text")
 
 
-def finish_cells(cells):
-    # A cell with no output (decap, fill, antenna diode) only leaks.
-    for cell in cells.values():
+def finish_cells(cells, blocks=()):
+    # A cell with no output (decap, fill, antenna diode) only leaks. A
+    # hardened partition's timing view is a block, whose power its own
+    # sign-off gives.
+    for name, cell in cells.items():
         if cell["kind"] == "logic" and not cell["outputs"]:
             cell["kind"] = "physical"
+        if name in blocks:
+            cell["kind"] = "block"
 
 
 # NETLIST
@@ -237,9 +241,15 @@ def read_libraries(power_dir):
 
 def read_clocks(sdc):
     roots = {}
+    generated = []
     for number, line in enumerate(open(need(sdc)), 1):
         if line.startswith("create_generated_clock"):
-            raise ParseError(f"{sdc}:{number}: generated clocks are not traced")
+            # A clock gate's output, such as the top's cfg_clk, is traced as
+            # part of its source's tree, gated.
+            found = re.search(r"-name (\S+) -source \[get_ports \{([^}]+)\}\].*\[get_pins \{([^}/]+)/(\w+)\}\]\s*$", line)
+            if not found:
+                raise ParseError(f"{sdc}:{number}: unparsed generated clock {line.strip()}")
+            generated.append((number,) + found.groups())
         if line.startswith("create_clock"):
             found = re.search(r"-name (\S+) -period (\S+) \[get_ports \{([^}]+)\}\]", line)
             if not found:
@@ -248,6 +258,10 @@ def read_clocks(sdc):
             roots[port] = (name, float(period))
     if not roots:
         raise ParseError(f"{sdc}: no clocks")
+    for number, name, source, instance, pin in generated:
+        if source not in roots:
+            raise ParseError(f"{sdc}:{number}: generated clock {name} from {source}, which is no traced clock")
+    read_clocks.generated = [(name, source, instance, number) for number, name, source, instance, pin in generated]
     return roots
 
 
@@ -301,7 +315,7 @@ def trace_clocks(roots, instances, nets, cells):
             kind = cell["kind"]
             if kind == "physical":
                 continue
-            if kind in ("register", "macro"):
+            if kind in ("register", "macro", "block"):
                 role = "sink" if pin in cell["clocks"] else "data"
                 sinks.setdefault(owner, []).append((clock, gated, role))
                 continue
@@ -334,6 +348,7 @@ def class_order(roots):
         (("unclocked", None), "registers on no traced clock"),
         (("logic", None), "combinational logic"),
         (("macro", None), "macros (SRAM)"),
+        (("block", None), "partitions, from their own sign-off"),
         (("physical", None), "decap, fill, antenna diodes"),
     ]
 
@@ -360,7 +375,7 @@ def classify(rows, instances, cells, roles, sinks):
                 classes[name] = ("gated_registers" if gated else "free", clock)
         elif kind == "clock_gate":
             classes[name] = ("unclocked", None)
-        elif kind in ("macro", "physical"):
+        elif kind in ("macro", "physical", "block"):
             classes[name] = (kind, None)
         else:
             classes[name] = ("logic", None)
@@ -376,12 +391,19 @@ def main():
     parser.add_argument("netlist", help="the routed DEF or Verilog netlist that the power step read")
     parser.add_argument("--report", help="report.json whose power_mw the split must match")
     parser.add_argument("--instances", help="write each instance's class to this TSV")
+    parser.add_argument("--partition", nargs=2, metavar=("CELL", "REPORT"),
+                        help="a hardened partition's cell and its own sign-off report.json, whose power_mw each "
+                             "instance of it draws")
     arguments = parser.parse_args()
 
     cells = {}
     for library in read_libraries(arguments.power_dir):
         read_liberty(library, cells)
-    finish_cells(cells)
+    blocks = {}
+    if arguments.partition:
+        cell_name, report = arguments.partition
+        blocks[cell_name] = json.load(open(need(report)))["figures"]["power_mw"] * 1e-3
+    finish_cells(cells, blocks)
     roots = read_clocks(os.path.join(arguments.power_dir, "mode.sdc"))
     rows = read_instances(os.path.join(arguments.power_dir, "instances.tsv"))
     if arguments.netlist.endswith(".def"):
@@ -389,6 +411,10 @@ def main():
     else:
         instances, nets = read_verilog(arguments.netlist)
     roles, sinks = trace_clocks(roots, instances, nets, cells)
+    for name, source, instance, number in read_clocks.generated:
+        if roles.get(instance, (None, None)) != ("gate", roots[source][0]):
+            raise ParseError(f"mode.sdc:{number}: generated clock {name} at {instance}, which is no clock gate "
+                             f"on {source}'s tree")
     classes = classify(rows, instances, cells, roles, sinks)
 
     order = class_order(roots)
@@ -405,6 +431,8 @@ def main():
     print(f"power run  {os.path.abspath(arguments.power_dir)}")
     print(f"netlist    {os.path.abspath(arguments.netlist)}")
     print(f"clocks     {clocks} (mode.sdc; the power itself follows the annotated activity)")
+    for name, source, instance, number in read_clocks.generated:
+        print(f"generated  {name} at {instance}, counted in {source}'s tree after the gates")
     data_pins = sum(1 for entries in sinks.values() for entry in entries if entry[2] == "data")
     if data_pins:
         print(f"note       {data_pins} clock-net loads are data pins of registers, gates or macros")
@@ -430,11 +458,17 @@ def main():
         dynamic_part = sum(entry[1] + entry[2] for entry in chosen)
         leakage_part = sum(entry[3] for entry in chosen)
         print(f"{title:14} {dynamic_part * 1e3:8.4f} mW dynamic, {(dynamic_part + leakage_part) * 1e3:8.4f} mW with leakage")
+    partitions = 0.0
+    for cell_name, watts in blocks.items():
+        count = sum(1 for name in classes if instances[name] == cell_name)
+        partitions += count * watts
+        print(f"{'partitions':14} {count} x {cell_name} at {watts * 1e3:.4f} mW from its own sign-off, "
+              f"{count * watts * 1e3:.4f} mW")
 
     if arguments.report:
         figures = json.load(open(need(arguments.report)))["figures"]
         signed = figures["power_mw"]
-        mine = (dynamic + grand[3]) * 1e3
+        mine = (dynamic + grand[3] + partitions) * 1e3
         print(f"sign-off power_mw {signed:.6f}, split total {mine:.6f}")
         if abs(signed - mine) > 1e-6 * signed:
             raise ParseError("the split does not add up to the sign-off figure")
