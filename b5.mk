@@ -162,3 +162,18 @@ signoff-b5: b5 handoff-b5
 	python3 scripts/spare_check.py --def $(BUILD)/$(B5_TOP)/final.def --lef $(B5_LEFS) $(VIEWS_DIR_$(B5_TOP))/larch_lane.lef \
 	  --report $(BUILD)/$(B5_TOP)/reports/spare_check.rpt > /dev/null || failed="$$failed scripts/spare_check.py($(B5_TOP))"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# PICTURES
+# The 5-beam strip with its spare groups (red) and revision row (blue), and
+# the 5-beam partition with its groups.
+B5_PICTURE_LEFS := $(B5_LEFS) $(B5_VIEWS)/larch_lane.lef
+runs/$(B5_TOP)_spares.png: $(BUILD)/$(B5_TOP)/final.def flow/lib/spare_image.py
+	cd flow/lib && python3 spare_image.py --lef $(abspath $(B5_PICTURE_LEFS)) --def $(abspath $<) --area 0 0 3443.04 270 \
+	  --scale 0.6 --png $(abspath $@)
+
+runs/$(B5_LANE)_spares.png: $(BUILD)/$(B5_LANE)/final.def flow/lib/spare_image.py
+	cd flow/lib && python3 spare_image.py --lef $(abspath $(B5_LEFS)) --def $(abspath $<) --area 0 0 820.8 1391.04 \
+	  --scale 0.6 --png $(abspath $@)
+
+.PHONY: b5-images
+b5-images: runs/$(B5_TOP)_spares.png runs/$(B5_LANE)_spares.png
