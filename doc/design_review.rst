@@ -332,3 +332,73 @@ scripts were written.
        ECO 2's, written against the base's sources (``spare.mk``).
      - release 1.1's DEFs unchanged in the release run, and the
        equivalence of the base and of ECO 2 (run 19)
+
+Review of the 5-beam derivative plan
+------------------------------------
+
+The plan for the 5-beam derivative at both levels was reviewed in the same
+way, against the released benches, model and records, and the plan was
+changed before the work went on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The benches and the model were written for four beams. The partition
+       bench sets BEAMS = 4 itself, loads banks 0 and 1, expects partial sums
+       from go+24 to go+27 and uses bank 2 as the missing bank, which at five
+       beams exists and returns what was written. The fifth partial sum, at
+       go+28, matches no go, so the 5-beam partition fails its bench. The
+       model has four beams and the top bench compares model cases for beams
+       0 to 3 only, so beam 4, MAC 2 and bank 2 are never held to the model.
+     - high
+     - A test and model patch of the derivative, applied after ECO 2's, makes
+       both benches and the model take BEAMS from the size package. At five
+       beams the partition bench loads three banks, expects five partial sums
+       and uses bank 3 as the missing bank, and the model cases are generated
+       at five beams and compared for every beam. The 4-beam benches stay as
+       they are.
+     - Bench runs of ``larch_lane_b5`` and ``larch_bf_b5`` against model
+       cases for all five beams (sign-off, run 21, and CI), and
+       ``tests/checks/test_mac2_probe.sh``, which breaks MAC 2's product or
+       bank 2's read and sees both benches fail (CI)
+   * - D2
+     - Release 1.4's base is 9.9 ps outside the 50 ps model comparison at
+       ``lane2_data[5]``, where a weak port buffer of the top gives the
+       partition pin a slow edge. Mending how views are made moves that arc
+       by at least 9.9 ps, while sign-off holds every rebuilt view to its
+       committed Liberty within 1% or 0.5 ps. Each released product would
+       then fail that check in the release run, or change its views after
+       hand-off.
+     - medium
+     - The derivative's flow sizes the top's port buffers by rule and checks
+       the partition's view over the input slews that the top gives its
+       pins. Any change to how views are made is a setting of the
+       derivative's flow only. The released products keep their committed
+       views and listed model rows, and a change to them would be a
+       view-only release.
+     - The derivative's model comparison within 20.3 ps and 22.7 ps, and
+       the view check (``scripts/view_slews.sh``) within 13.1 ps behind the
+       top's weakest driver, on views mended by a setting of the
+       derivative's flow alone; all 28 committed views of releases 1.0 to
+       1.4 rebuilt byte for byte (run 21)
+   * - D3
+     - Release 1.4's CI took 14 min 54 s. The 150 MHz grade's matching steps
+       (two benches, a partition flow through global placement, views, top
+       synthesis and two early runs) added about 5 minutes, and the 5-beam
+       partition is about 27% larger, so the same steps for the derivative
+       would take CI to 20 or 21 minutes.
+     - medium
+     - CI adds the derivative's lock, design and bench runs and the early
+       sign-off of both 5-beam levels on their synthesized netlists, the
+       top's with the partition's synthesis-stage views. Only the 4-beam
+       partition goes through global placement.
+     - CI timed from a clean clone after the change (README, section
+       Status). The 5-beam partition is placed once in CI, for the spare
+       check's failing case

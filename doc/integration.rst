@@ -179,6 +179,55 @@ and each spare flop takes a new D and Q only.
 The partition, placed four times, has no spares: a metal-only change inside
 a lane needs a new partition base first.
 
+5-beam derivative, not yet signed off for release
+---------------------------------------------------
+
+The derivative (``larch_lane_b5``, ``larch_bf_b5``) is a second product for
+a radio unit that forms five uplink beams. It is a new base at both levels
+and not a drop-in for a 4-beam product: its memories, outline and pins
+differ. Its first full pass passed sign-off at both levels (runs 20 and 21),
+but its closure, hand-off views and release 1.5 come later, so nothing
+below is released yet.
+
+=========================  ==========================================================
+Item                       5-beam derivative
+=========================  ==========================================================
+Function                   release 1.4's ECO 2 at BEAMS = 5: five beams, three MACs
+                           and weight banks a lane, five packets a block
+ID                         0x4C420205 (revision byte 0x02 from revision cells)
+STATUS[15:12]              lanes' aligned flags, as on ECO 2
+Weight window              ``0x8000 + N*0x1000 + bank*0x400 + word*4``, banks 0 to 2
+Die                        3,443.04 x 1,684.62 um (2.04 : 1)
+Partition outline          820.80 x 1,391.04 um, four in a row along the north,
+                           39.84 um channels
+SRAMs                      19: a partition's ``RM_IHPSG13_2P_256x32`` and three
+                           ``RM_IHPSG13_1P_256x32``; the top's history
+                           ``RM_IHPSG13_1P_256x32`` and two ``RM_IHPSG13_1P_256x64``
+Spares                     46 groups a partition (three with a ``lane_clk`` flop),
+                           27 in the top, and the revision row
+Supply pins                TopMetal2 straps over the whole die, as at four beams
+=========================  ==========================================================
+
+Pins, on Metal2 and Metal4 unless noted:
+
+=============================  ======  ============================================
+Ports                          Edge    Place (x from the die's west edge)
+=============================  ======  ============================================
+``core_clk``, ``core_rst_n``   west    Metal3, 10.08 and 12.6 um above the core's
+                                       south edge
+``laneN_*``                    north   above each partition's lane pin slot, at
+                                       727.68 to 736.32 um plus 860.64 um a lane
+``s_axil_*``, ``cfg_phase``    south   815.5 to 1,534.6 um, east of block buffer 0
+``m_axis_*``, ``slot_*``       south   1,682.4 to 1,761.1 um, at the centre
+``scan_*``, ``test_mode``      south   1,802.4 to 2,171.0 um, west of block
+                                       buffer 1
+=============================  ======  ============================================
+
+The derivative's ports, registers and budgets are those of the 4-beam
+products, with the differences in the interface specification. Its
+timing models are not committed yet; the own checks read views built by
+``make handoff-b5``.
+
 Hand-off
 --------
 

@@ -157,7 +157,8 @@ in ``STATUS[15:12]``:
 Revision  Releases                         ``STATUS[15:12]``
 ========  ===============================  ===================================
 0x01      1.0 to 1.3, 1.4's spared base    0
-0x02      1.4's metal revision (ECO 2)     aligned flags, lane N in bit 12+N
+0x02      1.4's metal revision (ECO 2),    aligned flags, lane N in bit 12+N
+          1.5's 5-beam derivative
 ========  ===============================  ===================================
 
 The aligned flags are those of ``LANE_STATUS_N[2]``, so one read of STATUS
@@ -260,3 +261,63 @@ A lane in reset                                    Its words are dropped, ``dsk_
 Core reset                                         Every ready and valid output is low; slot
                                                    strobes are ignored.
 =================================================  ==============================================
+
+5-beam derivative (release 1.5)
+-------------------------------
+
+``larch_bf_b5`` and ``larch_lane_b5`` have the ports of ``larch_bf`` and
+``larch_lane``, with the same names, widths, clocks and budgets. Only the
+values below differ. Everything else in this specification, the stopped-clock
+bounds and the outcomes where requests meet included, holds at five beams.
+
+========================================  =====================  =====================
+Item                                      Four beams             Five beams
+========================================  =====================  =====================
+``psum_valid`` after a go in cycle t      t+24 to t+27           t+24 to t+28
+``psum_beam``, packet header ``[6:4]``    0 to 3                 0 to 4
+``wgt_bank`` with a bank behind it        0, 1                   0 to 2
+Packets a block, stream words a block     4, 40                  5, 50
+Stream bus share at 15.36 Minstant/s      29%                    36%
+Stream bus share at 16.63 Minstant/s      31%                    39%
+ID                                        0x4C420204 (ECO 2)     0x4C420205
+========================================  =====================  =====================
+
+No port or register field changes width with BEAMS. The fields that carry a
+beam or bank number were sized for five beams from the start:
+
+==================================  =====  ===========================================
+Field                               Bits   At five beams
+==================================  =====  ===========================================
+``ID[7:0]``                         8      5
+``STATUS[11:8]`` BEAM_SET           4      beam sets 0 to 15, as at four beams
+``slot_beam_set``                   4      as at four beams
+Weight window bank, address 11:10   2      0 to 2 mapped, 3 unmapped
+``wgt_bank``                        2      0 to 2. Bank 3 is acknowledged at once
+                                           with ``wgt_rdata`` zero.
+``psum_beam``                       3      0 to 4
+Packet header beam ``[6:4]``        3      0 to 4
+==================================  =====  ===========================================
+
+The weight window of ``u_laneN`` (add ``N*0x1000`` to every address):
+
+=====================  ====  ===========================  ===========================
+Byte addresses         Bank  Four beams                   Five beams
+=====================  ====  ===========================  ===========================
+0x8000 to 0x83FC       0     MAC 0, beams 0 and 1         MAC 0, beams 0 and 1
+0x8400 to 0x87FC       1     MAC 1, beams 2 and 3         MAC 1, beams 2 and 3
+0x8800 to 0x8BFC       2     unmapped                     MAC 2, beam 4
+0x8C00 to 0x8FFC       3     unmapped                     unmapped
+=====================  ====  ===========================  ===========================
+
+The mapped window therefore ends at 0xBBFC, bank 2 word 255 of ``u_lane3``.
+An unmapped bank reads 0 and ignores writes, and the top sends no request to
+the partition for it.
+
+MAC 2 reads only the words of bank 2 with ``beam_in_mac`` = 0, that is byte
+address bit 4 clear. Beam 4's weight for antenna ``a`` in beam set ``s`` and
+half ``h`` of ``u_laneN`` is at ``0x8800 + N*0x1000 + (128h + 8s + a)*4``. The
+words with bit 4 set are stored and read back, and weight no beam.
+
+MAC 2 reads its bank in 4 of the 8 cycles of an instant, every second cycle,
+so an access to bank 2 waits no longer than one to bank 0 or 1, and the
+weight-access bound of the specification stands.

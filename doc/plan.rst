@@ -159,8 +159,9 @@ die is 3,059.04 x 1,499.40 um.
 
 At 5 beams the macros alone add (244,732 - 195,244) / 0.52 / 718.08 = 133 um
 to the partition and (235,850 - 129,105) / 0.52 / 3,019.2 = 68 um to the
-strip, before the third MAC's cells. The die then grows to at least
-3,059.2 x 1,699 um (1.8 : 1).
+strip, before the third MAC's cells. The die would then grow to at least
+3,059.2 x 1,699 um (1.8 : 1), so the 5-beam derivative widens the partition
+instead (section 5-beam derivative).
 
 The channels between partitions are 39.84 um (83 sites, so that every
 partition sits on the top's tracks) and carry only buffers and the
@@ -587,3 +588,198 @@ masks Metal1 to Metal3, Via1 and Via2.
 
 The partition, placed four times, has no spares. A metal-only change inside a
 lane would need a new partition base.
+
+5-beam derivative (release 1.5)
+-------------------------------
+
+Release 1.5 adds a second product, the combiner at BEAMS = 5, for a radio unit
+that forms five uplink beams. Its levels are ``larch_lane_b5`` and
+``larch_bf_b5`` (configurations ``signoff/larch_lane_b5.toml`` and
+``signoff/larch_bf_b5.toml``), with the module, instance, clock and port names
+of the 4-beam products. It has other memories and another outline, so it is a
+new base at both levels and not a drop-in. Requirements 1 and 3 to 8 hold as
+they are: the 133 MHz clocks, both modes, every port budget, uncertainty,
+insertion, skew, Gray-bus and IR target, Metal1 to Metal5 for signals, 52%
+starting utilization, a die about twice as wide as tall and channels of
+40 um at most. Release 1.5 signs off nine configurations with ``--release``.
+
+Sources
+~~~~~~~
+
+The function is release 1.4's ECO 2. The sources are built in this order:
+
+- ``rtl/``, as frozen for release 1.0.
+- ECO 1's patches, then the spared base's, then ECO 2's.
+- The derivative's own patches in ``b5/``. The RTL patch sets BEAMS = 5 in the
+  size package. The test and model patch (review item D1) makes both
+  benches and the model take BEAMS from that package, and the model cases are
+  generated again from the patched model.
+
+``rtl/`` is not touched, so releases 1.0 to 1.4 rebuild unchanged. ID reads
+``{16'h4C42, 8'h02, 8'h05}``. The revision byte names the register set and
+comes from revision cells with Metal1/Metal2 jumpers, as in the 1.4 base, and
+the low byte is the beam count.
+
+Memories
+~~~~~~~~
+
+====================  ===================================  =============================  ===========
+Level                 Macros                               Use                            Area (um2)
+====================  ===================================  =============================  ===========
+``larch_lane_b5``     1 x ``RM_IHPSG13_2P_256x32``,        elastic buffer, banks 0 to 2   244,732
+                      3 x ``RM_IHPSG13_1P_256x32``
+``larch_bf_b5`` own   1 x ``RM_IHPSG13_1P_256x32``,        history (20 bits a word),      235,850
+                      2 x ``RM_IHPSG13_1P_256x64``         block buffers (80 entries)
+====================  ===================================  =============================  ===========
+
+That is 4 x 4 + 3 = 19 SRAMs. MAC 2 serves beam 4 alone and reads its bank in
+4 of the 8 cycles of an instant, so an instant still takes 8 cycles. The
+stream carries five packets of 10 words a block, 36% of the bus at
+15.36 Minstant/s.
+
+First outline
+~~~~~~~~~~~~~
+
+Run 01 placed 97,361 cells at BEAMS = 5, against 78,004 at four beams. We take
+about 21,500 a partition and 12,500 in the top, against 16,855 and 10,584.
+Cell areas are scaled from the 4-beam levels by these counts:
+
+- Partition. Release 1.1's logic, synthesized for the 150 MHz grade with
+  every flop counted as its scan twin, has 460,652 - 195,244 = 265,408 um2
+  of cells (run 10). Scaled by 21,500 / 16,855 and with 2% for spares that
+  is 345,300 um2, and with the macros at 52%
+  (345,300 + 244,732) / 0.52 = 1,134,700 um2. We take a width of about
+  820 um, so the core is about 820 x 1,390 um.
+- Strip. The spared base's cells at its first placement, spares included,
+  are 206,586 um2 (run 17). Scaled by 12,500 / 10,584 that is 244,000 um2,
+  and (244,000 + 235,850) / 0.52 = 922,800 um2. The partition row is
+  4 x 820 + 3 x 40 = 3,400 um wide, so the strip is about 3,400 x 271 um.
+- Die. With 20 um margins it is 3,440 x (20 + 1,384 + 271 + 20) um, about
+  3,440 x 1,690 um (2.0 : 1). The row of lane-port buffers along the north
+  edge (13.86 um) takes the height to about 1,710 um, still 2.0 : 1.
+
+This is an estimate. Both levels are sized again from the first synthesis,
+with scan flops and spares counted, at 52%, and the outline goals join the
+limits at the derivative's RTL freeze.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The elastic buffer stays flush with the north-west corner. The three banks
+stand in the south-west, each beside its MAC with its pins facing it. The
+south-edge ports lie east of the banks, and every partition port stays
+registered within about 50 um of its pin.
+
+Port budgets
+~~~~~~~~~~~~
+
+The partition keeps 5.0 ns for the top at its ports and 6.4 ns at ``dsk_*``.
+The strip is 3,400 um wide against 3,019 um, so every long route in the top
+grows by about 13%, and the deskew loop from ``u_lane3`` to the centre and
+back to ``u_lane0`` has about 3.0 mm of wire against 2.7 mm. We redo the
+4-beam estimates (Timing budgets) at the same rates, 0.45 ns/mm for a
+buffered route, three gate levels at 0.5 ns and 5% derate:
+
+=========================================  ==================  ==================  ==========
+Path                                       Four beams          Five beams          Budget
+=========================================  ==================  ==================  ==========
+Deskew loop, top share                     2.7 mm, 1.8 ns      3.0 mm, 1.95 ns     5.5 ns
+Deskew loop, launching partition           0.62 ns             0.62 ns             0.85 ns
+Deskew loop, capturing partition           0.45 ns             0.45 ns             0.85 ns
+Partial sums, ``u_lane3`` to the centre    1.5 mm, 0.7 ns      1.7 mm, 0.8 ns      5.0 ns
+Weight request, west to ``u_lane3``        2.6 mm, 2.0 ns      2.9 mm, 2.2 ns      5.0 ns
+Weight read data, AND-OR chain             2.6 ns              2.8 ns              5.0 ns
+``core_rst_n``, west to ``u_lane3``        2.7 mm, 1.2 ns      3.0 mm, 1.35 ns     3.0 ns
+=========================================  ==================  ==================  ==========
+
+The loop's budgets stay as they are. Together they take
+0.85 + 5.5 + 0.85 = 7.20 ns of the 7.268 ns available. The partition's
+6.4 ns leaves 0.87 ns inside, and the top's 5.5 ns plus the far partition's
+0.85 ns is 6.35 ns, within 6.4 ns. The estimated loop uses about 3.0 ns. Release 1.4's routed loop has
++2.106 ns flat (run 19), and about 0.15 ns more wire leaves about +1.95 ns.
+The partial-sum and reset rows are wire alone, and leave ample room for launch
+and setup. Inside the taller partition the reset tree to the elastic buffer's
+read side needs about 1.5 mm of route and five levels, about 1.8 ns of its
+4.27 ns. Every budget holds.
+
+Strip floorplan
+~~~~~~~~~~~~~~~
+
+The two 256x64 buffers and the history stand on the south edge, R0 or MX.
+Release 1.1's top overflows 416 tracks before detailed routing, all in the
+strip and mostly horizontal, and the 1.4 base routed without large overflow
+at two placer draws of six (run 17). The derivative's strip is therefore
+planned from its routing demand. At the first placement we count the nets
+that cross each vertical cut of the strip against the horizontal tracks that
+the cut offers, and place the macros, the packer, the stream FIFO and the
+AXI4-Lite logic so that no cut is over about 80%. Over a macro only the rows
+above it count, since it blocks Metal1 to Metal4 and carries Metal5 straps:
+
+==============================  ==========  =============================  ==========
+Cut                             Rows        Metal3 + Metal5 tracks         80%
+==============================  ==========  =============================  ==========
+Clear of macros                 271 um      2 x 645 = 1,290                1,032
+Over a 256x64 or the history    152 um      2 x 362 = 724                  579
+==============================  ==========  =============================  ==========
+
+At four beams 453 nets crossed the centre at global route (run 07), 63% of a
+cut over a macro. The targets are no global-route overflow at the flow's own
+draw, and at most release 1.1's 416 tracks at each of four other draws.
+
+Five floorplans were judged at global route (run 20). With the block buffers
+either side of the centre, as at four beams, 500 nets met 528 tracks at the
+centre and global routing overflowed 4,142 tracks. The derivative therefore
+keeps its centre, where every lane's nets meet the combiner and the packer,
+free of macros: block buffer 0 stands flush with the west end, the history
+flush with the east end and block buffer 1 beside it, with a placement
+blockage over the channel between them. The stream pins stay between the
+buffers, at the centre. No cut is then over 75%, and the overflow is 61
+tracks at the flow's draw and 42 to 105 at four others, all over block
+buffer 1, whose 346 pins spread along 784 um.
+
+Spares
+~~~~~~
+
+Both levels carry spares from the first placement, by the 1.4 base's method:
+groups of the same kinds, about 2% of each level's cell area, combinational
+spares after global placement and spare flops before stitching. In the
+partition every group has a spare flop on the ungated ``core_clk``, and the
+groups beside the writer also have one on ``lane_clk``, stitched into the
+lane chain. The partition is one master placed four times, so a metal change
+of it changes all four lanes alike.
+
+Timing models
+~~~~~~~~~~~~~
+
+Release 1.4's base misses the 50 ps model comparison by 9.9 ps at
+``lane2_data[5]``, where a ``sg13g2_buf_1`` port buffer left by the placer's
+draw drives a partition pin with a slow edge (run 17). The derivative's flow
+sizes the top's port buffers by rule, and the partition's view is checked
+against its netlist over the range of input slews that the top gives its
+pins. A mend of how the views are made is a setting of the derivative's flow
+alone. The released products keep their committed views and listed model
+rows, since sign-off compares every rebuilt view with its committed copy, and
+a change to them would be a view-only release of its own.
+
+Clock
+~~~~~
+
+The ``core_clk`` spine crosses about 3.4 mm to the far partition, against
+3.06 mm now, about 0.1 ns more at 0.33 ns/mm. Release 1.4 has 2.486 ns
+insertion and 0.445 ns skew flat (run 19). With the taller partitions' trees
+we expect about 2.7 ns and 0.45 ns, against the caps of 5.1 ns and 0.8 ns,
+which stay as they are.
+
+CI
+~~
+
+Release 1.4's CI took 14 min 54 s from a clean clone. Adding the derivative
+as the 150 MHz grade was added, with a partition flow through global
+placement, would take it to 20 or 21 minutes. CI therefore adds the
+derivative's lock, design and bench runs, the early sign-off of the 5-beam
+partition on its synthesized netlist, and the early sign-off of the 5-beam
+top on its synthesized netlist with the partition's synthesis-stage views.
+Only the 4-beam partition goes through the flow. The 5-beam partition is
+placed once, without repair or routing, for the spare check's failing case,
+since the groups exist only from global placement on. CI is timed again
+from a clean clone after the change, and should stay near 20 minutes.

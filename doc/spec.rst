@@ -23,7 +23,7 @@ Size parameter
 ceil(BEAMS/2) complex multiply-accumulators (MACs) and as many weight banks.
 MAC ``k`` serves beams ``2k`` and ``2k+1``. At BEAMS = 5 the third MAC serves
 beam 4 alone. The memory wrappers choose the macros from BEAMS, as listed
-under Memories.
+in the plan's Memories section. The 5-beam derivative is described below.
 
 Lane words
 ----------
@@ -410,6 +410,69 @@ latch, and no chain ends on a synchronizer's first stage. Register groups with
 a natural enable are clock-gated with the kit's gate cell, whose test enable is
 ``scan_en``.
 
+5-beam derivative (release 1.5)
+-------------------------------
+
+Release 1.5 is a second product, the same combiner at BEAMS = 5 for a radio
+unit that forms five uplink beams. Its levels are ``larch_lane_b5`` and
+``larch_bf_b5``, and modules, instances, clocks and ports keep the names of the
+4-beam products. The function is that of release 1.4's ECO 2, built from ECO
+2's sources with the derivative's own patch, which sets BEAMS = 5 in the size
+package. It has its own memories and outline, so it is a new base at both
+levels and not a drop-in for a 4-beam product.
+
+What changes at five beams:
+
+- Each partition has three MACs and three weight banks. MAC 2 serves beam 4
+  alone. It reads its bank on steps 0, 2, 4 and 6 of the eight, so it is busy
+  4 cycles of 8 and a weight access to bank 2 finds a free cycle between its
+  reads.
+- MAC 2 reads only the bank words with ``beam_in_mac`` = 0. The other 128
+  words of bank 2 can be written and read back but serve no beam.
+- An instant still takes 8 core cycles. The partial sums leave the partition
+  on five consecutive cycles, beam 0 first, from 24 to 28 cycles after the go.
+- The top sends five packets a block, 50 words. That is 36% of the stream
+  bus at 15.36 Minstant/s and 39% at the 8-cycle rate of 16.63 Minstant/s.
+- ID reads 0x4C420205, ``{16'h4C42, 8'h02, 8'h05}``. The revision byte comes
+  from the revision cells, as in release 1.4, and names the register set
+  (0x02 has the aligned flags in ``STATUS[15:12]``). The low byte is BEAMS.
+- The weight window holds banks 0 to 2 of each partition. Bank 3 is
+  unmapped.
+
+No port or register field changes width. ``psum_beam``, the packet header's
+beam field and ``wgt_bank`` are already wide enough at four beams, and the
+beam set stays 4 bits. Inside the top the block writer's and packer's beam
+counters grow from 2 to 3 bits.
+
+The derivative has 19 SRAMs:
+
+===========================  ===================================  ==============================================
+Instance                     Macro                                Used at five beams
+===========================  ===================================  ==============================================
+``u_laneN`` elastic buffer   ``RM_IHPSG13_2P_256x32_c2_bm_bist``  as at four beams
+``u_laneN`` bank 0, 1, 2     ``RM_IHPSG13_1P_256x32_c2_bm_bist``  bank 2 for beam 4 (MAC 2)
+top exponent history         ``RM_IHPSG13_1P_256x32_c2_bm_bist``  20 bits a word, five 4-bit exponents
+top block buffer 0, 1        ``RM_IHPSG13_1P_256x64_c2_bm_bist``  80 entries, 52 bits each
+===========================  ===================================  ==============================================
+
+The RTL settles details that the plan's figures leave open:
+
+- A block buffer entry is addressed ``{sample, beam}`` with a 3-bit beam
+  field, so the 80 entries lie in the first 128 words, and beam codes 5 to 7
+  of each sample are left empty. Words 128 to 255 are never used.
+- Each entry holds the 26-bit I and Q of one beam sample, 52 of the 64 bits,
+  as at four beams.
+- The history is addressed ``{buffer, sample}``, so it uses 32 of its 256
+  words, as at four beams. Bits 31:20 are unused.
+
+The reference model and both benches were written for four beams. The
+derivative's test and model patch, applied after ECO 2's, makes both benches
+and the model take BEAMS from the size package. At five beams the partition
+bench loads three banks, expects five partial sums and tests bank 3 as the
+missing bank, and the top bench compares every beam with model cases
+generated at five beams (Design review, section Review of the 5-beam
+derivative plan, D1).
+
 RTL freeze
 ----------
 
@@ -418,6 +481,14 @@ meet timing after routing at the slow and fast corners, the bench passes and
 covers 98% of the lines and 94% or more of the branches, and the mutant bars
 are met at both levels. A later RTL change needs a reason from a report, a
 review or a failing test.
+
+The 5-beam derivative's RTL is frozen at commit 2b75639, whose
+``b5/rtl.patch`` sets BEAMS = 5 over ECO 2's sources. Its first full pass at
+both levels (runs 20 and 21) met placed timing with no RTL change, and its
+benches cover 99.6% of the lines and 96.1% of the branches of the partition
+and 99.5% and 98.8% of the top. A later change of the derivative's RTL needs
+the same reasons as above. The outlines at the freeze are 820.80 x
+1,391.04 um for the partition and 3,443.04 x 1,684.62 um for the top.
 
 One change came after the freeze. Lint at BEAMS = 3 reported two reads in the
 packer that could pass the end of an array (the block exponents and the

@@ -279,3 +279,23 @@ paths or report lines, the cause and what followed.
      - as runs 09, 13, 15, 17 and 18
      - 0 (deck)
      - as runs 09, 13, 15, 17 and 18
+   * - `20 5-beam first placement <20_b5_first_placement.rst>`_
+     - 9caa919
+     - larch_lane_b5, larch_bf_b5
+     - global route (five strip floorplans, five draws)
+     - +0.319 / +0.432 (placed)
+     - 0
+     - -0.494 / -0.555 (ideal clocks)
+     - partition 38; top 4,142, 380, 322, 724, then 61 (draws 42 to 105)
+     - not routed
+     - 353,944 / 210,576 (placed)
+   * - `21 5-beam first full pass <21_b5_first_pass.rst>`_
+     - 50327be
+     - larch_lane_b5, larch_bf_b5
+     - make signoff-b5 --record: PASS (28 and 30 passed); own scripts pass
+     - +0.087 / +0.370
+     - 0
+     - +0.093 / +0.108
+     - top 43 (draws 67 to 97)
+     - 0 (deck)
+     - 365,562 / 224,966
