@@ -32,15 +32,22 @@ DRC, LVS, antenna, routing, IR, macros and the partition's levels check pass
 at both levels. The record check writes the derivative's first rows into
 ``runs/signoff.csv``.
 
-The survivors are those of the 4-beam products, less the partition's
-address bit that the derivative's bench now catches:
+Every survivor is judged equivalent by reasoning, not by proof. A first
+partition run let MAC 2's ``bank_addr[5]`` stuck at 1 survive, and the
+bench's address-line step per bank now catches it.
 
 - Partition 23: ``operand_valid`` stuck at 1 in MAC 0 only adds accumulator
   updates after beam 0's result is taken, which the next instant overwrites.
+- Partition control 90: ``!sram_re`` stuck at 1 matters only for gos closer
+  than 8 cycles, which the combine never sends.
 - Top 11: the normalizer's width constant changes only widths of 3 bits or
   fewer, where the output exponent is 0 either way.
-- Top 17: block buffer 1's read enable stuck on changes its output only in
-  a write cycle, and the buffer is never read and written in one cycle.
+- Top 17 and control 99: block buffer 1 read or enabled in idle cycles
+  changes its output only at or after the edge where its data register
+  samples it, and the buffer is never read and written in one cycle.
+- Top 31: the revision's unused tie net stuck at its own value.
+- Top control 90: lane 1's swap pending on any strobe changes nothing, since
+  the top sends the swap only with the strobe.
 
 Own scripts on the 5-beam top
 -----------------------------

@@ -7,11 +7,29 @@ hardened once and placed four times) buffers and deskews its lane, applies a
 per-antenna AGC and forms partial beams with two complex multiply-accumulators.
 The top (`larch_bf`) adds the partial sums, normalizes the four beams and sends
 16-sample block-floating-point packets on AXI4-Stream at 133 MHz, or at
-150 MHz in the faster speed grade. Weights are loaded over AXI4-Lite.
+150 MHz in the faster speed grade. Weights are loaded over AXI4-Lite. A second
+product, the same combiner at five beams (`larch_lane_b5`, `larch_bf_b5`), has
+passed its first full pass and is not released yet.
 
 ![Routed partition](runs/larch_lane_routed.png)
 
 ## Status
+
+The 5-beam derivative (runs 20 and 21, figures from commit 50327be's layout)
+builds release 1.4 ECO 2's function at `BEAMS = 5` from `b5/` (RTL, bench and
+model patches after ECO 2's), with 19 SRAMs, outlines sized from its own
+synthesis at 52% (partition 820.80 x 1,391.04 um, die 3,443.04 x
+1,684.62 um, 2.04 : 1), spare groups at both levels (2.18% and 2.04% of the
+cell area), the strip's SRAMs at its ends to keep the centre free for
+routing, the top's lane port buffers sized by rule and the partition's views
+mended for their input pins' load (review item D2). Its first full pass
+signed off both levels in both modes, SIGNOFF PASS with `--record`, and every
+own script passed on its top, the model comparison within 22.7 ps. Its RTL
+is frozen at 2b75639. Open: the strip's global-route overflow at the flow's
+own placer draw is 43 tracks against the target of none (listed in
+`signoff/pending`). Its closure, hand-off views and release 1.5 come next;
+`make signoff` still signs off release 1.4's seven configurations, and
+`make signoff-b5` the derivative.
 
 Release 1.4 (commit bf714ba, run 19) signs off seven configurations: one
 `make signoff` with `--release` on a clean clone gave SIGNOFF PASS for
@@ -43,40 +61,40 @@ the grade's top has the stream FIFO's entry cells padded in placement
 patch of its top (`grade/larch_bf_150`, run 11) and decap cells in the fill
 (run 12).
 
-| Target (requirements) | Limit | 133 MHz, release 1.1 (run 09; power run 14) | 150 MHz grade (run 16, release 1.3) | 133 MHz 1.4 base (run 19) | 133 MHz 1.4 ECO 2 (run 19) |
-|---|---|---|---|---|---|
-| Instant spacing, throughput (`FIGURE instant_cycles`) | 8 cycles, 15.36 Msps | 8 cycles, 16.6 Msps | 8 cycles at 6.62 ns, 18.75 Msps | 8 cycles | 8 cycles |
-| Lane skew aligned in simulation | 48 lane words | 48 words, bench run `deskew` | 48 words, bench run `deskew` at 6.62 ns | 48 words | 48 words |
-| core_clk setup, slow, func | 7.518 / 6.666 ns | partition +0.088 ns, top +0.510 ns, flat +0.317 ns | partition +0.309 ns, top +0.215 ns, flat +0.185 ns | top +0.393 ns, flat +0.246 ns | top +0.393 ns, flat +0.246 ns |
-| cfg_clk setup, slow (15.036 / 13.332 ns) | 0 ns | AXI4-Lite ports +4.114 ns in, +4.451 ns out (flat) | +2.524 ns in, +2.891 ns out (flat) | +3.979 ns in, +4.202 ns out (flat) | +3.982 ns in, +4.197 ns out (flat) |
-| Hold, fast, func | 0 ns | partition +0.059 ns, top +0.071 ns, flat +0.053 ns | partition +0.095 ns, top +0.102 ns, flat +0.088 ns | top +0.093 ns, flat +0.053 ns | top +0.093 ns, flat +0.053 ns |
-| Shift mode (20 MHz) setup / hold | 0 ns | flat +3.992 / +0.053 ns | flat +4.175 / +0.088 ns | flat +3.992 / +0.053 ns | flat +3.992 / +0.053 ns |
-| Deskew loop u_lane3 to u_lane0 (flat) | one core cycle | +2.175 ns setup | +0.800 ns setup | +2.106 ns setup | +2.106 ns setup |
-| Lane data and K at the pins | valid 1.0 to 8.0 ns after lane_clk | setup +10.938 ns, hold +0.859 ns (flat) | setup +10.972 ns, hold +0.795 ns (flat) | setup +10.819 ns, hold +0.870 ns (flat) | the same |
-| m_axis_tdata/tvalid/tlast output delay | 3.4 ns | setup +1.757 ns, hold +0.168 ns (flat) | setup +1.981 ns, hold +0.233 ns (flat) | setup +1.695 ns, hold +0.197 ns (flat) | the same |
-| m_axis_tready input delay | 4.1 ns | setup +0.317 ns, hold +0.190 ns (flat) | setup +0.185 ns, hold +0.145 ns (flat) | setup +0.246 ns, hold +0.249 ns (flat) | the same |
-| slot_strobe, slot_beam_set input delay | 3.8 ns | setup +2.070 ns, hold +0.204 ns (flat) | setup +1.241 ns, hold +0.197 ns (flat) | setup +2.168 ns, hold +0.158 ns (flat) | the same |
-| s_axil_* input / output delay | 8.3 ns | +4.114 / +4.451 ns setup, +0.168 / +0.185 ns hold (flat) | +2.524 / +2.891 ns setup, +0.193 / +0.160 ns hold (flat) | +3.979 / +4.202 ns setup, +0.187 / +0.189 ns hold (flat) | +3.982 / +4.197 ns setup, the same hold |
-| Uncertainty core_clk, lane_clk | 0.25 / 0.05 ns, 0.6 / 0.05 ns | as specified in both modes' constraints | as specified in both modes' constraints | as release 1.1 | as release 1.1 |
-| core_clk insertion, skew (flat, slow) | 5.1 ns, 0.8 ns | 2.507 ns, 0.448 ns | 2.490 ns, 0.402 ns | 2.486 ns, 0.445 ns | 2.486 ns, 0.445 ns |
-| lane_clk insertion, skew (flat, slow) | 4.6 ns, 0.5 ns | 0.678 ns, 0.203 ns | 0.728 ns, 0.206 ns | 0.676 ns, 0.203 ns | 0.676 ns, 0.203 ns |
-| Gray buses, every bit, spread (own script) | 5.0 ns, 1.0 ns | 2.841 ns, 0.061 ns (slow) | 2.829 ns, 0.052 ns (slow) | 2.820 ns, 0.061 ns (slow) | the same |
-| Static IR, partition (sign-off) | 2.0% of the 3% | 0.075% / 0.072% | 0.103% | release 1.1's partition | release 1.1's partition |
-| Static IR, top with partitions, VDD / VSS (own, estimate) | 1.0% of the 3% | 0.302% / 0.307% (0.319% / 0.324% with run 14's power) | 0.341% / 0.370% | 0.388% / 0.394% | 0.388% / 0.394% |
-| Static IR, both levels, VDD / VSS (own, estimate) | 3.0% per rail | 0.402% / 0.377% (0.419% / 0.394%) | 0.506% / 0.433% | 0.487% / 0.464% | 0.487% / 0.464% |
-| Starting utilization, partition / top strip | 52% | 51.9% / 51.1% (release 1.0's outline, scan twins counted) | 51.6% / 51.0% in the same outline | 51.0% of the strip with the spares (1.8% of the cell area) | the base's placement |
-| Channels between partitions | 40 um at most | 39.84 um | 39.84 um | 39.84 um | 39.84 um |
-| Die, outline | about 2 : 1 | 3,059.04 x 1,499.40 um (goal 4,590,000 um2) | the same; pins, pin order and TopMetal2 straps frozen against release 1.1 | frozen against release 1.1 | frozen against release 1.1 and the base |
-| Partition outline | goal 902,000 um2 | 724.80 x 1,243.62 um, 901,376 um2 | the same | release 1.1's partition | release 1.1's partition |
-| Cells, partition / top (synthesized, buffers aside) | about 17,000 / 11,000 | 14,506 / 6,895 | 14,217 / 6,899 (logic) | 14,506 / 7,405 (synthesized, revision cells included) | the base's cells, none added |
-| SRAMs | 15 | 15 | 15 | 15 | 15 |
-| Routing layers | Metal1 to Metal5 | Metal1 to Metal5; grids on Metal5, TopMetal1, TopMetal2 | the same | Metal1 to Metal5 | new pieces on Metal2 and Metal3 only |
-| DRC, LVS, router, antenna | 0 | 0 at both levels and on the ECO'd top | 0 at both levels | 0 | 0 |
-| Line, branch coverage | 90% | partition 99.6%, 96.1%; top 99.5%, 98.8% | partition 99.6%, 96.1%; top 99.5%, 98.8% | top 99.5%, 98.8% | top 99.5%, 98.8% |
-| Mutants caught, all / control | 85%, 70% | partition 30/30, 19/20; top 27/30, 18/20 | partition 30/30, 19/20; top 27/30, 18/20 | top 26/30, 18/20 | top 26/30, 18/20 |
-| Power, typical, workload | none | 20.8 mW a partition, 96.4 mW the block (97.2 mW with run 14's workload) | 20.8 mW a partition at 6.62 ns; 96.8 mW the block | 97.35 mW | 97.35 mW |
-| Reset minimum, core and lane | chain with margin | 200 ns: 5 lane cycles at 40 MHz and 3 more | the same | the same | the same |
-| ECO: cells moved / added / nets rerouted | 0 / 80 / 317 (from the patch) | 0 / 72 / 267 | not an ECO | not an ECO | 0 / 0 / 30 (goals 0 / 0 / 30 from the patch) |
+| Target (requirements) | Limit | 133 MHz, release 1.1 (run 09; power run 14) | 150 MHz grade (run 16, release 1.3) | 133 MHz 1.4 base (run 19) | 133 MHz 1.4 ECO 2 (run 19) | 5-beam derivative (run 21, not released) |
+|---|---|---|---|---|---|---|
+| Instant spacing, throughput (`FIGURE instant_cycles`) | 8 cycles, 15.36 Msps | 8 cycles, 16.6 Msps | 8 cycles at 6.62 ns, 18.75 Msps | 8 cycles | 8 cycles | 8 cycles at both levels |
+| Lane skew aligned in simulation | 48 lane words | 48 words, bench run `deskew` | 48 words, bench run `deskew` at 6.62 ns | 48 words | 48 words | 48 words, bench run `deskew` |
+| core_clk setup, slow, func | 7.518 / 6.666 ns | partition +0.088 ns, top +0.510 ns, flat +0.317 ns | partition +0.309 ns, top +0.215 ns, flat +0.185 ns | top +0.393 ns, flat +0.246 ns | top +0.393 ns, flat +0.246 ns | partition +0.087 ns, top +0.370 ns, flat +0.138 ns |
+| cfg_clk setup, slow (15.036 / 13.332 ns) | 0 ns | AXI4-Lite ports +4.114 ns in, +4.451 ns out (flat) | +2.524 ns in, +2.891 ns out (flat) | +3.979 ns in, +4.202 ns out (flat) | +3.982 ns in, +4.197 ns out (flat) | +4.004 ns in, +5.650 ns out (flat) |
+| Hold, fast, func | 0 ns | partition +0.059 ns, top +0.071 ns, flat +0.053 ns | partition +0.095 ns, top +0.102 ns, flat +0.088 ns | top +0.093 ns, flat +0.053 ns | top +0.093 ns, flat +0.053 ns | partition +0.093 ns, top +0.108 ns, flat +0.081 ns |
+| Shift mode (20 MHz) setup / hold | 0 ns | flat +3.992 / +0.053 ns | flat +4.175 / +0.088 ns | flat +3.992 / +0.053 ns | flat +3.992 / +0.053 ns | flat +3.934 / +0.081 ns |
+| Deskew loop u_lane3 to u_lane0 (flat) | one core cycle | +2.175 ns setup | +0.800 ns setup | +2.106 ns setup | +2.106 ns setup | +1.353 ns setup |
+| Lane data and K at the pins | valid 1.0 to 8.0 ns after lane_clk | setup +10.938 ns, hold +0.859 ns (flat) | setup +10.972 ns, hold +0.795 ns (flat) | setup +10.819 ns, hold +0.870 ns (flat) | the same | setup +11.233 ns, hold +0.584 ns (flat) |
+| m_axis_tdata/tvalid/tlast output delay | 3.4 ns | setup +1.757 ns, hold +0.168 ns (flat) | setup +1.981 ns, hold +0.233 ns (flat) | setup +1.695 ns, hold +0.197 ns (flat) | the same | setup +2.650 ns, hold +0.197 ns (flat) |
+| m_axis_tready input delay | 4.1 ns | setup +0.317 ns, hold +0.190 ns (flat) | setup +0.185 ns, hold +0.145 ns (flat) | setup +0.246 ns, hold +0.249 ns (flat) | the same | setup +0.200 ns, hold +0.133 ns (flat) |
+| slot_strobe, slot_beam_set input delay | 3.8 ns | setup +2.070 ns, hold +0.204 ns (flat) | setup +1.241 ns, hold +0.197 ns (flat) | setup +2.168 ns, hold +0.158 ns (flat) | the same | setup +2.059 ns, hold +0.221 ns (flat) |
+| s_axil_* input / output delay | 8.3 ns | +4.114 / +4.451 ns setup, +0.168 / +0.185 ns hold (flat) | +2.524 / +2.891 ns setup, +0.193 / +0.160 ns hold (flat) | +3.979 / +4.202 ns setup, +0.187 / +0.189 ns hold (flat) | +3.982 / +4.197 ns setup, the same hold | +4.004 / +5.650 ns setup, +0.185 / +0.175 ns hold (flat) |
+| Uncertainty core_clk, lane_clk | 0.25 / 0.05 ns, 0.6 / 0.05 ns | as specified in both modes' constraints | as specified in both modes' constraints | as release 1.1 | as release 1.1 | as release 1.1 |
+| core_clk insertion, skew (flat, slow) | 5.1 ns, 0.8 ns | 2.507 ns, 0.448 ns | 2.490 ns, 0.402 ns | 2.486 ns, 0.445 ns | 2.486 ns, 0.445 ns | 2.566 ns, 0.527 ns |
+| lane_clk insertion, skew (flat, slow) | 4.6 ns, 0.5 ns | 0.678 ns, 0.203 ns | 0.728 ns, 0.206 ns | 0.676 ns, 0.203 ns | 0.676 ns, 0.203 ns | 0.828 ns, 0.191 ns |
+| Gray buses, every bit, spread (own script) | 5.0 ns, 1.0 ns | 2.841 ns, 0.061 ns (slow) | 2.829 ns, 0.052 ns (slow) | 2.820 ns, 0.061 ns (slow) | the same | 2.888 ns, 0.030 ns (slow) |
+| Static IR, partition (sign-off) | 2.0% of the 3% | 0.075% / 0.072% | 0.103% | release 1.1's partition | release 1.1's partition | sign-off passes; 0.062% / 0.067% (own) |
+| Static IR, top with partitions, VDD / VSS (own, estimate) | 1.0% of the 3% | 0.302% / 0.307% (0.319% / 0.324% with run 14's power) | 0.341% / 0.370% | 0.388% / 0.394% | 0.388% / 0.394% | 0.341% / 0.325% |
+| Static IR, both levels, VDD / VSS (own, estimate) | 3.0% per rail | 0.402% / 0.377% (0.419% / 0.394%) | 0.506% / 0.433% | 0.487% / 0.464% | 0.487% / 0.464% | 0.403% / 0.392% |
+| Starting utilization, partition / top strip | 52% | 51.9% / 51.1% (release 1.0's outline, scan twins counted) | 51.6% / 51.0% in the same outline | 51.0% of the strip with the spares (1.8% of the cell area) | the base's placement | 52.0% / 51.9%, sized from the netlist with 2% spares |
+| Channels between partitions | 40 um at most | 39.84 um | 39.84 um | 39.84 um | 39.84 um | 39.84 um |
+| Die, outline | about 2 : 1 | 3,059.04 x 1,499.40 um (goal 4,590,000 um2) | the same; pins, pin order and TopMetal2 straps frozen against release 1.1 | frozen against release 1.1 | frozen against release 1.1 and the base | 3,443.04 x 1,684.62 um, 2.04 : 1 (goal from the derivative's freeze) |
+| Partition outline | goal 902,000 um2 | 724.80 x 1,243.62 um, 901,376 um2 | the same | release 1.1's partition | release 1.1's partition | 820.80 x 1,391.04 um, 1,141,764 um2 |
+| Cells, partition / top (synthesized, buffers aside) | about 17,000 / 11,000 | 14,506 / 6,895 | 14,217 / 6,899 (logic) | 14,506 / 7,405 (synthesized, revision cells included) | the base's cells, none added | 18,692 / 6,985 (logic) |
+| SRAMs | 15 | 15 | 15 | 15 | 15 | 19 |
+| Routing layers | Metal1 to Metal5 | Metal1 to Metal5; grids on Metal5, TopMetal1, TopMetal2 | the same | Metal1 to Metal5 | new pieces on Metal2 and Metal3 only | Metal1 to Metal5; grids as release 1.1 |
+| DRC, LVS, router, antenna | 0 | 0 at both levels and on the ECO'd top | 0 at both levels | 0 | 0 | 0 at both levels |
+| Line, branch coverage | 90% | partition 99.6%, 96.1%; top 99.5%, 98.8% | partition 99.6%, 96.1%; top 99.5%, 98.8% | top 99.5%, 98.8% | top 99.5%, 98.8% | partition 99.6%, 96.1%; top 99.5%, 98.8% |
+| Mutants caught, all / control | 85%, 70% | partition 30/30, 19/20; top 27/30, 18/20 | partition 30/30, 19/20; top 27/30, 18/20 | top 26/30, 18/20 | top 26/30, 18/20 | partition 29/30, 19/20; top 27/30, 18/20 |
+| Power, typical, workload | none | 20.8 mW a partition, 96.4 mW the block (97.2 mW with run 14's workload) | 20.8 mW a partition at 6.62 ns; 96.8 mW the block | 97.35 mW | 97.35 mW | 26.3 mW a partition, 121.8 mW the block |
+| Reset minimum, core and lane | chain with margin | 200 ns: 5 lane cycles at 40 MHz and 3 more | the same | the same | the same | the same |
+| ECO: cells moved / added / nets rerouted | 0 / 80 / 317 (from the patch) | 0 / 72 / 267 | not an ECO | not an ECO | 0 / 0 / 30 (goals 0 / 0 / 30 from the patch) | not an ECO |
 
 Flat figures come from the project's own scripts (`scripts/`) on both levels'
 sign-off netlists and parasitics. Level figures come from the whole sign-off
@@ -93,7 +111,9 @@ BEAMS = 4 is unchanged. Release 1.1's change is a patch in `eco/`, and the
 in the specification's RTL freeze section; both apply to copies in the build
 folder, so `rtl/` stays as frozen. Release 1.4's base and ECO 2 add
 patches in `eco/larch_bf_spare` and `eco/larch_bf_eco2` after ECO 1's, in
-the same way.
+the same way. The 5-beam derivative's RTL is `rtl/` with ECO 1's, the
+base's and ECO 2's patches and its own `b5/rtl.patch`, which sets BEAMS = 5;
+it is frozen at 2b75639 (run 21).
 
 `make ci` from a clean clone of cd7cff2 with an empty build folder and an
 empty HOME passed 44 of 45 steps in 17 min 20 s on 7 cores: ECO 2's early
@@ -155,6 +175,29 @@ own script is the model comparison of the base and ECO 2, listed in
 3a97c90d, the grade's d7de39e3 and 9829e281, the base's 28fd3568 and ECO 2's
 ace65e59. Later commits move ECO 2's layout scripts to `flow/eco2` (same
 DEF), fix the order of CI's steps, and change documents.
+
+Open items of the 5-beam derivative, first full pass (run 21):
+
+- The strip's global-route overflow is 43 tracks at the flow's own placer
+  draw, against the target of none, all over block buffer 1, whose 346 pins
+  spread along 784 um; four other draws give 67 to 97, within the 416 of
+  release 1.1. Five floorplans were tried (run 20); detailed routing leaves
+  no violation.
+- The partition's views still give their clock pins the whole net, and the
+  output slew of a lumped load: through the partitions' outputs the top's
+  paths read up to 56.5 ps pessimistic for setup and 49.2 ps optimistic for
+  hold against flat timing (run 21). Flat timing, which passes, reads the
+  netlists.
+- The CI's synthesis-stage views of the partition are not mended, and CI
+  places the 5-beam partition once for the spare check's failing case,
+  although the plan keeps the derivative's layout out of CI.
+- Seven mutant survivors, two in the partition (23, and control 90) and
+  five in the top (11, 17, 31, and control 90 and 99), are judged equivalent
+  by reasoning, not by proof (run 21); 31 is the revision's unused tie net
+  stuck at its own value, as in release 1.4.
+- Not run: `--release` on the derivative, its hand-off views, closure.
+- The plan's estimate of the top's cells (12,500 placed) was 17% high: the
+  top's logic barely grows with the beam count (10,344 placed).
 
 Open items of release 1.4:
 
@@ -222,6 +265,7 @@ Open items of release 1.1, none of which fails a check:
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `eco/` | patches to the RTL, model and bench: release 1.1's ECO 1, release 1.4's spared base and its ECO 2 |
 | `grade/` | the 150 MHz grade's own RTL patch of the top |
+| `b5/` | the 5-beam derivative's RTL, bench and model patches (`b5.mk`); its layout settings are in `flow/b5` |
 | `views/` | committed abstracts and timing models of release 1.1, release 1.0's top in `views/1.0`, the 150 MHz grade in `views/150`, and release 1.4's base and ECO 2 in `views/spare` and `views/eco2` (generated by `make handoff`) |
 | `runs/` | run table, run records, layout pictures, recorded figures |
 
@@ -253,7 +297,12 @@ levels signs the design off.
   tests, the base's layout, floorplan check, early sign-off and spare-group
   check (and its failing case), ECO 2's early sign-off, the mapping script's
   failing case, and the proof of ECO 2's edited netlist, which fails on the
-  base's.
+  base's. For the 5-beam derivative it runs the lock, design, bench, mutants
+  and coverage checks of both levels, the model's tests, the MAC 2 and
+  nine-cycle probes, the early sign-off of both levels on their synthesized
+  netlists (the top's with the partition's views from its floorplan), the
+  proofs of both netlists and the spare check's failing case on the
+  partition's first placement; and the view check's failing cases.
 - `make gds LEVEL=larch_bf`: both levels from RTL to GDS.
 - `make eco1`: release 1.1's ECO on the released top, to GDS
   (`make eco1-image` draws its region).
@@ -277,5 +326,13 @@ levels signs the design off.
   final DEF, to GDS; `make spare-images`: the strip with the groups and ECO 2's
   region; `scripts/spare_draws.sh`: the base's global-route overflow over
   several placer draws.
+- `make b5`: the 5-beam derivative's partition and top to GDS, with the
+  partition's mended views (`b5.mk`; build folders `build/larch_lane_b5` and
+  `build/larch_bf_b5`); `make signoff-b5`: both of its configurations, the own
+  scripts on its top (with the view check, `scripts/view_slews.sh`) and the
+  spare check on both levels; `make handoff-b5`: its views for the own checks
+  in `build/handoff/b5`; `make b5-images`: its spare pictures;
+  `scripts/draws.sh`: its top's global-route overflow over several placer
+  draws; `scripts/strip_cuts.py`: the strip's cut table.
 - `make views-commit`: copies the built abstracts and timing models to `views/`.
 - `make gatesim BEAMS=3`: the top's bench on synthesized netlists of that size.
