@@ -33,16 +33,40 @@ signoff_step() {
 
 mkdir -p build/ci
 
+# SOURCES
+# Every patched source tree first. The sign-off command's bench runs below
+# only read them, so they run beside the other steps, longest first; their
+# results join the count at the end.
+step sources make eco1-src grade-src spare-src eco2-src b5-src
+
+benches() {
+  step bench_larch_bf_b5 signoff_step build/ci/bench_larch_bf_b5.log signoff/larch_bf_b5.toml \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_bf_b5
+  step bench_larch_bf signoff_step build/ci/bench_larch_bf.log signoff/larch_bf.toml \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_bf
+  step bench_larch_bf_eco1 signoff_step build/ci/bench_larch_bf_eco1.log signoff/larch_bf_eco1.toml \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_bf_eco1
+  step bench_larch_lane_b5 signoff_step build/ci/bench_larch_lane_b5.log signoff/larch_lane_b5.toml \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_lane_b5
+  step bench_larch_lane signoff_step build/ci/bench_larch_lane.log signoff/larch_lane.toml \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_lane
+  step bench_larch_bf_eco2 signoff_step build/ci/bench_larch_bf_eco2.log signoff/larch_bf_eco2.toml \
+    --only lock,design,bench --out build/signoff/ci_larch_bf_eco2
+  step bench_larch_bf_spare signoff_step build/ci/bench_larch_bf_spare.log signoff/larch_bf_spare.toml \
+    --only lock,design,bench --out build/signoff/ci_larch_bf_spare
+  step bench_larch_lane_150 signoff_step build/ci/bench_larch_lane_150.log signoff/larch_lane_150.toml \
+    --only lock,design,bench --out build/signoff/ci_larch_lane_150
+  step bench_larch_bf_150 signoff_step build/ci/bench_larch_bf_150.log signoff/larch_bf_150.toml \
+    --only lock,design,bench --out build/signoff/ci_larch_bf_150
+  echo "benches: $passed $failed$failures"
+}
+(passed=0; failed=0; failures=""; benches) > build/ci/benches.log 2>&1 &
+benches_pid=$!
+
 # FUNCTION
-step bench_larch_bf signoff_step build/ci/bench_larch_bf.log signoff/larch_bf.toml \
-  --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_bf
-step bench_larch_lane signoff_step build/ci/bench_larch_lane.log signoff/larch_lane.toml \
-  --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_lane
 step go_spacing_fails tests/checks/test_go_spacing.sh
 step nine_cycle_combine_fails tests/checks/test_nine_cycle_combine.sh
 step eco1_sources make eco1-src
-step bench_larch_bf_eco1 signoff_step build/ci/bench_larch_bf_eco1.log signoff/larch_bf_eco1.toml \
-  --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_bf_eco1
 step hunts_rule_fails tests/checks/test_hunts_rule.sh
 step eco1_model python3 -m unittest discover -s build/larch_bf_eco1/src/model -p 'test_*.py'
 step lint make lint
@@ -70,10 +94,6 @@ step floorplan_check_fails python3 tests/checks/test_check_floorplan.py build/la
 # synthesizes against the views of the grade's routed partition.
 step grade_sources make grade-src
 step nine_cycle_combine_fails_150 tests/checks/test_nine_cycle_combine.sh build/larch_bf_150/src build/larch_bf_eco1/src
-step bench_larch_lane_150 signoff_step build/ci/bench_larch_lane_150.log signoff/larch_lane_150.toml \
-  --only lock,design,bench --out build/signoff/ci_larch_lane_150
-step bench_larch_bf_150 signoff_step build/ci/bench_larch_bf_150.log signoff/larch_bf_150.toml \
-  --only lock,design,bench --out build/signoff/ci_larch_bf_150
 step flow_larch_lane_150 make build/larch_lane_150/checks.pass
 step early_larch_lane_150 signoff_step build/ci/early_larch_lane_150.log signoff/larch_lane_150.toml \
   --early build/larch_lane_150/5_global_place.def
@@ -95,10 +115,6 @@ step early_larch_bf_150 signoff_step build/ci/early_larch_bf_150.log signoff/lar
 # and the base's RTL, the mapping's failing case, and the proof of the
 # edited netlist, which fails on the base's.
 step spare_sources make spare-src eco2-src
-step bench_larch_bf_spare signoff_step build/ci/bench_larch_bf_spare.log signoff/larch_bf_spare.toml \
-  --only lock,design,bench --out build/signoff/ci_larch_bf_spare
-step bench_larch_bf_eco2 signoff_step build/ci/bench_larch_bf_eco2.log signoff/larch_bf_eco2.toml \
-  --only lock,design,bench --out build/signoff/ci_larch_bf_eco2
 step status_lanes_fail tests/checks/test_status_lanes.sh
 step eco2_model python3 -m unittest discover -s build/larch_bf_eco2/src/model -p 'test_*.py'
 step flow_larch_bf_spare make gds LEVEL=larch_bf_spare
@@ -124,10 +140,6 @@ step eco2_equivalence_fails tests/checks/test_eco2_equivalence.sh
 # failing on the partition's first placement. The derivative's partition is
 # placed only for that check.
 step b5_sources make b5-src
-step bench_larch_lane_b5 signoff_step build/ci/bench_larch_lane_b5.log signoff/larch_lane_b5.toml \
-  --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_lane_b5
-step bench_larch_bf_b5 signoff_step build/ci/bench_larch_bf_b5.log signoff/larch_bf_b5.toml \
-  --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_bf_b5
 step b5_model python3 -m unittest discover -s build/b5/src/model -p 'test_*.py'
 step nine_cycle_combine_fails_b5 tests/checks/test_nine_cycle_combine_b5.sh
 step mac2_probe_fails tests/checks/test_mac2_probe.sh
@@ -140,6 +152,19 @@ step early_larch_bf_b5 signoff_step build/ci/early_larch_bf_b5.log signoff/larch
   --early build/larch_bf_b5/synth.v
 step equivalence_b5 make b5-equivalence VIEWS_DIR_larch_bf_b5=build/larch_lane_b5/early_views
 step spare_groups_check_fails_b5 tests/checks/test_spare_check.sh larch_lane_b5
+
+# BENCHES, JOINED
+wait $benches_pid
+cat build/ci/benches.log
+read -r _ bench_passed bench_failed bench_failures <<< "$(grep '^benches: ' build/ci/benches.log | tail -1)"
+if [ -z "${bench_passed:-}" ]; then
+  failed=$((failed + 1))
+  failures="$failures benches"
+else
+  passed=$((passed + bench_passed))
+  failed=$((failed + bench_failed))
+  failures="$failures ${bench_failures:-}"
+fi
 
 echo
 echo "failed steps:${failures:- none}"

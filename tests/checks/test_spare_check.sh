@@ -45,13 +45,15 @@ text = open(sys.argv[1]).read()
 match = re.search(r"- spare_g00_inv_0 \S+ \+ (?:PLACED|FIXED) \( (\d+) (\d+) \)", text)
 x, y = int(match.group(1)) + 480, int(match.group(2))
 wire = "Metal2 ( %d %d ) ( %d %d )" % (x, y - 2000, x, y + 6000)
-net = re.search(r"\n    - (_\d+_) \(.*?\+ ROUTED ", text, re.S)
+nets = text[text.index("\nNETS "):]
+offset = len(text) - len(nets)
+net = re.search(r"\n    - (_\d+_) \([^;]*?\+ ROUTED ", nets)
 if net:
-    start = net.end()
+    start = offset + net.end()
     text = text[:start] + wire + "\n      NEW " + text[start:]
 else:
-    net = re.search(r"\n    - (_\d+_) \([^;]*?\+ USE SIGNAL", text, re.S)
-    start = net.end()
+    net = re.search(r"\n    - (_\d+_) \([^;]*?\+ USE SIGNAL", nets)
+    start = offset + net.end()
     text = text[:start] + "\n      + ROUTED " + wire + text[start:]
 open(sys.argv[2], "w").write(text)
 PYTHON
