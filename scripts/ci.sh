@@ -163,7 +163,9 @@ if [ -z "${bench_passed:-}" ]; then
 else
   passed=$((passed + bench_passed))
   failed=$((failed + bench_failed))
-  failures="$failures ${bench_failures:-}"
+  if [ -n "${bench_failures:-}" ]; then
+    failures="$failures $bench_failures"
+  fi
 fi
 
 echo
