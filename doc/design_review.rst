@@ -399,6 +399,7 @@ changed before the work went on.
        sign-off of both 5-beam levels on their synthesized netlists, the
        top's with the partition's synthesis-stage views. Only the 4-beam
        partition goes through global placement.
-     - CI timed from a clean clone after the change (README, section
-       Status). The 5-beam partition is placed once in CI, for the spare
-       check's failing case
+     - CI timed from a clean clone after the change: 60 of 60 steps in
+       16 min 20 s, with the bench runs beside the other steps (run 22). The
+       5-beam partition is placed once in CI, for the spare check's failing
+       case

@@ -299,3 +299,13 @@ paths or report lines, the cause and what followed.
      - top 43 (draws 67 to 97)
      - 0 (deck)
      - 365,562 / 224,966
+   * - `22 CI with the 5-beam derivative <22_ci_b5.rst>`_
+     - 96e3f84
+     - CI
+     - make ci from a clean clone: 60 of 60 in 16 min 20 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

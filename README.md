@@ -122,6 +122,12 @@ step after ECO 2's synthesis, and `make ci` from a clean clone of fab8c73,
 with an empty build folder and an empty HOME, passed 45 of 45 steps in
 14 min 54 s on 8 cores.
 
+With the 5-beam derivative's steps, `make ci` from a clean clone of bcf5e31
+(empty build folder, empty HOME) passed 59 of 59 steps in 34 min 7 s. 96e3f84
+runs the sign-off command's bench runs beside the other steps and mends the
+spare check's failing case, and `make ci` from a clean clone of it passed 60
+of 60 steps in 16 min 20 s on 15 cores (run 22).
+
 ## Release
 
 | Release | Commit | Signed off by | Content |
