@@ -141,7 +141,7 @@ b5-equivalence: $(BUILD)/$(B5_LANE)/synth.v $(BUILD)/$(B5_TOP)/synth.v
 # SIGN-OFF OF THE DERIVATIVE
 # Both 5-beam levels, then the project's own scripts on the 5-beam top with
 # their own scratch folder, the partition's views against its netlist behind
-# the top's drivers, and the spare check on both levels. Every step
+# the top's drivers, and the spare check and its failing case on both levels. Every step
 # runs, and any failure fails the target. The release job adds these to
 # make signoff.
 B5_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
@@ -161,6 +161,9 @@ signoff-b5: b5 handoff-b5
 	  --report $(BUILD)/$(B5_LANE)/reports/spare_check.rpt > /dev/null || failed="$$failed scripts/spare_check.py($(B5_LANE))"; \
 	python3 scripts/spare_check.py --def $(BUILD)/$(B5_TOP)/final.def --lef $(B5_LEFS) $(VIEWS_DIR_$(B5_TOP))/larch_lane.lef \
 	  --report $(BUILD)/$(B5_TOP)/reports/spare_check.rpt > /dev/null || failed="$$failed scripts/spare_check.py($(B5_TOP))"; \
+	for level in $(B5_LANE) $(B5_TOP); do \
+	  tests/checks/test_spare_check.sh $$level > /dev/null || failed="$$failed tests/checks/test_spare_check.sh($$level)"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # PICTURES

@@ -80,6 +80,10 @@ Partition view against its netlist           13.1 ps worst                 50 ps
 Spare check, partition / top                 pass, 2.18% / pass, 2.04%     none over
 ===========================================  ============================  =========
 
+The spare check's failing case (``tests/checks/test_spare_check.sh``), a
+Metal2 wire drawn across group g00, fails it on the routed 5-beam top and
+on the partition's first placement, as on release 1.4's base.
+
 The ``core_clk`` spine now reaches the far partition over about 3.4 mm; the
 insertion is 0.08 ns longer than release 1.4's and the skew 0.08 ns larger,
 both within the caps. The scan chains hold the spare flops: each partition's

@@ -1,9 +1,9 @@
 #!/bin/bash
 # Run from the repository root. The group check passes on a spared level and
 # fails on a copy in which another net's Metal2 wire crosses the first group.
-# The level is the spared base's routed top (the default), or the 5-beam
-# partition at its first placement (argument larch_lane_b5), whose groups
-# stand from then on.
+# The level is the spared base's routed top (the default), the 5-beam top
+# routed (larch_bf_b5), or the 5-beam partition at its first placement
+# (larch_lane_b5), whose groups stand from then on.
 set -u
 level=${1:-larch_bf_spare}
 work=build/checks/spare_check_$level
@@ -13,6 +13,11 @@ case $level in
   larch_bf_spare)
     base=build/larch_bf_spare/final.def
     lefs="$lefs build/larch_lane/views/larch_lane.lef"
+    options=""
+    ;;
+  larch_bf_b5)
+    base=build/larch_bf_b5/final.def
+    lefs="$lefs build/larch_lane_b5/views/larch_lane.lef"
     options=""
     ;;
   larch_lane_b5)
