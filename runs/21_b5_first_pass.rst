@@ -123,7 +123,12 @@ Top model against flat, setup / hold   20.6 / 23.3         20.3 / 22.7
 =====================================  ==================  =================
 
 The released products keep their views. After the shared scripts changed,
-all seven released DEFs and all 28 committed views rebuilt byte for byte.
+all seven released DEFs and all 28 committed views rebuilt byte for byte,
+and ``make signoff SIGNOFF_ARGS=--release GRADE_SIGNOFF_ARGS=--release`` on a
+clean clone of 9be0b8c gave SIGNOFF PASS for the seven released
+configurations in 71 min 10 s, every record check passing, with release
+1.4's two listed model rows (59.9 ps at ``lane2_data[5]``) its only failing
+own scripts.
 
 Two departures are left, neither checked by a limit: the view's clock pins
 carry their whole net as well, which makes the top's clock tap buffers read

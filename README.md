@@ -28,8 +28,12 @@ own script passed on its top, the model comparison within 22.7 ps. Its RTL
 is frozen at 2b75639. Open: the strip's global-route overflow at the flow's
 own placer draw is 43 tracks against the target of none (listed in
 `signoff/pending`). Its closure, hand-off views and release 1.5 come next;
-`make signoff` still signs off release 1.4's seven configurations, and
-`make signoff-b5` the derivative.
+`make signoff` still signs off release 1.4's seven configurations: on a
+clean clone of 9be0b8c, `make signoff SIGNOFF_ARGS=--release
+GRADE_SIGNOFF_ARGS=--release` gave SIGNOFF PASS for all seven in 71 min 10 s,
+with the same seven DEFs as release 1.4 and, as there, only the base's and
+ECO 2's model comparison failing (listed in `signoff/pending`). `make
+signoff-b5` signs off the derivative.
 
 Release 1.4 (commit bf714ba, run 19) signs off seven configurations: one
 `make signoff` with `--release` on a clean clone gave SIGNOFF PASS for
