@@ -81,3 +81,8 @@ output_ns = [0.0, 8.3]
 [[goal]]
 figure = "bench_instant_cycles"
 max = 8
+
+# Outline at the 5-beam RTL freeze: 3,443.04 x 1,684.62 um at 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 5801000

@@ -35,3 +35,8 @@ name = "lane_clk*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.6]
+
+# Outline at the 5-beam RTL freeze: 820.80 x 1,391.04 um at 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 1142000

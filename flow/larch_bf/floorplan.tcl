@@ -39,11 +39,19 @@ set margin_y [expr {5 * $row_height}]
 set lane_count [llength $lanes]
 set width [expr {$lane_count * $lane_width + ($lane_count - 1) * $channel}]
 set area [expr {[cell_area_with_scan] + [macro_area] - $lane_count * $lane_width * $lane_height}]
-# A level whose setup names a starting utilization sizes its strip from the
-# netlist instead, with a share of the cell area for its spare groups.
-if {[info exists strip_utilization]} {
+# A level whose setup names a share of the cell area for its spare groups
+# counts it in the strip's area. One that names a starting utilization sizes
+# its strip from the netlist instead, and one that gives its strip's rows
+# (frozen_strip_rows) keeps them whatever the netlist, so that a later
+# netlist or view shows as utilization and not as a moved outline.
+if {[info exists spare_share]} {
   set area [expr {$area + $spare_share * [cell_area_with_scan]}]
+}
+if {[info exists strip_utilization]} {
   set strip_rows [expr {int(ceil($area / $width / $strip_utilization / $row_height))}]
+}
+if {[info exists frozen_strip_rows]} {
+  set strip_rows $frozen_strip_rows
 }
 set strip_height [expr {$strip_rows * $row_height}]
 set height [snap_up [expr {$strip_height + $lane_height}] $row_height]

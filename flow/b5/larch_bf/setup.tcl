@@ -1,9 +1,12 @@
 source [file dirname [info script]]/../../larch_bf/setup.tcl
 
 # STRIP
-# Sized from the netlist at 52% starting utilization, with 2% of the cell
-# area for the spare groups.
-set strip_utilization 0.52
+# Frozen at the derivative's RTL freeze: 64 rows, as the first pass sized
+# them from its netlist at 52% starting utilization with 2% of the cell area
+# for the spare groups (run 20). With the partitions' frozen outline this
+# holds the die at 3,443.04 x 1,684.62 um; the floorplan prints the starting
+# utilization that the netlist gives in it.
+set frozen_strip_rows 64
 set spare_share 0.02
 
 # LANE PORT BUFFERS

@@ -10,22 +10,22 @@ set bank_width [um [[[lindex $banks 0] getMaster] getWidth]]
 set bank_height [um [[[lindex $banks 0] getMaster] getHeight]]
 
 # CORE
-# Sized from the synthesized netlist, every flop counted as its scan twin,
-# with 2% of the cell area for the spare groups, at 52% starting
-# utilization. The core's height over its width is chosen so that four
-# partitions in a row over the top's strip make a die about twice as wide as
-# tall (doc/plan.rst, 5-beam derivative). A margin of one row and seven sites
-# keeps the supply rails off the die edge.
-set utilization 0.52
+# Frozen at the derivative's RTL freeze: 1,696 sites by 366 rows, as the
+# first pass sized it from its synthesized netlist (every flop counted as its
+# scan twin, 2% of the cell area for the spare groups, 52% starting
+# utilization, height over width 1.70, so that four partitions in a row over
+# the top's strip make a die about twice as wide as tall; run 20). A later
+# netlist or view then shows as utilization, printed below, and not as a
+# moved pin. A margin of one row and seven sites keeps the supply rails off
+# the die edge.
+set core_sites 1696
+set core_rows 366
 set spare_share 0.02
-set aspect 1.70
 set margin_x [expr {7 * $site_width}]
 set margin_y $row_height
 set cells [cell_area_with_scan]
 set area [expr {$cells * (1.0 + $spare_share) + [macro_area]}]
-set core_area [expr {$area / $utilization}]
-set width [snap_up [expr {sqrt($core_area / $aspect)}] $site_width]
-set core_rows [expr {int(ceil($core_area / $width / $row_height))}]
+set width [expr {$core_sites * $site_width}]
 set height [expr {$core_rows * $row_height}]
 set die_width [expr {$width + 2 * $margin_x}]
 set die_height [expr {$height + 2 * $margin_y}]
