@@ -85,7 +85,7 @@ $(B5_VIEWS)/larch_lane.lef: $(B5_RAW_VIEWS)/larch_lane.lef
 	cp $< $@
 	cp $(B5_RAW_VIEWS)/larch_lane.v $(dir $@)larch_lane.v
 
-.SECONDARY: $(foreach corner,slow typ fast,$(B5_PIN_LOADS)/pin_loads_$(corner).txt)
+.SECONDARY: $(foreach corner,slow typ fast,$(B5_PIN_LOADS)/pin_loads_$(corner).txt $(B5_RAW_VIEWS)/larch_lane_$(corner).lib)
 
 VIEWS_B5 := $(foreach corner,slow typ fast,$(B5_VIEWS)/larch_lane_$(corner).lib) $(B5_VIEWS)/larch_lane.lef
 VIEW_FILES_$(B5_TOP) := $(VIEWS_B5)
@@ -141,7 +141,9 @@ b5-equivalence: $(BUILD)/$(B5_LANE)/synth.v $(BUILD)/$(B5_TOP)/synth.v
 # SIGN-OFF OF THE DERIVATIVE
 # Both 5-beam levels, then the project's own scripts on the 5-beam top with
 # their own scratch folder, the partition's views against its netlist behind
-# the top's drivers, and the spare check and its failing case on both levels. Every step
+# the top's drivers, the spare check and its failing case on both levels,
+# and the floorplan check with the frozen outlines on both final DEFs and its
+# failing case. Every step
 # runs, and any failure fails the target. The release job adds these to
 # make signoff.
 B5_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
@@ -164,6 +166,14 @@ signoff-b5: b5 handoff-b5
 	for level in $(B5_LANE) $(B5_TOP); do \
 	  tests/checks/test_spare_check.sh $$level > /dev/null || failed="$$failed tests/checks/test_spare_check.sh($$level)"; \
 	done; \
+	for level in $(B5_LANE) $(B5_TOP); do \
+	  python3 scripts/check_floorplan.py --outline b5 --stage final $(BUILD)/$$level/final.def \
+	    || failed="$$failed scripts/check_floorplan.py($$level)"; \
+	done; \
+	mkdir -p $(BUILD)/checks_signoff_b5; \
+	python3 tests/checks/test_check_floorplan.py --b5 $(BUILD)/$(B5_LANE)/final.def --b5 $(BUILD)/$(B5_TOP)/final.def \
+	  --work $(BUILD)/checks_signoff_b5/floorplan > $(BUILD)/checks_signoff_b5/floorplan_check_fails.log \
+	  || failed="$$failed tests/checks/test_check_floorplan.py(b5)"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # PICTURES

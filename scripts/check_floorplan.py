@@ -6,16 +6,32 @@ import re
 import sys
 
 # PLAN TARGETS
-# Figures of the plan's Floorplan and Modes and scan sections. The outlines
-# are release 1.0's for every grade, so that either grade takes the same
-# place in the chip: the partition's core height and the top's strip are set
-# in whole rows, and the sizes must match to 0.01 um.
-OUTLINE_ROWS = {"larch_lane": ("core_rows", 327), "larch_bf": ("strip_rows", 54)}
+# Figures of the plan's Floorplan and Modes and scan sections. The release
+# outlines are release 1.0's for every grade, so that either grade takes the
+# same place in the chip: the partition's core height and the top's strip are
+# set in whole rows, and the sizes must match to 0.01 um. The 5-beam
+# derivative has its own outline (plan, section 5-beam derivative), frozen at
+# its RTL freeze in whole sites and rows. Its layout scripts stand in their
+# own folder and source the release scripts that they share.
+OUTLINES = {
+    "release": {
+        "settings": {"larch_lane": (("core_rows", 327),), "larch_bf": (("strip_rows", 54),)},
+        "lane_core": (718.08, 1236.06),
+        "top_die": (3059.04, 1499.40),
+        "flow": "flow",
+        "views": "build/larch_lane/views",
+    },
+    "b5": {
+        "settings": {"larch_lane": (("core_sites", 1696), ("core_rows", 366)), "larch_bf": (("strip_rows", 64),)},
+        "lane_core": (814.08, 1383.48),
+        "top_die": (3443.04, 1684.62),
+        "flow": "flow/b5",
+        "views": "build/larch_lane_b5/views",
+    },
+}
 PLACED_UTILIZATION = (0.50, 0.60)
 SIZE_TOLERANCE = 0.01
-LANE_CORE = (718.08, 1236.06)
 LANE_MARGIN = (3.36, 3.78)
-TOP_DIE = (3059.04, 1499.40)
 TOP_ASPECT = (1.8, 2.2)
 HALO = 10.0
 CHANNEL_MAX = 40.0
@@ -201,14 +217,45 @@ class Netlist:
         return None, None, inverted
 
 
+# FLOW SCRIPTS
+# A level's own scripts and the library's, and for an outline whose scripts
+# stand in their own folder, the release scripts that they source. Only the
+# forms of path that the flow uses are read; any other source line fails.
+def flow_scripts(level, flow):
+    own = glob.glob(f"{REPOSITORY}/{flow}/{level}/*.tcl")
+    paths = sorted(glob.glob(f"{REPOSITORY}/flow/lib/*.tcl") + own)
+    if flow == "flow":
+        return paths
+    if not own:
+        raise ParseError(f"no flow scripts in {flow}/{level}")
+    known = {os.path.realpath(path) for path in paths}
+    for script in sorted(own):
+        with open(script) as source:
+            text = source.read()
+        for line in re.findall(r"^\s*source\s+(.*?)\s*$", text, re.M):
+            path = line.replace("[file dirname [info script]]", os.path.dirname(script))
+            path = re.sub(r"\$(::env\(FLOW_DIR\)|flow\b)", f"{REPOSITORY}/{flow}", path)
+            path = re.sub(r"\$level\b", level, path)
+            if re.search(r"[$\[\]{}\"]", path):
+                raise ParseError(f"{os.path.relpath(script, REPOSITORY)}: source {line} not read")
+            if not os.path.isfile(path):
+                raise ParseError(f"{os.path.relpath(script, REPOSITORY)} sources {os.path.relpath(os.path.normpath(path), REPOSITORY)}, which is missing")
+            if os.path.realpath(path) not in known:
+                known.add(os.path.realpath(path))
+                paths.append(os.path.normpath(path))
+    return paths
+
+
 # CHECKS
 def check_settings(paths):
-    values = {}
+    values = {"taken": set()}
     for path in paths:
         with open(path) as script:
             text = script.read()
-        for name, value in re.findall(r"^\s*set\s+(core_rows|strip_rows|macro_halo|channel)\s+([\d.]+)", text, re.M):
+        for name, value in re.findall(r"^\s*set\s+(core_sites|core_rows|strip_rows|frozen_strip_rows|macro_halo|channel)\s+([\d.]+)", text, re.M):
             values.setdefault(name, set()).add(float(value))
+        for name, source in re.findall(r"^\s*set\s+(\w+)\s+\$(frozen_\w+)\s*$", text, re.M):
+            values["taken"].add((name, source))
         for line in re.findall(r"^\s*set_routing_layers\b.*", text, re.M):
             for kind, low, high in re.findall(r"-(signal|clock)\s+(\w+)-(\w+)", line):
                 values.setdefault(kind + "_layers", set()).add((low, high))
@@ -220,6 +267,18 @@ def one_setting(values, name):
     if len(found) != 1:
         raise ParseError(f"flow setting {name}: {'not found' if not found else 'set to ' + str(sorted(found))}")
     return next(iter(found))
+
+
+# A floorplan that takes frozen_NAME for NAME where the level's setup gives
+# it keeps that value whatever its own default says.
+def outline_setting(values, name):
+    frozen = "frozen_" + name
+    if frozen not in values:
+        return name, one_setting(values, name), ""
+    if (name, frozen) not in values["taken"]:
+        return name, one_setting(values, name), f" ({frozen} {one_setting(values, frozen):.0f} is set, but no script takes it)"
+    default = f" over {name} {one_setting(values, name):.0f}" if name in values else ""
+    return frozen, one_setting(values, frozen), default
 
 
 def utilization(design, library):
@@ -238,6 +297,33 @@ def utilization(design, library):
     for west, east in zip(partitions, partitions[1:]):
         core -= max(0.0, east.x0 - west.x1) * (min(west.y1, east.y1) - max(west.y0, east.y0))
     return cells, macros, core
+
+
+# Buffers and inverters between a clock input and the clock pins of flops,
+# clock gates, SRAMs and partitions, as clock tree synthesis adds them.
+def clock_tree(design, netlist):
+    cells, seen = set(), set()
+    for name, pins in netlist.pins_of.items():
+        for pin, net in pins.items():
+            if not re.search(r"clk", pin, re.I) or pin == "GCLK":
+                continue
+            while net not in seen:
+                seen.add(net)
+                component, output = netlist.driver.get(net, (None, None))
+                if component in (None, "PIN"):
+                    break
+                step = [cell for cell in BUFFERS + CLOCK_GATES if re.match(cell[0], netlist.master(component)) and cell[2] == output]
+                if not step:
+                    break
+                if step[0] not in CLOCK_GATES:
+                    cells.add(component)
+                net = netlist.pins_of[component].get(step[0][1])
+    return cells
+
+
+def cell_area(design, library, names):
+    return sum(library["macros"][design["components"][name]["master"]]["size"][0]
+               * library["macros"][design["components"][name]["master"]]["size"][1] for name in names)
 
 
 def partition_boxes(design, library):
@@ -344,15 +430,17 @@ def check_channels(design, library, channel_setting):
     if len(partitions) != 4:
         return False, f"{len(partitions)} partitions found, 4 expected"
     widths = [east.x0 - west.x1 for west, east in zip(partitions, partitions[1:])]
-    logic, buffers = [], 0
+    logic, buffers, fill = [], 0, 0
     for west, east in zip(partitions, partitions[1:]):
         channel = Rect(west.x1, max(west.y0, east.y0), east.x0, min(west.y1, east.y1))
         for name, component in design["components"].items():
             master = component["master"]
             if not component["box"].overlaps(channel):
                 continue
-            if re.match(r"sg13g2_(buf_|inv_|fill_|decap_|antenna)", master):
+            if re.match(r"sg13g2_(buf_|inv_|antenna)", master):
                 buffers += 1
+            elif re.match(r"sg13g2_(fill_|decap_)", master):
+                fill += 1
             else:
                 logic.append(f"{name} ({master})")
     text = f"widths {', '.join(f'{w:.2f}' for w in widths)} um (at most {CHANNEL_MAX}), flow setting {channel_setting} um"
@@ -360,6 +448,8 @@ def check_channels(design, library, channel_setting):
         return False, text
     if logic:
         return False, f"{len(logic)} cells other than buffers in a channel: " + "; ".join(logic[:3])
+    if fill:
+        return True, text + f", {buffers} buffers, {fill} fill and decap cells and no other cell in them"
     return True, text + f", {buffers} buffers and no other cell in them"
 
 
@@ -489,25 +579,47 @@ def check_routing_settings(values):
     return signal == SIGNAL_LAYERS and clock[1] in ("Metal2", "Metal3", "Metal4", "Metal5"), text
 
 
-def check_routing_wires(design, library):
+def check_routing_wires(design, library, final=False):
     routed = design["routed_layers"]
-    if not routed:
+    if not routed and not final:
         return None, "no routed signal net in the DEF, wire layers NOT checked"
+    if not routed:
+        return False, "stage final: no routed signal net in the DEF"
     allowed = library["layers"][:library["layers"].index(SIGNAL_LAYERS[1]) + 1]
     above = sorted(name for name, layers in routed.items() if layers - set(allowed))
     text = f"{len(routed)} routed signal nets"
     if above:
         return False, f"{len(above)} of {text} use layers above {SIGNAL_LAYERS[1]}: " + ", ".join(above[:4])
-    return True, text + f", all within {SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[1]}"
+    if not final:
+        return True, text + f", all within {SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[1]}"
+    open_nets = sorted(name for name, connections in design["nets"].items() if len(connections) > 1 and name not in routed)
+    text += f", all within {SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[1]}; stage final: {len(open_nets)} nets of two or more pins without wires"
+    if open_nets:
+        return False, text + ": " + ", ".join(open_nets[:4])
+    return True, text
 
 
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow's settings to the plan's floorplan and scan targets.")
-    parser.add_argument("def_file", help="placed DEF of larch_lane or larch_bf")
-    parser.add_argument("--lef", action="append", help="abstract LEF of a partition; default build/larch_lane/views/larch_lane.lef for the top")
-    parser.add_argument("--settings", nargs="+", help="flow scripts that set core_rows (partition) or strip_rows (top), macro_halo, channel (top) and set_routing_layers; default flow/lib/*.tcl and flow/LEVEL/*.tcl")
+    parser.add_argument("def_file", help="placed DEF of larch_lane or larch_bf, or with --stage final its final DEF")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="release",
+                        help="outline to hold the DEF and the flow to: release (the 4-beam products) or b5 (the 5-beam derivative)")
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed",
+                        help="final: a DEF after clock tree, repair, routing and fill; the placed utilization target is not held on it, "
+                             "and every net of two or more pins must be routed")
+    parser.add_argument("--lef", action="append",
+                        help="abstract LEF of a partition; default for the top build/larch_lane/views/larch_lane.lef, "
+                             "with --outline b5 build/larch_lane_b5/views/larch_lane.lef")
+    parser.add_argument("--settings", nargs="+",
+                        help="flow scripts that set core_rows (partition) or strip_rows (top), macro_halo, channel (top) and set_routing_layers; "
+                             "default flow/lib/*.tcl and flow/LEVEL/*.tcl, with --outline b5 flow/lib/*.tcl, flow/b5/LEVEL/*.tcl "
+                             "and the scripts that these source")
     parser.add_argument("--unstitched", action="store_true", help="scan chains are not expected to be stitched yet")
     arguments = parser.parse_args()
+    if arguments.unstitched and arguments.stage == "final":
+        parser.error("--unstitched does not go with --stage final")
+    outline = OUTLINES[arguments.outline]
+    final = arguments.stage == "final"
 
     results = []
 
@@ -531,51 +643,78 @@ def main():
         for sram in sorted(set(re.findall(r"\bRM_IHPSG13_\w+", text))):
             read_lef(f"{KIT}/sg13g2_sram/lef/{sram}.lef", library)
         partitions = re.search(r"^\s*-\s+\S+\s+larch_lane\b", text, re.M)
-        for path in arguments.lef or ([f"{REPOSITORY}/build/larch_lane/views/larch_lane.lef"] if partitions else []):
+        for path in arguments.lef or ([f"{REPOSITORY}/{outline['views']}/larch_lane.lef"] if partitions else []):
             read_lef(path, library)
         design = read_def(arguments.def_file, library)
         if design["name"] not in CHAINS:
             raise ParseError(f"design {design['name']} is neither larch_lane nor larch_bf")
         level = design["name"]
-        settings = arguments.settings or sorted(glob.glob(f"{REPOSITORY}/flow/lib/*.tcl") + glob.glob(f"{REPOSITORY}/flow/{level}/*.tcl"))
+        settings = arguments.settings or flow_scripts(level, outline["flow"])
         state.update(design=design, level=level, values=check_settings(settings), netlist=Netlist(design, library))
-        return True, f"{level}, {len(design['components'])} components, {len(design['pins'])} signal pins, {len(design['nets'])} nets, {len(settings)} flow scripts"
+        text = f"{level}, {len(design['components'])} components, {len(design['pins'])} signal pins, {len(design['nets'])} nets, {len(settings)} flow scripts"
+        if arguments.outline != "release":
+            text += f", outline {arguments.outline}"
+        return True, text + (", stage final" if final else "")
 
     report("read", read_inputs)
     if "design" not in state:
-        for name in ("outline", "utilization", "size", "keep-outs", "pin sides", "macro orientation", "scan flops", "scan chains", "routing layers"):
+        for name in ("outline setting", "utilization placed", "size", "keep-outs", "channels", "pin sides", "macro orientation",
+                     "scan flops", "scan chains", "routing layer setting", "routing layers of wires"):
             print(f"FAIL {name}: could not run, inputs not read")
         sys.exit(1)
     design, level, values, netlist = state["design"], state["level"], state["values"], state["netlist"]
 
-    def outline_setting():
-        name, rows = OUTLINE_ROWS[level]
-        setting = one_setting(values, name)
-        return setting == rows, f"flow {name} {setting:.0f}, plan {rows}"
+    def outline_settings():
+        ok, texts = True, []
+        for name, plan in outline["settings"][level]:
+            source, setting, note = outline_setting(values, name)
+            ok = ok and setting == plan
+            texts.append(f"flow {source} {setting:.0f}{note}, plan {plan}")
+        return ok, "; ".join(texts)
 
+    # Clock tree synthesis, hold and antenna repair and fill add cells after
+    # placement, so a later DEF does not give the placed figure.
     def utilization_placed():
         cells, macros, core = utilization(design, library)
         figure = (cells + macros) / core
         ok = cells > 0 and macros > 0 and PLACED_UTILIZATION[0] <= figure <= PLACED_UTILIZATION[1]
-        return ok, (f"{100 * figure:.1f}% = (cells {cells:,.0f} + SRAMs {macros:,.0f}) / available core {core:,.0f} um2, "
-                    f"target {100 * PLACED_UTILIZATION[0]:.0f}-{100 * PLACED_UTILIZATION[1]:.0f}%")
+        text = (f"{100 * figure:.1f}% = (cells {cells:,.0f} + SRAMs {macros:,.0f}) / available core {core:,.0f} um2, "
+                f"target {100 * PLACED_UTILIZATION[0]:.0f}-{100 * PLACED_UTILIZATION[1]:.0f}%")
+        groups = {"clock tree buffers": clock_tree(design, netlist), "delay cells": set(), "antenna diodes": set(), "fill and decap cells": set()}
+        for name, component in design["components"].items():
+            kind = library["macros"][component["master"]]["class"]
+            if component["master"].startswith("sg13g2_dlygate"):
+                groups["delay cells"].add(name)
+            elif kind == "CORE ANTENNACELL":
+                groups["antenna diodes"].add(name)
+            elif kind == "CORE SPACER":
+                groups["fill and decap cells"].add(name)
+        if final:
+            counted = [f"{len(names)} {group} ({cell_area(design, library, names):,.0f} um2)"
+                       for group, names in groups.items() if group != "fill and decap cells"]
+            return None, f"stage final: {text}, which holds for the placed DEF; counted here with {', '.join(counted)}, NOT checked"
+        later = [f"{len(groups[group])} {group}" for group in ("clock tree buffers", "fill and decap cells") if groups[group]]
+        if later:
+            return False, f"{text}; the DEF is past placement ({', '.join(later)}), read it with --stage final"
+        return ok, text
 
     def size():
         core, die = design["core"], design["die"]
+        lane_core, top_die = outline["lane_core"], outline["top_die"]
         if level == "larch_lane":
             margin = (core.x0 - die.x0, core.y0 - die.y0, die.x1 - core.x1, die.y1 - core.y1)
-            ok = (abs(core.width() - LANE_CORE[0]) <= SIZE_TOLERANCE and abs(core.height() - LANE_CORE[1]) <= SIZE_TOLERANCE
+            ok = (abs(core.width() - lane_core[0]) <= SIZE_TOLERANCE and abs(core.height() - lane_core[1]) <= SIZE_TOLERANCE
                   and all(abs(m - t) < 0.01 for m, t in zip(margin, LANE_MARGIN * 2)))
-            return ok, (f"core {core.width():.2f} x {core.height():.2f} um, plan {LANE_CORE[0]} x {LANE_CORE[1]} +/- {SIZE_TOLERANCE}; "
+            return ok, (f"core {core.width():.2f} x {core.height():.2f} um, plan {lane_core[0]} x {lane_core[1]} +/- {SIZE_TOLERANCE}; "
                         f"margins {margin[0]:.2f}/{margin[1]:.2f}/{margin[2]:.2f}/{margin[3]:.2f} um (west/south/east/north), "
                         f"plan {LANE_MARGIN[0]}/{LANE_MARGIN[1]}")
         aspect = die.width() / die.height()
-        ok = (abs(die.width() - TOP_DIE[0]) <= SIZE_TOLERANCE and abs(die.height() - TOP_DIE[1]) <= SIZE_TOLERANCE
+        ok = (abs(die.width() - top_die[0]) <= SIZE_TOLERANCE and abs(die.height() - top_die[1]) <= SIZE_TOLERANCE
               and TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1])
-        return ok, (f"die {die.width():.2f} x {die.height():.2f} um, aspect {aspect:.2f}; plan {TOP_DIE[0]} x {TOP_DIE[1]} "
+        return ok, (f"die {die.width():.2f} x {die.height():.2f} um, aspect {aspect:.2f}; plan {top_die[0]} x {top_die[1]} "
                     f"+/- {SIZE_TOLERANCE}, aspect {TOP_ASPECT[0]}-{TOP_ASPECT[1]}")
 
-    report("outline setting", outline_setting)
+    report("outline setting", outline_settings)
     report("utilization placed", utilization_placed)
     report("size", size)
     report("keep-outs", lambda: check_keepouts(design, library, one_setting(values, "macro_halo")))
@@ -586,7 +725,7 @@ def main():
     report("scan flops", check_scan_flops, design, library, netlist)
     report("scan chains", check_chains, design, netlist, level, arguments.unstitched)
     report("routing layer setting", check_routing_settings, values)
-    report("routing layers of wires", check_routing_wires, design, library)
+    report("routing layers of wires", check_routing_wires, design, library, final)
     sys.exit(1 if False in results else 0)
 
 

@@ -138,7 +138,8 @@ step eco2_equivalence_fails tests/checks/test_eco2_equivalence.sh
 # its netlist and of the top on its netlist with the partition's views from
 # its floorplan, both netlists proved against their RTL, and the spare check
 # failing on the partition's first placement. The derivative's partition is
-# placed only for that check.
+# placed only for that check and for the floorplan check with the frozen
+# 5-beam outline, which fails on a moved outline too.
 step b5_sources make b5-src
 step b5_model python3 -m unittest discover -s build/b5/src/model -p 'test_*.py'
 step nine_cycle_combine_fails_b5 tests/checks/test_nine_cycle_combine_b5.sh
@@ -152,6 +153,9 @@ step early_larch_bf_b5 signoff_step build/ci/early_larch_bf_b5.log signoff/larch
   --early build/larch_bf_b5/synth.v
 step equivalence_b5 make b5-equivalence VIEWS_DIR_larch_bf_b5=build/larch_lane_b5/early_views
 step spare_groups_check_fails_b5 tests/checks/test_spare_check.sh larch_lane_b5
+step place_larch_lane_b5 make place LEVEL=larch_lane_b5
+step floorplan_larch_lane_b5 python3 scripts/check_floorplan.py --outline b5 build/larch_lane_b5/placed.def
+step floorplan_check_fails_b5 python3 tests/checks/test_check_floorplan.py --b5 build/larch_lane_b5/placed.def
 
 # BENCHES, JOINED
 wait $benches_pid

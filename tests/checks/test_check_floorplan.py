@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-import glob
+import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -60,8 +61,7 @@ def misplace_pin(text, design):
         r"(- lane0_data\[0\] \+ NET .*?\+ (?:PLACED|FIXED) \( )-?\d+", rf"\g<1>{x}", pins, flags=re.S))
 
 
-def shrink_core(text, design):
-    cut = 48000
+def shrink_core(text, design, cut=48000):
     limit = round(design["core"].x1 * 1000) - cut
     lines = []
     for line in text.splitlines(keepends=True):
@@ -74,6 +74,23 @@ def shrink_core(text, design):
             line = f"DIEAREA ( {die.group(1)} {die.group(2)} ) ( {int(die.group(3)) - cut} {die.group(4)} ) ;\n"
         lines.append(line)
     return "".join(lines)
+
+
+def one_site_narrower(text, design):
+    return shrink_core(text, design, round(design["site"][0] * 1000))
+
+
+def die_one_site_east(text, design):
+    step = round(design["site"][0] * 1000)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    moved = f"DIEAREA ( {int(die.group(1)) + step} {die.group(2)} ) ( {int(die.group(3)) + step} {die.group(4)} ) ;"
+    return text.replace(die.group(0), moved)
+
+
+# The level's output net loses its wires, as if the router had left it open.
+def open_net(text, design):
+    return edit_section(text, "NETS", lambda nets: re.sub(
+        rf"(- {re.escape(OUTPUT[design['name']])} \([^;]*?\+ USE SIGNAL)\s*\+ ROUTED[^;]*;", r"\1 ;", nets, count=1))
 
 
 # One row more at the top of the die and of the rows. Where rows stop short
@@ -220,11 +237,11 @@ def unstitched(text, design):
     return move_pins(text, moves)
 
 
-def settings_copy(level, name, old, new):
-    folder = os.path.join(WORK, level, name)
+def settings_copy(level, name, old, new, flow="flow"):
+    folder = os.path.join(WORK, level if flow == "flow" else f"{level}_{os.path.basename(flow)}", name)
     os.makedirs(folder, exist_ok=True)
     paths = []
-    for path in sorted(glob.glob(f"{REPOSITORY}/flow/lib/*.tcl") + glob.glob(f"{REPOSITORY}/flow/{level}/*.tcl")):
+    for path in check.flow_scripts(level, flow):
         with open(path) as script:
             text = script.read()
         target = os.path.join(folder, os.path.relpath(path, REPOSITORY).replace("/", "_"))
@@ -237,6 +254,7 @@ def settings_copy(level, name, old, new):
 REFERENCE = {"signal wire on TopMetal1": "signal wire on Metal3", "chains wrong": "chains by domain"}
 OUTPUT = {"larch_lane": "dsk_ready", "larch_bf": "m_axis_tvalid"}
 LIBRARY = {"macros": {}, "sites": {}, "layers": [], "vias": {}}
+RELEASE_LEF = os.path.join(REPOSITORY, "build", "larch_lane", "views", "larch_lane.lef")
 
 
 def cases(design):
@@ -284,25 +302,122 @@ def cases(design):
             ("channel setting 60", None, ["--unstitched", "--settings", *settings_copy(level, "channel", "set channel 39.84", "set channel 60.0")],
              "channels", "FAIL", r"flow setting 60\.0 um"),
         ]
+    found.append(("release outline under --outline b5", None, ["--unstitched", "--outline", "b5", *([] if lane else ["--lef", RELEASE_LEF])],
+                  "size", "FAIL", r"core 718\.08 x 1236\.06 um, plan 814\.08 x 1383\.48" if lane
+                  else r"die 3059\.04 x 1499\.40 um, aspect 2\.04; plan 3443\.04 x 1684\.62"))
     return found
 
 
-def test(good):
+# 5-BEAM OUTLINE
+def cases_b5(design, base, final):
+    level = design["name"]
+    lane = level == "larch_lane"
+
+    def settings(name, old, new):
+        return ["--settings", *settings_copy(level, name, old, new, flow="flow/b5")]
+    found = [
+        ("5-beam good DEF", None, base, "size", "PASS",
+         r"core 814\.08 x 1383\.48 um, plan 814\.08 x 1383\.48" if lane else r"die 3443\.04 x 1684\.62 um, aspect 2\.04; plan 3443\.04"),
+        ("5-beam outline one site narrower", one_site_narrower, base, "size", "FAIL",
+         r"core 813\.60 x 1383\.48 um" if lane else r"die 3442\.56 x 1684\.62 um"),
+    ]
+    if lane:
+        found += [
+            ("5-beam die one site east", die_one_site_east, base, "size", "FAIL", r"margins 2\.88/3\.78/3\.84/3\.78 um"),
+            ("5-beam core setting one row more", None, base + settings("rows", "set core_rows 366", "set core_rows 367"),
+             "outline setting", "FAIL", r"flow core_rows 367, plan 366"),
+            ("5-beam core setting one site more", None, base + settings("sites", "set core_sites 1696", "set core_sites 1697"),
+             "outline setting", "FAIL", r"flow core_sites 1697, plan 1696"),
+        ]
+    else:
+        found += [
+            ("5-beam strip setting one row more", None, base + settings("rows", "set frozen_strip_rows 64", "set frozen_strip_rows 65"),
+             "outline setting", "FAIL", r"flow frozen_strip_rows 65 over strip_rows 54, plan 64"),
+            ("5-beam frozen strip taken by no script", None, base + settings("taken", "set strip_rows $frozen_strip_rows", ""),
+             "outline setting", "FAIL", r"flow strip_rows 54 \(frozen_strip_rows 64 is set, but no script takes it\), plan 64"),
+        ]
+    if final:
+        found += [
+            ("5-beam final DEF read as placed", None, [option for option in base if option not in ("--stage", "final")],
+             "utilization placed", "FAIL", r"the DEF is past placement \(\d+ clock tree buffers, \d+ fill and decap cells\), read it with --stage final"),
+            ("5-beam net without wires", open_net, base, "routing layers of wires", "FAIL",
+             rf"stage final: 1 nets of two or more pins without wires: {OUTPUT[level]}$"),
+        ]
+    else:
+        found.append(("5-beam placed DEF read as final", None, base + ["--stage", "final"], "routing layers of wires", "FAIL",
+                      r"stage final: no routed signal net"))
+    return found
+
+
+# The check's own copy in a copy of the flow scripts, first as they are, then
+# with a release script that a 5-beam script sources taken away, and with a
+# source line that the check cannot resolve.
+def sourced_scripts(good, base, level):
+    tree = os.path.join(WORK, f"{level}_b5_tree")
+    shutil.rmtree(tree, ignore_errors=True)
+    shutil.copytree(os.path.join(REPOSITORY, "flow"), os.path.join(tree, "flow"), symlinks=True)
+    os.makedirs(os.path.join(tree, "scripts"))
+    shutil.copy(SCRIPT, os.path.join(tree, "scripts"))
+    setup = os.path.join(tree, "flow", "b5", level, "setup.tcl")
+
+    def unresolved():
+        with open(setup, "a") as script:
+            script.write("source $platform/extra.tcl\n")
+
+    steps = [
+        ("5-beam flow scripts copied", None, "PASS", r"\d+ flow scripts, outline b5"),
+        ("5-beam sourced script missing", lambda: os.remove(os.path.join(tree, "flow", level, "setup.tcl")), "FAIL",
+         rf"flow/b5/{level}/setup\.tcl sources flow/{level}/setup\.tcl, which is missing"),
+        ("5-beam source line not read", unresolved, "FAIL", r"source \$platform/extra\.tcl not read"),
+    ]
+    failures = 0
+    for name, change, status, pattern in steps:
+        if change:
+            shutil.rmtree(os.path.join(tree, "flow"))
+            shutil.copytree(os.path.join(REPOSITORY, "flow"), os.path.join(tree, "flow"), symlinks=True)
+            change()
+        result = subprocess.run([sys.executable, os.path.join(tree, "scripts", "check_floorplan.py"), good, *base], capture_output=True, text=True)
+        lines = [line for line in result.stdout.splitlines() if re.match(r"(PASS|FAIL|NOT CHECKED)\s", line)]
+        read = next((line for line in lines if line.split(":")[0].split()[-1] == "read"), "(no line)")
+        ok = read.startswith(status) and re.search(pattern, read)
+        if status == "FAIL":
+            others = [line for line in lines if line is not read]
+            ok = ok and result.returncode != 0 and len(others) == 11 and all(line.startswith("FAIL") for line in others)
+            read += f" (and {sum(line.startswith('FAIL') for line in others)} of {len(others)} other items FAIL)"
+        print(f"{'ok  ' if ok else 'BAD '} {name}: exit {result.returncode}: {read}")
+        failures += not ok
+    return failures, len(steps)
+
+
+# A 5-beam DEF (b5_lef given) is held to the 5-beam outline, at the final
+# stage where it is routed.
+def test(good, b5_lef=None):
     level_work = os.path.join(WORK, os.path.basename(os.path.dirname(good)))
+    if b5_lef:
+        level_work += "_" + os.path.splitext(os.path.basename(good))[0]
     os.makedirs(level_work, exist_ok=True)
     with open(good) as def_file:
         text = def_file.read()
+    partitions = re.search(r"^\s*- u_lane0 larch_lane", text, re.M)
+    for key, empty in (("macros", {}), ("sites", {}), ("layers", []), ("vias", {})):
+        LIBRARY[key] = empty
     for path in [f"{check.KIT}/sg13g2_stdcell/lef/sg13g2_tech.lef", f"{check.KIT}/sg13g2_stdcell/lef/sg13g2_stdcell.lef"] + \
             [f"{check.KIT}/sg13g2_sram/lef/{sram}.lef" for sram in sorted(set(re.findall(r"\bRM_IHPSG13_\w+", text)))] + \
-            ([f"{REPOSITORY}/build/larch_lane/views/larch_lane.lef"] if re.search(r"^\s*- u_lane0 larch_lane", text, re.M) else []):
+            ([b5_lef or RELEASE_LEF] if partitions else []):
         check.read_lef(path, LIBRARY)
     design = check.read_def(good, LIBRARY)
 
     failures = 0
     passed = {}
-    baseline_code, baseline, output = run(good, "--unstitched")
-    print(f"good DEF {os.path.relpath(good, REPOSITORY)} with --unstitched, exit {baseline_code}:\n{output}")
-    found = cases(design)
+    if b5_lef:
+        final = bool(design["routed_layers"])
+        base = ["--outline", "b5", *(["--lef", b5_lef] if partitions else []), *(["--stage", "final"] if final else [])]
+        found = cases_b5(design, base, final)
+    else:
+        base = ["--unstitched"]
+        found = cases(design)
+    baseline_code, baseline, output = run(good, *base)
+    print(f"good DEF {os.path.relpath(good, REPOSITORY)} with {' '.join(base)}, exit {baseline_code}:\n{output}")
     for name, damage, options, check_name, status, pattern in found:
         path = good
         if damage:
@@ -321,14 +436,29 @@ def test(good):
             passed[name] = line
         print(f"{'ok  ' if ok else 'BAD '} {name}: exit {code}: {line}")
         failures += not ok
+    if b5_lef:
+        wrong, count = sourced_scripts(good, base, design["name"])
+        return failures + wrong, len(found) + count
     return failures, len(found)
 
 
 def main():
-    goods = sys.argv[1:] or [os.path.join(REPOSITORY, "build", "larch_lane", "placed.def")]
+    global WORK
+    parser = argparse.ArgumentParser(description="Damages DEFs and flow settings and expects the floorplan check to fail on each.")
+    parser.add_argument("defs", nargs="*", help="placed DEFs of the release outline; default build/larch_lane/placed.def")
+    parser.add_argument("--b5", action="append", default=[], metavar="DEF", help="placed or final DEF of the 5-beam derivative")
+    parser.add_argument("--b5-lef", default=os.path.join(REPOSITORY, "build", "larch_lane_b5", "views", "larch_lane.lef"),
+                        help="abstract LEF of the 5-beam partition, for a 5-beam top")
+    parser.add_argument("--work", default=WORK, help="folder for the damaged copies; default build/checks")
+    arguments = parser.parse_args()
+    WORK = os.path.abspath(arguments.work)
+    goods = arguments.defs or ([] if arguments.b5 else [os.path.join(REPOSITORY, "build", "larch_lane", "placed.def")])
     failures = total = 0
     for good in goods:
         wrong, count = test(good)
+        failures, total = failures + wrong, total + count
+    for good in arguments.b5:
+        wrong, count = test(good, os.path.abspath(arguments.b5_lef))
         failures, total = failures + wrong, total + count
     missing_code, lines, _ = run(os.path.join(WORK, "no_such.def"))
     ok = missing_code != 0 and lines.get("read", "").startswith("FAIL")
