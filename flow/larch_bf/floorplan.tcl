@@ -134,6 +134,18 @@ if {[info exists sram_ends]} {
   odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [expr {max([$west yMax], [$east yMax])}]
 }
 
+# ROWS ABOVE BLOCK BUFFER 1
+# A level whose setup names a density for them gets a partial placement
+# blockage over the strip above block buffer 1, from its halo to the
+# partitions. The nets to lanes 2 and 3 and to the buffer's pins cross there,
+# and fewer cells leave them more tracks. Spare groups keep off it too.
+if {[info exists buffer_rows_density]} {
+  set box [[lindex $block_buffers 1] getBBox]
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $macro_halo]}] [expr {[$box yMax] + [dbu $macro_halo]}] \
+    [expr {[$box xMax] + [dbu $macro_halo]}] [dbu $lane_y]]
+  $blockage setMaxDensity $buffer_rows_density
+}
+
 # LANE PINS
 # Each lane port enters from the north edge straight above the partition pin
 # that it feeds, on that pin's layer.

@@ -62,6 +62,16 @@ if {[spared]} {
   spares_insert
 }
 
+# PARTIAL BLOCKAGES
+# Only the global placer reads a blockage's density. The detailed placer
+# would take it as a full blockage and empty its rows, so it goes once the
+# cells and the spare groups have their places.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 report_stage global_place placement
 write_db $build/5_global_place.odb
 write_def $build/5_global_place.def

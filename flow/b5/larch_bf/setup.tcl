@@ -9,6 +9,13 @@ source [file dirname [info script]]/../../larch_bf/setup.tcl
 set frozen_strip_rows 64
 set spare_share 0.02
 
+# ROWS ABOVE BLOCK BUFFER 1
+# The strip's global-route overflow gathered over block buffer 1, where the
+# nets to lanes 2 and 3 and to the buffer's pins cross the rows between the
+# buffer and the partitions. The placer keeps those rows at 85% of its
+# density and no spare group stands there (run 23).
+set buffer_rows_density 85
+
 # LANE PORT BUFFERS
 set port_buffer_cell sg13g2_buf_4
 
@@ -17,9 +24,9 @@ set sram_ends 1
 
 # SPARES
 # Both bands of groups lie above the SRAMs, which stand at the strip's
-# ends, and the far pitch is closer than the 4-beam base's, for about 2% of
-# the cell area.
+# ends. None stands above block buffer 1, so the far pitch is closer than
+# the 4-beam base's, for about 2% of the cell area.
 set spare_bands {0.65 0.85}
-set spare_far_pitch 150.0
+set spare_far_pitch 105.0
 # ECO rounds keep their new wires off the groups too.
 set spare_eco_keepout 1
