@@ -65,20 +65,26 @@ $(eval $(call partition_views_rules,$(B5_LANE)))
 # weak top buffer read a slower edge through the view than flat (up to
 # 70 ps behind sg13g2_buf_1). Each data input pin of the derivative's views
 # carries instead the load that a sg13g2_buf_2 meets there on the partition's
-# own wires. The view sessions write raw_views; the top, its sign-off and the
-# own checks read the mended views.
+# own wires. Each clock pin carries the load that the top's driver meets
+# there: the clock tap (sg13g2_buf_8) at core_clk, the port's driving cell
+# (sg13g2_buf_4) at lane_clk; with the whole net the taps read 19 ps late.
+# The view sessions write raw_views; the top, its sign-off and the own
+# checks read the mended views.
 B5_RAW_VIEWS  := $(VIEWS_DIR_$(B5_LANE))
 B5_PIN_LOADS  := $(BUILD)/$(B5_LANE)/pin_loads
 B5_PIN_DRIVER := sg13g2_buf_2
+B5_CLOCK_DRIVERS := core_clk sg13g2_buf_8 lane_clk sg13g2_buf_4
 
 $(B5_PIN_LOADS)/pin_loads_%.txt: $(B5_RAW_VIEWS)/larch_lane_%.lib $(B5_RAW_VIEWS)/larch_lane.lef scripts/view_slews.sh scripts/view_slews.tcl
 	@mkdir -p $(dir $@)
 	LARCH_LANE=$(B5_LANE) LARCH_SCRATCH=$(B5_PIN_LOADS) taskset -c $(CPUS) scripts/view_slews.sh \
-	  --views $(B5_RAW_VIEWS) --corners $* --drivers $(B5_PIN_DRIVER) --pin-loads $@
+	  --views $(B5_RAW_VIEWS) --corners $* --drivers $(B5_PIN_DRIVER) --clock-drivers "$(B5_CLOCK_DRIVERS)" --pin-loads $@
 
 $(B5_VIEWS)/larch_lane_%.lib: $(B5_RAW_VIEWS)/larch_lane_%.lib $(B5_PIN_LOADS)/pin_loads_%.txt flow/lib/pin_loads.py
 	@mkdir -p $(dir $@)
-	python3 flow/lib/pin_loads.py --view $< --loads $(word 2,$^) --driver $(B5_PIN_DRIVER) --output $@
+	python3 flow/lib/pin_loads.py --view $< --loads $(word 2,$^) --driver $(B5_PIN_DRIVER) \
+	  $(foreach pair,$(join $(addsuffix =,$(filter-out sg13g2_%,$(B5_CLOCK_DRIVERS))),$(filter sg13g2_%,$(B5_CLOCK_DRIVERS))),--pin-driver $(pair)) \
+	  --output $@
 
 $(B5_VIEWS)/larch_lane.lef: $(B5_RAW_VIEWS)/larch_lane.lef
 	@mkdir -p $(dir $@)
@@ -141,7 +147,8 @@ b5-equivalence: $(BUILD)/$(B5_LANE)/synth.v $(BUILD)/$(B5_TOP)/synth.v
 # SIGN-OFF OF THE DERIVATIVE
 # Both 5-beam levels, then the project's own scripts on the 5-beam top with
 # their own scratch folder, the partition's views against its netlist behind
-# the top's drivers, the spare check and its failing case on both levels,
+# the top's drivers and in the routed top (--context: at most 10 ps
+# optimistic, 50 ps pessimistic) with the unmended views failing there, the spare check and its failing case on both levels,
 # and the floorplan check with the frozen outlines on both final DEFs and its
 # failing case. Every step
 # runs, and any failure fails the target. The release job adds these to
@@ -155,10 +162,14 @@ signoff-b5: b5 handoff-b5
 	for config in $(B5_LANE) $(B5_TOP); do \
 	  taskset -c $(CPUS) signoff run signoff/$$config.toml -j $(THREADS) $(B5_SIGNOFF_ARGS) || failed="$$failed signoff/$$config.toml"; \
 	done; \
-	for script in $(SIGNOFF_SCRIPTS) scripts/view_slews.sh; do \
+	for script in $(SIGNOFF_SCRIPTS); do \
 	  LARCH_TOP=$(B5_TOP) LARCH_LANE=$(B5_LANE) LARCH_SOURCES=$(B5_SRC) LARCH_SCRATCH=$(BUILD)/checks_signoff_b5 $$script \
 	    || failed="$$failed $$script(b5)"; \
 	done; \
+	LARCH_TOP=$(B5_TOP) LARCH_LANE=$(B5_LANE) LARCH_SOURCES=$(B5_SRC) LARCH_SCRATCH=$(BUILD)/checks_signoff_b5 \
+	  taskset -c $(CPUS) scripts/view_slews.sh --context 1 || failed="$$failed scripts/view_slews.sh(b5)"; \
+	LARCH_TOP=$(B5_TOP) LARCH_LANE=$(B5_LANE) taskset -c $(CPUS) tests/checks/test_view_context.sh \
+	  > $(BUILD)/checks_signoff_b5/view_context_fails.log || failed="$$failed tests/checks/test_view_context.sh"; \
 	python3 scripts/spare_check.py --partition --def $(BUILD)/$(B5_LANE)/final.def --lef $(B5_LEFS) \
 	  --report $(BUILD)/$(B5_LANE)/reports/spare_check.rpt > /dev/null || failed="$$failed scripts/spare_check.py($(B5_LANE))"; \
 	python3 scripts/spare_check.py --def $(BUILD)/$(B5_TOP)/final.def --lef $(B5_LEFS) $(VIEWS_DIR_$(B5_TOP))/larch_lane.lef \

@@ -187,7 +187,14 @@ proc write_wrapper {path instance driver} {
       string cat $name "\[" $index "\]"}]}]
     set signals {}
     foreach bit $bits {
-      if {$driver ne "" && $direction eq "input" && $bit ni $::clock_ports && [has_arcs $bit]} {
+      if {$bit in $::clock_ports && [dict exists $::clock_drivers $bit]} {
+        set cell [dict get $::clock_drivers $bit]
+        set index [llength $cells]
+        dict set ::clock_driver_of $bit clock_drive_$index
+        lappend cells "$cell clock_drive_$index (.A($bit), .[output_pin $cell](driven_$index));"
+        lappend wires "wire driven_$index;"
+        lappend signals driven_$index
+      } elseif {$driver ne "" && $direction eq "input" && $bit ni $::clock_ports && [has_arcs $bit]} {
         set index [llength $cells]
         dict set ::driver_of $bit drive_$index
         lappend cells "$driver drive_$index (.A($bit), .[output_pin $driver](driven_$index));"
@@ -331,6 +338,16 @@ proc effective_load {cell} {
 # (LARCH_PORT_LOADS). Each clock is timed alone so that no path mixes two
 # unrelated clocks.
 set drivers [option_value LARCH_DRIVERS]
+
+# A cell for each clock pin named in LARCH_CLOCK_DRIVERS (pin and cell
+# pairs) drives that pin in the netlist, as the top's clock tap does, and
+# the load that it meets there is written with the data pins' loads.
+set clock_drivers {}
+set clock_driver_of {}
+foreach {port cell} [option_value LARCH_CLOCK_DRIVERS] {
+  need [expr {$port in $clock_ports}] "$port of LARCH_CLOCK_DRIVERS is no clock pin of the view"
+  dict set clock_drivers $port $cell
+}
 set driver_slew [option_value LARCH_DRIVER_SLEW]
 set port_loads {}
 if {$drivers ne ""} {
@@ -534,6 +551,10 @@ foreach {port rise fall} $::env(LARCH_CLOCK_SLEWS) {
 set pin_slews {}
 set pin_loads {}
 set figures [port_figures]
+dict for {port cell} $clock_driver_of {
+  need [expr {$step eq "netlist"}] "clock drivers are for the netlist session alone"
+  dict set pin_loads [list [dict get $clock_drivers $port] $port] [effective_load $cell]
+}
 set channel [open $figures_path w]
 foreach clock_port $clock_ports {
   puts $channel "clock $clock_port [format %.4f [sta::time_sta_ui [[get_clocks $clock_port] period]]]"

@@ -30,9 +30,10 @@ def number(text, where):
     return value
 
 
-def read_loads(path, driver):
-    """The rise and fall load (pF) behind the driver at each pin, from the
-    lines "load DRIVER PIN RISE FALL" of a figures file."""
+def read_loads(path, driver, pin_drivers):
+    """The rise and fall load (pF) at each pin behind its driver (the one
+    that pin_drivers names for it, else driver), from the lines
+    "load DRIVER PIN RISE FALL" of a figures file."""
     loads = {}
     with open(path) as handle:
         for index, line in enumerate(handle, 1):
@@ -52,13 +53,16 @@ def read_loads(path, driver):
             fall = number(fields[4], where)
             if rise <= 0.0 or fall <= 0.0:
                 fail("%s: load of %s is not positive" % (where, pin))
-            if cell != driver:
+            if cell != pin_drivers.get(pin, driver):
                 continue
             if pin in loads:
                 fail("%s: second load of %s behind %s" % (where, pin, driver))
             loads[pin] = (rise, fall)
     if not loads:
         fail("no load behind %s in %s" % (driver, path))
+    missing = sorted(set(pin_drivers) - set(loads))
+    if missing:
+        fail("no load at %s behind %s in %s" % (missing[0], pin_drivers[missing[0]], path))
     return loads
 
 
@@ -161,11 +165,19 @@ def main():
     parser.add_argument("--view", required=True, help="Liberty view of the partition")
     parser.add_argument("--loads", required=True, help="figures file with the load lines")
     parser.add_argument("--driver", required=True, help="reference buffer whose loads are taken")
+    parser.add_argument("--pin-driver", action="append", default=[], metavar="PIN=CELL",
+                        help="another cell whose load is taken at that pin, such as a clock pin's tap")
     parser.add_argument("--output", required=True, help="mended view")
     arguments = parser.parse_args()
 
+    pin_drivers = {}
+    for entry in arguments.pin_driver:
+        pin, _, cell = entry.partition("=")
+        if not pin or not cell or pin in pin_drivers:
+            fail("--pin-driver %r is not one PIN=CELL" % entry)
+        pin_drivers[pin] = cell
     try:
-        loads = read_loads(arguments.loads, arguments.driver)
+        loads = read_loads(arguments.loads, arguments.driver, pin_drivers)
         with open(arguments.view) as handle:
             lines = handle.read().split("\n")
     except OSError as error:
@@ -175,7 +187,8 @@ def main():
     mended = mend(lines, loads, arguments.driver)
 
     # The view's own first line, when it names its generator, stays first.
-    note = "/* data input pins: effective loads behind %s, written by flow/lib/pin_loads.py */" % arguments.driver
+    note = "/* input pins: effective loads behind %s, written by flow/lib/pin_loads.py */" % ", ".join(
+        [arguments.driver] + ["%s at %s" % (cell, pin) for pin, cell in sorted(pin_drivers.items())])
     at = 1 if lines and lines[0].startswith("/*") else 0
     mended.insert(at, note)
     with open(arguments.output, "w") as handle:

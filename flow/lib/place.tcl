@@ -32,6 +32,33 @@ if {[info exists port_buffer_cell]} {
   puts "Place: $sized lane port buffers are $port_buffer_cell"
 }
 
+# OUTPUT PORT BUFFER SIZE
+# A partition whose setup names an output buffer cell gives it to the buffer
+# of every output port and holds it there. Its timing view lumps the wire
+# behind each pin with the top's net, and the error that this leaves at the
+# top grows with the resistance of the cell that drives the pin.
+if {[info exists output_buffer_cell]} {
+  set master [[ord::get_db] findMaster $output_buffer_cell]
+  set sized 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set drivers [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $drivers] != 1} {
+      error "output port [$bterm getName] has no single driver"
+    }
+    set buffer [lindex $drivers 0]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    $buffer swapMaster $master
+    $buffer setDoNotTouch 1
+    incr sized
+  }
+  puts "Place: $sized output port buffers are $output_buffer_cell"
+}
+
 # PARTITION PORT BUFFERS
 # An input port whose buffer drives only partition pins close by, within
 # 50 um, has that buffer in the row nearest its pin: in the top, the lane

@@ -5,3 +5,6 @@ source [file dirname [info script]]/../../larch_lane/setup.tcl
 set spare_grid 140.0
 # ECO rounds keep their new wires off the groups too.
 set spare_eco_keepout 1
+
+# OUTPUT PORT BUFFERS
+set output_buffer_cell sg13g2_buf_4
