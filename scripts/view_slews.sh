@@ -29,9 +29,17 @@ tolerance=$(option tolerance-ps 50)
 # --pin-loads FILE times the netlist alone behind the one driving cell that
 # --drivers names, at the one corner that --corners names, and writes the
 # load that the cell meets at each data input pin to FILE, from which
-# flow/lib/pin_loads.py writes a view. No top is read and no view compared.
+# flow/lib/pin_loads.py writes a view. --clock-drivers gives clock pins and
+# the cells that drive them, whose loads are written too. No top is read and
+# no view compared.
 pin_loads=$(option pin-loads '')
+context=$(option context 0)
+case $context in
+  0 | 1 | only) ;;
+  *) cannot_run "--context takes 0, 1 or only, not '$context'" ;;
+esac
 if [ -n "$pin_loads" ]; then
+  [ "$context" = 0 ] || cannot_run "--pin-loads takes no --context"
   driver=$(option drivers '')
   [ "$(echo $corners | wc -w)" -eq 1 ] || cannot_run "--pin-loads needs one corner, not '$corners'"
   [ "$(echo $driver | wc -w)" -eq 1 ] && [ "$driver" != none ] || cannot_run "--pin-loads needs one driving cell, not '$driver'"
@@ -39,11 +47,57 @@ if [ -n "$pin_loads" ]; then
     LARCH_VIEW_LIB=$views/larch_lane_$corners.lib LARCH_LANE_NETLIST=$lane_netlist \
     LARCH_LANE_SPEF=$(option lane-spef-$corners $lane_dir/parasitics/views_${corners}_$corners.spef) LARCH_LANE_SDC=$lane_sdc \
     LARCH_CLOCK_SLEWS='' LARCH_TOLERANCE_PS=$tolerance LARCH_DRIVERS=$driver LARCH_DRIVER_SLEW=$(option driver-slew 0.05) \
+    LARCH_CLOCK_DRIVERS='$(option clock-drivers '')' \
     LARCH_FIGURES=$work/pin_loads_$corners.txt" || exit 1
   grep '^load ' "$work/pin_loads_$corners.txt" > "$pin_loads.new" || cannot_run "no load in $work/pin_loads_$corners.txt"
   mv "$pin_loads.new" "$pin_loads"
   echo "view_slews $corners: loads behind $driver at $(wc -l < "$pin_loads") data input pins, in $pin_loads"
   exit 0
+fi
+
+# CONTEXT OF THE ROUTED TOP
+# --context 1 also times LARCH_TOP's routed netlist and parasitics at each
+# corner twice, once with the view in each partition instance and once flat
+# with the partition's netlist and parasitics, under the top's functional
+# constraints, and compares the slack at every partition pin and the clock
+# arrival at each clock pin's driver; --context only does that alone. The
+# view may be --optimism-ps optimistic (default 10) and --tolerance-ps
+# pessimistic.
+context_status=0
+if [ "$context" != 0 ]; then
+  top_dir=build/$top_build
+  top_netlist=$(option top-netlist $top_dir/final.v)
+  top_sdc=$(constraints_of larch_bf func)
+  for file in $top_netlist $top_sdc; do
+    [ -f "$file" ] || cannot_run "missing $file"
+  done
+  for corner in $corners; do
+    [ -f "$top_dir/parasitics/views_${corner}_$corner.spef" ] || cannot_run "missing $top_dir/parasitics/views_${corner}_$corner.spef"
+  done
+  source[larch_bf]="$top_build@$(sha256sum < "$top_netlist" | cut -c1-8)"
+  measure_sessions=()
+  compare_sessions=()
+  for step in flat view; do
+    for corner in $corners; do
+      measure_sessions+=("sta scripts/view_context.tcl $corner view_context_${step}_$corner LARCH_STEP=$step \
+        LARCH_VIEW_LIB=$views/larch_lane_$corner.lib LARCH_TOP_NETLIST=$top_netlist \
+        LARCH_TOP_SPEF=$top_dir/parasitics/views_${corner}_$corner.spef LARCH_LANE_NETLIST=$lane_netlist \
+        LARCH_LANE_SPEF=$(option lane-spef-$corner $lane_dir/parasitics/views_${corner}_$corner.spef) \
+        LARCH_TOP_SDC=$top_sdc LARCH_LANE_SDC=$lane_sdc LARCH_FIGURES=$work/context_${step}_$corner.txt")
+    done
+  done
+  for corner in $corners; do
+    compare_sessions+=("sta scripts/view_context.tcl $corner view_context_$corner LARCH_STEP=compare \
+      LARCH_VIEW_LIB=$views/larch_lane_$corner.lib LARCH_VIEW_FIGURES=$work/context_view_$corner.txt \
+      LARCH_FLAT_FIGURES=$work/context_flat_$corner.txt LARCH_OPTIMISM_PS=$(option optimism-ps 10) \
+      LARCH_TOLERANCE_PS=$tolerance LARCH_LANE_SDC=$lane_sdc LARCH_REPORT=$work/context_$corner.rpt")
+  done
+  rm -f "$work"/context_*.txt "$work"/context_*.rpt
+  run_sessions "${measure_sessions[@]}" || exit 1
+  run_sessions "${compare_sessions[@]}" || context_status=1
+  if [ "$context" = only ]; then
+    exit $context_status
+  fi
 fi
 
 # SLEWS AND LOADS FROM THE TOP
@@ -204,4 +258,4 @@ for corner in $corners; do
   fi
 done
 run_sessions "${netlist_sessions[@]}" || exit 1
-run_sessions "${view_sessions[@]}"
+run_sessions "${view_sessions[@]}" && [ $context_status -eq 0 ]
