@@ -309,3 +309,13 @@ paths or report lines, the cause and what followed.
      - n/a
      - n/a
      - n/a
+   * - `23 5-beam closure, first steps <23_b5_closure.rst>`_
+     - 6aef748
+     - larch_lane_b5, larch_bf_b5
+     - routed, flow reports; sign-off not finished in this run
+     - +0.028 / +0.169 (flow)
+     - 0
+     - +0.088 / +0.080 (flow)
+     - top 33 (draws 35 to 45)
+     - not run
+     - not measured
