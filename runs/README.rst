@@ -310,7 +310,7 @@ paths or report lines, the cause and what followed.
      - n/a
      - n/a
    * - `23 5-beam closure, first steps <23_b5_closure.rst>`_
-     - 6aef748
+     - c3a95ed
      - larch_lane_b5, larch_bf_b5
      - routed, flow reports; sign-off not finished in this run
      - +0.028 / +0.169 (flow)

@@ -15,6 +15,24 @@ passed its first full pass and is not released yet.
 
 ## Status
 
+The 5-beam product's closure is under way (run 23, layout of commit
+c3a95ed). Closed: both outlines are frozen as numbers (partition core 1,696
+sites by 366 rows, strip 64 rows; run 21's DEFs rebuild unchanged, starting
+utilization 52.0% and 51.9%), the die_area_um2 goals are in the limits, and
+the floorplan check holds both levels to the frozen outlines (CI on the
+partition's first placement, `make signoff-b5` on both final DEFs). Done but
+not yet signed off: the partition's views carry the top's driver load at
+their clock pins and its outputs are driven by `sg13g2_buf_4`, and the view
+check now times the routed top with views and flat, signed (run 21's
+unmended views fail it on hold by up to 60.9 ps). Open: the strip's sixth
+floorplan attempt left 33 tracks of global-route overflow at the flow's own
+draw (43 before; 35 to 45 at four other draws), listed in `signoff/pending`;
+sign-off of this layout, the view figures after the mend, the committed
+5-beam hand-off views, the integration notes' 5-beam section, the release
+run of nine configurations and CI timed after the change are not done.
+Every figure below that names runs 20 and 21 comes from commit 50327be's
+layout, not from run 23's.
+
 The 5-beam derivative (runs 20 and 21, figures from commit 50327be's layout)
 builds release 1.4 ECO 2's function at `BEAMS = 5` from `b5/` (RTL, bench and
 model patches after ECO 2's), with 19 SRAMs, outlines sized from its own
