@@ -121,3 +121,12 @@ workload = "test=workload"
 what = "latch"
 names = ["scan_lockup_12"]
 reason = "lockup latch where chain 12 passes from cfg_clk to core_clk registers; it is open while core_clk is low and holds in shift only"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/b5/larch_bf.lef"
+built = "build/handoff/b5/larch_bf.lef"
+
+[[rebuilt]]
+committed = "views/b5/larch_bf_*.lib"
+built = "build/handoff/b5/larch_bf_*.lib"

@@ -107,3 +107,12 @@ reason = "scan flops and chains are inserted after placement"
 
 [power]
 workload = "test=protocol,seed=1"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/b5/larch_lane.lef"
+built = "build/handoff/b5/larch_lane.lef"
+
+[[rebuilt]]
+committed = "views/b5/larch_lane_*.lib"
+built = "build/handoff/b5/larch_lane_*.lib"
