@@ -345,7 +345,25 @@ SPARE_SIGNOFF_CONFIGS ?= $(SPARE) $(ECO2)
 GRADE_SIGNOFF_ARGS    ?= $(SIGNOFF_ARGS)
 SIGNOFF_SCRIPTS ?= scripts/flat_timing.sh scripts/clock_tree.sh scripts/gray_buses.sh scripts/utilization.sh \
   scripts/ir_drop.sh scripts/scan_enable.sh scripts/compare_model.sh tools/scan_shift.sh tools/xcheck.sh
-signoff: $(foreach build,$(BUILDS),$(BUILD)/$(build)/final.gds) $(B_ECO)/final.gds $(B_ECO2)/final.gds $(VIEWS) $(VIEWS_150) handoff
+# Release 1.5 signs off nine configurations: release 1.4's seven on CPUS
+# and the 5-beam product's two with its own checks (b5.mk) on B5_CPUS, side
+# by side once the 5-beam levels and their hand-off are built, each part and
+# all that it starts held to its CPU set; each sign-off keeps THREADS. The
+# 5-beam part's output goes to its log, shown at the end, and either part
+# failing fails the target.
+B5_CPUS ?= 0-6
+.PHONY: signoff signoff-released
+signoff:
+	$(MAKE) --no-print-directory b5 handoff-b5
+	@mkdir -p $(BUILD); status=0; \
+	taskset -c $(B5_CPUS) $(MAKE) --no-print-directory signoff-b5-checks CPUS=$(B5_CPUS) > $(BUILD)/signoff_b5.log 2>&1 & b5=$$!; \
+	taskset -c $(CPUS) $(MAKE) --no-print-directory signoff-released || status=1; \
+	wait $$b5 || { status=1; echo "failed: make signoff-b5-checks"; }; \
+	echo "--- 5-beam product ($(BUILD)/signoff_b5.log)"; cat $(BUILD)/signoff_b5.log; \
+	exit $$status
+
+# Release 1.4's seven configurations and their own checks.
+signoff-released: $(foreach build,$(BUILDS),$(BUILD)/$(build)/final.gds) $(B_ECO)/final.gds $(B_ECO2)/final.gds $(VIEWS) $(VIEWS_150) handoff
 	@failed=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  taskset -c $(CPUS) signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff/$$config.toml"; \

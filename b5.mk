@@ -167,8 +167,14 @@ b5-equivalence: $(BUILD)/$(B5_LANE)/synth.v $(BUILD)/$(B5_TOP)/synth.v
 B5_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 B5_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach sram,$(LINT_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
-.PHONY: signoff-b5
+.PHONY: signoff-b5 signoff-b5-checks
 signoff-b5: b5 handoff-b5
+	@$(MAKE) --no-print-directory signoff-b5-checks
+
+# The checks alone, on what the build folder holds; make signoff runs them
+# beside release 1.4's configurations once both levels and their hand-off
+# are built.
+signoff-b5-checks:
 	@failed=""; \
 	for config in $(B5_LANE) $(B5_TOP); do \
 	  taskset -c $(CPUS) signoff run signoff/$$config.toml -j $(THREADS) $(B5_SIGNOFF_ARGS) || failed="$$failed signoff/$$config.toml"; \
