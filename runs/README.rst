@@ -319,3 +319,13 @@ paths or report lines, the cause and what followed.
      - top 33 (draws 35 to 45)
      - not run
      - not measured
+   * - `24 5-beam closure, sign-off <24_b5_closure_signoff.rst>`_
+     - c3a95ed
+     - larch_lane_b5, larch_bf_b5
+     - SIGNOFF PASS at both levels (--record); own scripts pass but the view check in the routed top
+     - +0.076 / +0.284
+     - 0
+     - +0.102 / +0.097
+     - top 33 (run 23)
+     - 0
+     - 367,004 / 224,204

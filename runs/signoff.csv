@@ -28,19 +28,19 @@ larch_bf_150,synth_cells,7395
 larch_bf_150,timed_endpoints,10283
 larch_bf_150,wire_length_um,1.27527e+06
 larch_bf_b5,bench_instant_cycles,8
-larch_bf_b5,cell_area_um2,224966
+larch_bf_b5,cell_area_um2,224204
 larch_bf_b5,core_area_um2,5.60367e+06
 larch_bf_b5,die_area_um2,5.80021e+06
 larch_bf_b5,excepted_endpoints,30
 larch_bf_b5,exceptions,12
-larch_bf_b5,hold_slack_ns,0.10835
+larch_bf_b5,hold_slack_ns,0.097225
 larch_bf_b5,max_delays_ns,5
 larch_bf_b5,period_ns,7.518
-larch_bf_b5,power_mw,121.817
-larch_bf_b5,setup_slack_ns,0.370315
-larch_bf_b5,synth_cells,7519
+larch_bf_b5,power_mw,122.134
+larch_bf_b5,setup_slack_ns,0.283962
+larch_bf_b5,synth_cells,7525
 larch_bf_b5,timed_endpoints,10427
-larch_bf_b5,wire_length_um,1.36942e+06
+larch_bf_b5,wire_length_um,1.37701e+06
 larch_bf_eco1,bench_instant_cycles,8
 larch_bf_eco1,cell_area_um2,216227
 larch_bf_eco1,core_area_um2,4.41216e+06
@@ -112,16 +112,16 @@ larch_lane_150,synth_cells,14752
 larch_lane_150,timed_endpoints,9919
 larch_lane_150,wire_length_um,822335
 larch_lane_b5,bench_instant_cycles,8
-larch_lane_b5,cell_area_um2,365562
+larch_lane_b5,cell_area_um2,367004
 larch_lane_b5,core_area_um2,1.12626e+06
 larch_lane_b5,die_area_um2,1.14177e+06
 larch_lane_b5,excepted_endpoints,140
 larch_lane_b5,exceptions,24
-larch_lane_b5,hold_slack_ns,0.092784
+larch_lane_b5,hold_slack_ns,0.102401
 larch_lane_b5,max_delays_ns,9
 larch_lane_b5,period_ns,7.518
-larch_lane_b5,power_mw,26.3471
-larch_lane_b5,setup_slack_ns,0.086857
+larch_lane_b5,power_mw,26.4431
+larch_lane_b5,setup_slack_ns,0.07619
 larch_lane_b5,synth_cells,19605
 larch_lane_b5,timed_endpoints,12143
-larch_lane_b5,wire_length_um,1.12203e+06
+larch_lane_b5,wire_length_um,1.12148e+06
