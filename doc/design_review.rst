@@ -403,3 +403,86 @@ changed before the work went on.
        16 min 20 s, with the bench runs beside the other steps (run 22). The
        5-beam partition is placed once in CI, for the spare check's failing
        case
+
+Review of the 5-beam closure and release plan
+---------------------------------------------
+
+The plan for closing and releasing the 5-beam product (release 1.5) was
+reviewed in the same way, against run 21's records and the locked limits,
+and the plan was changed before the closure steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Both 5-beam floorplans sized their outlines from the synthesized
+       netlist on every build, and the top's synthesis reads the partition's
+       views. A view mend that adds 719 um2 to the top's cells gives a
+       65-row strip and a die of 5,813,229 um2, over the 5,801,000 um2 goal;
+       21 um2 less in the partition narrows it to 820.32 um and moves every
+       pin. No floorplan check ran with the 5-beam outlines.
+     - high
+     - Both outlines are given as numbers before any closure step (partition
+       core 1,696 sites by 366 rows, strip 64 rows, partitions at their
+       places), and the starting utilization is measured in them (52.0% and
+       51.9%, run 23).
+     - ``scripts/check_floorplan.py --outline b5`` on the partition's first
+       placement (CI) and on both final DEFs (``make signoff-b5``), its
+       failing case ``tests/checks/test_check_floorplan.py`` on a moved
+       outline; the die_area_um2 goals in sign-off's size check (runs 24
+       and 25)
+   * - C2
+     - Three mutant survivors were to be caught by a memory-enable assertion
+       in the benches. Partition control 90 shows only for gos under 3
+       cycles apart, which the interface forbids, and top 17 only adds a
+       read in a cycle where the macro is enabled anyway; a bench cannot see
+       an SRAM enable, since it does not reach inside the design, and the
+       RTL is frozen and shared with the released products.
+     - high
+     - No internal assertion; the seven survivors stay listed with their
+       reasoning, top 17 and top control 99 also with the sign-off command's
+       unfinished set-aside analysis for changes seen only at a RAM's pins.
+       Released benches are not touched.
+     - The mutant figures of the release run (run 25); the survivor list in
+       run 23's record
+   * - C3
+     - The view and model checks passed at an absolute difference of 50 ps,
+       and the faults to mend were 49.2 ps optimistic for hold and 19 ps at
+       the clock pins, so a mend that fixed setup and kept 45 ps of hold
+       optimism would have passed; the flat hold margin at the fast corner
+       is +0.081 ns.
+     - medium
+     - In the derivative's runs the view check covers outputs and clock pins
+       in the routed top and judges the signed difference: at most 10 ps of
+       optimism at each corner, up to 50 ps of pessimism. Released checks
+       are unchanged.
+     - ``scripts/view_slews.sh --context 1`` in ``make signoff-b5`` (runs 24
+       and 25) and its failing case ``tests/checks/test_view_context.sh``:
+       the unmended views of run 21 fail on hold
+   * - C4
+     - The release was to sign off nine configurations "with every own
+       script on each top" passing, but the base's and ECO 2's model rows
+       stay failing by design, so make exits 1; with a strip miss the
+       5-beam product would also be called closed while a target row
+       stands.
+     - medium
+     - The expected outcome is stated: nine SIGNOFF PASS, make failing only
+       on named listed own rows, no released view or tolerance changed to
+       turn it green; each product's verdict in the README follows from the
+       run.
+     - The release run (run 25) and the README's product table
+   * - C5
+     - Serving block buffer 1's pins from the other side while they face
+       north needs R180, which the plan (R0 or MX) and the floorplan check
+       forbid.
+     - medium
+     - The option is dropped; the strip's sixth attempt keeps every macro R0
+       or MX.
+     - The floorplan check's macro orientation on the final top DEF
+       (``make signoff-b5``, runs 24 and 25)

@@ -783,3 +783,36 @@ Only the 4-beam partition goes through the flow. The 5-beam partition is
 placed once, without repair or routing, for the spare check's failing case,
 since the groups exist only from global placement on. CI is timed again
 from a clean clone after the change, and should stay near 20 minutes.
+
+Closure and release of the 5-beam product
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full pass (runs 20 and 21) signed off both 5-beam levels at
+partition 820.80 x 1,391.04 um and die 3,443.04 x 1,684.62 um (2.04 : 1),
+with the strip's SRAMs at its ends: block buffer 0 flush west, the history
+flush east, buffer 1 beside it. From the closure on, the outlines are
+numbers, not a result of synthesis: the partition core is 1,696 sites by
+366 rows, the strip 64 rows, the partitions at their places, and the
+outline goals in the limits hold them. A later change in a netlist or a
+view then shows as utilization, not as a moved pin.
+
+The partition's views are mended at the input pins (the load that a
+``sg13g2_buf_2`` meets there), and the same method extends to the clock
+pins and the output slews. A view of a hardened partition may be
+pessimistic against its netlist, up to the 50 ps that the model comparison
+allows, but it should not be optimistic: in the derivative's runs the view
+check in the routed top judges the signed difference, with at most 10 ps of
+optimism at each corner. The released products keep their views and rows.
+
+The strip's global-route overflow at the flow's own draw is a target of the
+plan, not of the limits. The derivative gets one more floorplan attempt at
+its two traced causes (spare bands over the rows above buffer 1, and
+buffer 1's pins served from the west) inside the frozen outline, with
+macros R0 or MX; a miss after that stands as a listed miss with its best
+figure.
+
+Release 1.5 signs off nine configurations with ``--release``: release 1.4's
+seven unchanged and both 5-beam levels, with every own script on each top.
+The run passes every sign-off item and leaves only named own rows failing:
+the base's and ECO 2's model rows, and the strip's overflow row if it
+stands.
