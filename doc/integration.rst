@@ -11,7 +11,8 @@ of the lane partition ``larch_lane`` (``u_lane0`` to ``u_lane3``).
 These notes describe release 1.1, and the 150 MHz grade that release 1.2
 added, in a section of its own (150 MHz grade). Release 1.3 signs off both
 (run 16). Release 1.4 adds a spared base of the 133 MHz top and a metal-only
-change on it (section Release 1.4).
+change on it (section Release 1.4). Release 1.5 adds a second product, the
+combiner at five beams (section Release 1.5: 5-beam product).
 Release 1.1's partition is release 1.0's, and its
 top is release 1.0's top with one functional ECO (below). One ``make
 signoff`` gave SIGNOFF PASS for the partition, the released top and the
@@ -179,54 +180,212 @@ and each spare flop takes a new D and Q only.
 The partition, placed four times, has no spares: a metal-only change inside
 a lane needs a new partition base first.
 
-5-beam derivative, not yet signed off for release
----------------------------------------------------
+Release 1.5: 5-beam product
+---------------------------
 
-The derivative (``larch_lane_b5``, ``larch_bf_b5``) is a second product for
-a radio unit that forms five uplink beams. It is a new base at both levels
-and not a drop-in for a 4-beam product: its memories, outline and pins
-differ. Its first full pass passed sign-off at both levels (runs 20 and 21),
-but its closure, hand-off views and release 1.5 come later, so nothing
-below is released yet.
+The 5-beam product (``larch_lane_b5``, ``larch_bf_b5``) is a second product
+for a radio unit that forms five uplink beams. It is a new base at both
+levels and not a drop-in for a 4-beam product: its memories, outline and
+pins differ. Its outlines were frozen as numbers before closure (run 23),
+and its closed layout (commit c3a95ed's) has SIGNOFF PASS at both levels
+(run 24, ``--record``; release run 25). Figures below are from run 24
+unless noted; timing at the slow corner unless noted.
 
 =========================  ==========================================================
-Item                       5-beam derivative
+Item                       5-beam product
 =========================  ==========================================================
 Function                   release 1.4's ECO 2 at BEAMS = 5: five beams, three MACs
                            and weight banks a lane, five packets a block
 ID                         0x4C420205 (revision byte 0x02 from revision cells)
 STATUS[15:12]              lanes' aligned flags, as on ECO 2
 Weight window              ``0x8000 + N*0x1000 + bank*0x400 + word*4``, banks 0 to 2
-Die                        3,443.04 x 1,684.62 um (2.04 : 1)
-Partition outline          820.80 x 1,391.04 um, four in a row along the north,
-                           39.84 um channels
-SRAMs                      19: a partition's ``RM_IHPSG13_2P_256x32`` and three
-                           ``RM_IHPSG13_1P_256x32``; the top's history
-                           ``RM_IHPSG13_1P_256x32`` and two ``RM_IHPSG13_1P_256x64``
+Die                        3,443.04 x 1,684.62 um, 5,800,214 um2 (2.04 : 1)
+Partition outline          820.80 x 1,391.04 um (core 1,696 sites by 366 rows), four
+                           in a row along the north at x = 20.16, 880.80, 1,741.44
+                           and 2,602.08 um, y = 260.82 um, R0; 39.84 um channels
+Strip                      64 rows along the south, 241.92 um
+SRAMs                      19 (below)
 Spares                     46 groups a partition (three with a ``lane_clk`` flop),
-                           27 in the top, and the revision row
+                           28 in the top, and the revision row
 Supply pins                TopMetal2 straps over the whole die, as at four beams
+Timing models              ``views/b5/``, hand-off in ``build/handoff/b5/``
 =========================  ==========================================================
 
-Pins, on Metal2 and Metal4 unless noted:
+Memories
+~~~~~~~~
+
+Every SRAM is R0 or MX (``FS`` in the DEF), its pins facing the logic;
+places are the lower-left corners from the die's or the partition's origin.
+
+=====================================  ===============================  =================  ======
+SRAM                                   Macro                            Place (um)         Orient
+=====================================  ===============================  =================  ======
+Partition: weight bank 0               ``RM_IHPSG13_1P_256x32``         3.36, 3.78         MX
+Partition: weight bank 1               ``RM_IHPSG13_1P_256x32``         3.36, 162.56       MX
+Partition: weight bank 2               ``RM_IHPSG13_1P_256x32``         3.36, 321.34       MX
+Partition: elastic buffer              ``RM_IHPSG13_2P_256x32``         3.36, 1,250.29     R0
+Top: block buffer 0                    ``RM_IHPSG13_1P_256x64``         20.16, 18.90       MX
+Top: block buffer 1                    ``RM_IHPSG13_1P_256x64``         2,181.76, 18.90    MX
+Top: exponent history (20-bit words)   ``RM_IHPSG13_1P_256x32``         3,006.24, 18.90    MX
+=====================================  ===============================  =================  ======
+
+Four partitions with four SRAMs each and the top's three make 19. The
+block buffers hold 80 entries each of their 256. The strip's centre, where
+every lane's partial sums meet the combiner and the packer, holds no macro.
+
+Pins
+~~~~
+
+The top has 339 signal pins, the same ports as release 1.1's top, each on
+the same edge (``runs/reports/pin_map_larch_bf_b5.txt``, generated by
+``scripts/pin_map.py`` against release 1.1's abstract):
 
 =============================  ======  ============================================
-Ports                          Edge    Place (x from the die's west edge)
+Ports                          Edge    Place
 =============================  ======  ============================================
-``core_clk``, ``core_rst_n``   west    Metal3, 10.08 and 12.6 um above the core's
-                                       south edge
-``laneN_*``                    north   above each partition's lane pin slot, at
-                                       727.68 to 736.32 um plus 860.64 um a lane
-``s_axil_*``, ``cfg_phase``    south   815.5 to 1,534.6 um, east of block buffer 0
-``m_axis_*``, ``slot_*``       south   1,682.4 to 1,761.1 um, at the centre
-``scan_*``, ``test_mode``      south   1,802.4 to 2,171.0 um, west of block
-                                       buffer 1
+``core_clk``, ``core_rst_n``   west    Metal3, y = 28.98 and 31.50 um
+``laneN_*``, ``lane_clkN``     north   38 pins a lane over each partition's lane
+                                       slot: 727.68 to 736.32 um for lane 0, plus
+                                       860.64 um a lane
+``s_axil_*``, ``cfg_phase``    south   815.52 to 1,540.32 um
+``m_axis_*``, ``slot_*``       south   1,682.40 to 1,740.00 um, at the centre
+``scan_*``, ``test_mode``      south   1,802.40 to 2,171.04 um
 =============================  ======  ============================================
 
-The derivative's ports, registers and budgets are those of the 4-beam
-products, with the differences in the interface specification. Its
-timing models are not committed yet; the own checks read views built by
-``make handoff-b5``.
+- North and west edges: the same pin order as release 1.1 (each lane's
+  pins in PHY order from west to east, ``laneN_rst_n`` and ``lane_clkN``
+  first). Only the slots' x differs.
+- South edge: the same interfaces in the same order from west to east
+  (AXI4-Lite with ``cfg_phase``, stream and slot, scan and test), but the
+  order of pins inside each interface differs from release 1.1's, since the
+  flow places them. A board or chip netlist that follows release 1.1's
+  south-edge order bit by bit must take the 5-beam order from the pin map.
+- Layers as release 1.1: Metal2 and Metal4 on the north and south edges,
+  Metal3 on the west.
+
+The partition's 207 pins are its own; its lane slot on the north edge has
+release 1.1's order, and its south-edge ports lie in their interfaces'
+regions in another order (``runs/reports/pin_map_larch_lane_b5.txt``).
+
+Clocks
+~~~~~~
+
+``core_clk`` enters on the west edge (Metal3) at the strip's south end. Its
+tree drives the top's registers and SRAMs, and each partition's ``core_clk``
+pin through a ``sg13g2_buf_8`` tap of its own beside the pin; inside, the
+partition's tree starts at a ``sg13g2_buf_16``. ``cfg_clk`` is generated
+inside the top by a clock gate on ``core_clk`` (``u_clock_reset``), and the
+``s_axil_*`` arcs refer to ``core_clk`` at its pin. Each ``lane_clkN`` runs
+unbuffered about 33 um from its north pin to the partition's pin, where the
+partition's tree starts at a ``sg13g2_buf_8``; the top's constraints drive
+every input as a ``sg13g2_buf_4`` would.
+
+=================  ==========  =========  =========  ======================
+Clock (flat)       Sinks       Insertion  Skew       Cap (insertion, skew)
+=================  ==========  =========  =========  ======================
+``core_clk``       12,727      2.574 ns   0.325 ns   5.1 ns, 0.8 ns
+``cfg_clk``        97          2.488 ns   0.115 ns   5.1 ns, 0.8 ns
+``lane_clkN``      102         0.873 ns   0.159 ns   4.6 ns, 0.5 ns
+=================  ==========  =========  =========  ======================
+
+Setup and hold, flat on both levels' netlists: +0.143 ns setup (slow), hold
++0.078 ns (fast) in ``func``; ``m_axis_tready`` +0.143 ns setup; the
+deskew loop +1.845 ns; lane data and K +11.323 ns setup and +0.617 ns hold.
+Sign-off: partition setup +0.076 ns and hold +0.102 ns, top +0.284 ns and
++0.097 ns.
+
+Power by class
+~~~~~~~~~~~~~~
+
+Sign-off's workload power at the typical corner (1.20 V, 25 C) is
+122.13 mW for the block with its four partitions, split by
+``scripts/power_split.py`` (``runs/reports/power_split_larch_lane_b5.txt``
+and ``power_split_larch_bf_b5.txt``, generated):
+
+===================================  ==================  ==================
+Class (mW, typical, workload)        ``larch_lane_b5``   ``larch_bf_b5`` own
+===================================  ==================  ==================
+Clock network                        3.72                2.84
+Registers                            11.12               6.47
+Combinational logic                  4.83                1.67
+SRAMs                                6.77                5.38
+Leakage                              0.005               0.003
+Own total                            26.44               16.36
+Partitions (4 x 26.44)                                   105.77
+===================================  ==================  ==================
+
+Static IR drop, own estimate with this power: partition 0.058% / 0.068%
+(VDD / VSS), top with its partitions 0.330% / 0.326%, both levels 0.389% /
+0.394%, against 2.0%, 1.0% and 3.0%.
+
+Views and how far they depart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels' abstracts and timing models at three corners are committed in
+``views/b5/``, and each sign-off run compares the ones it builds with them
+(sign-off check ``rebuilt``). They are made as release 1.1's (Hand-off),
+with three settings of the 5-beam flow alone, which the released views do
+not take:
+
+- Each partition input pin carries the load that a ``sg13g2_buf_2`` meets
+  there (its effective capacitance), not its whole net; the top drives each
+  partition input with a ``sg13g2_buf_2`` or stronger by rule.
+- Each clock pin carries the load that its driver at the top meets there:
+  the ``sg13g2_buf_8`` tap at ``core_clk`` (73.7 fF for 107.0 fF of net,
+  slow) and a ``sg13g2_buf_4`` at ``lane_clk``.
+- Every partition output port is driven by a ``sg13g2_buf_4``, so that the
+  view's lumped wire behind each output costs less at the top.
+
+How far they depart from flat timing of the routed hierarchy on the same
+extraction:
+
+- Model comparison of the top's own views (``scripts/compare_model.sh``):
+  within 8.3 ps at the slow corner and 10.1 ps at the fast one, on every
+  port (run 21: 22.7 ps). Release 1.1's top: 41.0 ps.
+- The partition's views behind the top's drivers (``scripts/view_slews.sh``,
+  each input driven by ``sg13g2_buf_1`` to ``sg13g2_buf_8`` and at the
+  top's own slews and loads): within 18.6 ps (slow, ``wgt_rdata[9]``).
+- The partition's views in the routed top, signed
+  (``scripts/view_slews.sh --context 1``: the top timed once with the views
+  and once flat, the worst path through every partition pin compared): the
+  clock taps agree within 1.4 ps, but the views stay beyond the 10 ps of
+  optimism that the check allows. Output setup is up to 37.5 ps (slow) and
+  40.3 ps (fast) optimistic, all on lane 3's weight read outputs, whose nets
+  run up to 1.6 mm unbuffered in the top; input hold is up to 17.0 ps
+  optimistic at ``wgt_addr`` and ``wgt_wdata``; input setup at the deskew
+  loop port ``dsk_hunt`` is 20.5 ps optimistic (fast) and 94.8 ps
+  pessimistic (slow), the clock path shared inside the partition that a
+  view cannot credit. Every pin beyond the limits has flat slack of at
+  least 1.742 ns (setup) and 0.908 ns (hold). This is open (below).
+
+A chip that times the 5-beam block through these views should keep 50 ps of
+margin at the partitions' edges, or time both levels flat: the hand-off
+holds both levels' netlists and SPEF, and the top's netlist holds the
+partitions as instances (``read_spef -path`` for each).
+
+The synthesis-stage views that CI's early sign-off of the top reads come
+from the partition's floorplan with no wires, and carry none of these
+settings.
+
+Open
+~~~~
+
+- The partition's views in the routed top are up to 40.3 ps optimistic
+  (output setup at lane 3's weight read outputs) and 17.0 ps (input hold)
+  against the check's 10 ps, and 94.8 ps pessimistic at ``dsk_hunt``
+  against 50 ps (run 24), listed in ``signoff/pending``. The next mend
+  would give each partition output a buffer in the top beside its pin.
+- The strip's global-route overflow at the flow's own placer draw is 33
+  tracks against the plan's target of none, after six floorplan attempts
+  (run 23); detailed routing leaves no violation, and four other draws give
+  35 to 45. It is listed in ``signoff/pending``.
+- Seven mutant survivors (partition 23 and control 90; top 11, 17, 31 and
+  control 90 and 99) are judged equivalent by reasoning, not by proof (run
+  23). For top 17 and top control 99, sign-off's analysis for changes seen
+  only at a RAM's pins did not finish at this size.
+- The partition has spares (46 groups), but it is one master placed four
+  times: a metal-only change of it changes all four lanes alike.
+- The top's IR figures with the partitions are estimates, as at four beams.
 
 Hand-off
 --------
@@ -254,6 +413,9 @@ Gray-bus report         ``gray_buses.rpt``, slow and fast       in the top's rep
   still checks. Release 1.4's base and ECO 2 have their top's views in
   ``build/handoff/spare/`` and ``build/handoff/eco2/`` (committed in
   ``views/spare/`` and ``views/eco2/``), beside release 1.1's partition.
+  The 5-beam product's views of both levels are in ``build/handoff/b5/``
+  (``make handoff-b5``: GDS, abstracts, timing models, netlists, SPEF and
+  both modes' SDC) and committed in ``views/b5/``.
 - The Liberty corners are the kit's slow (1.08 V, 125 C), typ (1.20 V, 25 C)
   and fast (1.32 V, -40 C). Each model is written in a session of its own
   corner, on that corner's extraction, from constraints without the driving

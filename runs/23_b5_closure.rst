@@ -1,9 +1,9 @@
 Run 23: 5-beam closure, first steps
 ===================================
 
-We froze both 5-beam outlines, added the floorplan check for them, built the
-view check in the routed top, mended the partition's clock pins and output
-buffers, and made the strip's sixth floorplan attempt. Layout of commit
+This run froze both 5-beam outlines, added the floorplan check for them,
+built the view check in the routed top, mended the partition's clock pins
+and output buffers, and made the strip's sixth floorplan attempt. Layout of commit
 c3a95ed (flow reports below). Sign-off of this layout, the hand-off views,
 the integration notes and the release run of nine configurations are not
 done yet.

@@ -57,7 +57,7 @@ Script                                   Worst figure (run 24)
 ``compare_model.sh``                     10.1 ps (fast, ``scan_out[11]``);
                                          8.3 ps at the slow corner (run 21: 22.7)
 ``scan_shift.sh``, ``xcheck.sh``         14 chains shift; every control output known
-``view_slews.sh``, behind the drivers    14.9 ps (fast output, ``wgt_rdata[9]``)
+``view_slews.sh``, behind the drivers    18.6 ps (slow output, ``wgt_rdata[9]``)
 ``view_slews.sh --context 1``            FAIL, below
 ``spare_check.py``, both levels          PASS, and its failing case
 ``check_floorplan.py --outline b5``      PASS on both final DEFs (macros FS or N),

@@ -329,3 +329,13 @@ paths or report lines, the cause and what followed.
      - top 33 (run 23)
      - 0
      - 367,004 / 224,204
+   * - `25 release 1.5 <25_release_15.rst>`_
+     - ce302ac
+     - nine configurations
+     - SIGNOFF PASS at all nine with --release; own checks fail only on the listed rows
+     - as runs 09, 16, 19, 24
+     - 0
+     - as runs 09, 16, 19, 24
+     - as before
+     - 0
+     - as before
