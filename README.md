@@ -66,6 +66,8 @@ carry none of the view mend (`tools/README.rst`). The partition is one
 master placed four times, so a metal-only change of its spares changes all
 four lanes alike. The top's IR figures with its partitions are estimates.
 
+![5-beam top, routed (run 24, layout of c3a95ed)](runs/larch_bf_b5_routed.png)
+
 ### Release 1.4: spared base and ECO 2
 
 Closed: both tops signed off and drop-ins for release 1.1 (run 19, and
