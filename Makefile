@@ -426,6 +426,7 @@ ci:
 
 include handoff.mk
 include b5.mk
+include lp.mk
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(BUILDS))

@@ -70,28 +70,31 @@ $(eval $(call partition_views_rules,$(B5_LANE)))
 # (sg13g2_buf_4) at lane_clk; with the whole net the taps read 19 ps late.
 # The view sessions write raw_views; the top, its sign-off and the own
 # checks read the mended views.
-B5_RAW_VIEWS  := $(VIEWS_DIR_$(B5_LANE))
-B5_PIN_LOADS  := $(BUILD)/$(B5_LANE)/pin_loads
 B5_PIN_DRIVER := sg13g2_buf_2
 B5_CLOCK_DRIVERS := core_clk sg13g2_buf_8 lane_clk sg13g2_buf_4
 
-$(B5_PIN_LOADS)/pin_loads_%.txt: $(B5_RAW_VIEWS)/larch_lane_%.lib $(B5_RAW_VIEWS)/larch_lane.lef scripts/view_slews.sh scripts/view_slews.tcl
-	@mkdir -p $(dir $@)
-	LARCH_LANE=$(B5_LANE) LARCH_SCRATCH=$(B5_PIN_LOADS) taskset -c $(CPUS) scripts/view_slews.sh \
-	  --views $(B5_RAW_VIEWS) --corners $* --drivers $(B5_PIN_DRIVER) --clock-drivers "$(B5_CLOCK_DRIVERS)" --pin-loads $@
+# $(call mended_views_rules,PARTITION BUILD,MENDED VIEWS FOLDER)
+define mended_views_rules
+$(BUILD)/$1/pin_loads/pin_loads_%.txt: $(VIEWS_DIR_$1)/larch_lane_%.lib $(VIEWS_DIR_$1)/larch_lane.lef scripts/view_slews.sh scripts/view_slews.tcl
+	@mkdir -p $$(dir $$@)
+	LARCH_LANE=$1 LARCH_SCRATCH=$(BUILD)/$1/pin_loads taskset -c $$(CPUS) scripts/view_slews.sh \
+	  --views $(VIEWS_DIR_$1) --corners $$* --drivers $(B5_PIN_DRIVER) --clock-drivers "$(B5_CLOCK_DRIVERS)" --pin-loads $$@
 
-$(B5_VIEWS)/larch_lane_%.lib: $(B5_RAW_VIEWS)/larch_lane_%.lib $(B5_PIN_LOADS)/pin_loads_%.txt flow/lib/pin_loads.py
-	@mkdir -p $(dir $@)
-	python3 flow/lib/pin_loads.py --view $< --loads $(word 2,$^) --driver $(B5_PIN_DRIVER) \
+$2/larch_lane_%.lib: $(VIEWS_DIR_$1)/larch_lane_%.lib $(BUILD)/$1/pin_loads/pin_loads_%.txt flow/lib/pin_loads.py
+	@mkdir -p $$(dir $$@)
+	python3 flow/lib/pin_loads.py --view $$< --loads $$(word 2,$$^) --driver $(B5_PIN_DRIVER) \
 	  $(foreach pair,$(join $(addsuffix =,$(filter-out sg13g2_%,$(B5_CLOCK_DRIVERS))),$(filter sg13g2_%,$(B5_CLOCK_DRIVERS))),--pin-driver $(pair)) \
-	  --output $@
+	  --output $$@
 
-$(B5_VIEWS)/larch_lane.lef: $(B5_RAW_VIEWS)/larch_lane.lef
-	@mkdir -p $(dir $@)
-	cp $< $@
-	cp $(B5_RAW_VIEWS)/larch_lane.v $(dir $@)larch_lane.v
+$2/larch_lane.lef: $(VIEWS_DIR_$1)/larch_lane.lef
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+	cp $(VIEWS_DIR_$1)/larch_lane.v $$(dir $$@)larch_lane.v
 
-.SECONDARY: $(foreach corner,slow typ fast,$(B5_PIN_LOADS)/pin_loads_$(corner).txt $(B5_RAW_VIEWS)/larch_lane_$(corner).lib)
+.SECONDARY: $(foreach corner,slow typ fast,$(BUILD)/$1/pin_loads/pin_loads_$(corner).txt $(VIEWS_DIR_$1)/larch_lane_$(corner).lib)
+endef
+
+$(eval $(call mended_views_rules,$(B5_LANE),$(B5_VIEWS)))
 
 VIEWS_B5 := $(foreach corner,slow typ fast,$(B5_VIEWS)/larch_lane_$(corner).lib) $(B5_VIEWS)/larch_lane.lef
 VIEW_FILES_$(B5_TOP) := $(VIEWS_B5)

@@ -28,7 +28,18 @@ OUTLINES = {
         "flow": "flow/b5",
         "views": "build/larch_lane_b5/views",
     },
+    "lp": {
+        "settings": {"larch_lane": (("core_rows", 327),), "larch_bf": (("strip_rows", 54),)},
+        "lane_core": (718.08, 1236.06),
+        "top_die": (3059.04, 1499.40),
+        "flow": "flow/lp",
+        "views": "build/larch_lane_lp/views",
+        "placed_utilization": {"larch_lane": (0.55, 0.65)},
+    },
 }
+# The low-power revision's partition keeps release 1.1's outline with about
+# 48,000 um2 of hold registers more, so it starts at 57.2% and not 52%; its
+# placed bounds move with it.
 PLACED_UTILIZATION = (0.50, 0.60)
 SIZE_TOLERANCE = 0.01
 LANE_MARGIN = (3.36, 3.78)
@@ -603,7 +614,8 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF and the flow's settings to the plan's floorplan and scan targets.")
     parser.add_argument("def_file", help="placed DEF of larch_lane or larch_bf, or with --stage final its final DEF")
     parser.add_argument("--outline", choices=sorted(OUTLINES), default="release",
-                        help="outline to hold the DEF and the flow to: release (the 4-beam products) or b5 (the 5-beam derivative)")
+                        help="outline to hold the DEF and the flow to: release (the 4-beam products), b5 (the 5-beam derivative) "
+                             "or lp (the low-power revision, in release 1.1's outline)")
     parser.add_argument("--stage", choices=("placed", "final"), default="placed",
                         help="final: a DEF after clock tree, repair, routing and fill; the placed utilization target is not held on it, "
                              "and every net of two or more pins must be routed")
@@ -677,9 +689,10 @@ def main():
     def utilization_placed():
         cells, macros, core = utilization(design, library)
         figure = (cells + macros) / core
-        ok = cells > 0 and macros > 0 and PLACED_UTILIZATION[0] <= figure <= PLACED_UTILIZATION[1]
+        bounds = outline.get("placed_utilization", {}).get(level, PLACED_UTILIZATION)
+        ok = cells > 0 and macros > 0 and bounds[0] <= figure <= bounds[1]
         text = (f"{100 * figure:.1f}% = (cells {cells:,.0f} + SRAMs {macros:,.0f}) / available core {core:,.0f} um2, "
-                f"target {100 * PLACED_UTILIZATION[0]:.0f}-{100 * PLACED_UTILIZATION[1]:.0f}%")
+                f"target {100 * bounds[0]:.0f}-{100 * bounds[1]:.0f}%")
         groups = {"clock tree buffers": clock_tree(design, netlist), "delay cells": set(), "antenna diodes": set(), "fill and decap cells": set()}
         for name, component in design["components"].items():
             kind = library["macros"][component["master"]]["class"]
