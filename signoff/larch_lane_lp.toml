@@ -114,7 +114,7 @@ reason = "scan flops and chains are inserted after placement"
 [[extra_bench]]
 top = "larch_lane_hold_tb"
 files = ["build/lp/src/tests/bench/larch_tb_model.sv", "lp/bench/larch_lane_hold_tb.sv"]
-plusargs = ["+test=traffic +seed=1"]
+plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=swap +seed=1", "+test=beam_set +seed=1", "+test=fill +seed=1", "+test=core_reset +seed=1"]
 
 [power]
 workload = "test=protocol,seed=1"
