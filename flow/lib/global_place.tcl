@@ -1,8 +1,12 @@
 source $::env(FLOW_DIR)/lib/open.tcl
 read_sdc $::env(SDC)
 
-# Timing-driven, with the clock tree's latency estimated at the ports.
+# Timing-driven, with the clock tree's latency estimated at the ports. A
+# level's setup may ask for a lower target density (place_density).
 set density 0.60
+if {[info exists place_density]} {
+  set density $place_density
+}
 
 # STREAM FIFO
 # In the 150 MHz grade the stream FIFO's entry cells packed under the channel
@@ -26,7 +30,14 @@ set draw {}
 if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
   set draw [list -random_seed $::env(PLACE_SEED)]
 }
-global_placement -timing_driven -virtual_cts -density $density {*}$draw
+# ROUTABILITY
+# A top whose setup asks for it is also placed for routability: the placer
+# then inflates cells where its own route estimate overflows.
+set routability {}
+if {[info exists routability_driven] && $routability_driven} {
+  set routability -routability_driven
+}
+global_placement -timing_driven {*}$routability -virtual_cts -density $density {*}$draw
 
 # PORT REGISTERS
 # A register that takes a port straight at its D pin, or drives a port
