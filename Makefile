@@ -427,6 +427,7 @@ ci:
 include handoff.mk
 include b5.mk
 include lp.mk
+include power.mk
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(BUILDS))

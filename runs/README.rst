@@ -339,3 +339,13 @@ paths or report lines, the cause and what followed.
      - as before
      - 0
      - as before
+   * - `26 power analysis of release 1.4 <26_power_analysis.rst>`_
+     - 0d85131
+     - larch_lane, larch_bf_eco2
+     - sign-off power split (run 25's folders)
+     - as runs 09, 19
+     - 0
+     - as runs 09, 19
+     - as before
+     - 0
+     - as before
