@@ -486,3 +486,79 @@ and the plan was changed before the closure steps.
        or MX.
      - The floorplan check's macro orientation on the final top DEF
        (``make signoff-b5``, runs 24 and 25)
+
+Review of the low-power revision's plan
+---------------------------------------
+
+The power-recovery plan of release 1.6 and its limits were reviewed in the
+same way, against the locked bench patches, the lane RTL and the SRAM
+Liberty, and the plan was changed before any RTL was written. Cycles count
+from ``dsk_go`` at the partition's port (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - P1
+     - A new revision byte in ID (0x03) fails every top-bench run, since
+       ECO 2's test patch expects 0x4C420204 in ``power_up()``, the
+       workload included, so no power figure would be made.
+     - high
+     - ID stays 0x4C420204. The revision byte names the register map,
+       which the revision keeps, and the integration notes say that
+       software cannot tell the two products apart.
+     - The top bench on ``larch_bf_lp`` (every run, sign-off's bench and
+       gate-level checks)
+   * - P2
+     - A go that applies a swap lets a waiting write to the new half be
+       granted in cycle 2. Keyed to "the active half and beam set", it also
+       lands in a held word that the previous instant (old half) still
+       reads, which then uses another half's weight. A beam-set change
+       fails the same way.
+     - high
+     - The held words carry the half and beam set of the instant that
+       filled them, and a write is copied in only when its address matches
+       that tag.
+     - The revision's bench (``lp/bench``), runs at a swap and at a
+       beam-set change, which fail on ``lp/faults/no_tag.patch``
+       (``tests/checks/test_weight_hold.sh``)
+   * - P3
+     - A write that waits behind a fill's reads could be granted in
+       cycle 13, and the fill's capture of the old word in cycle 14 would
+       then overwrite the held copy. No released bench writes a held word
+       while it is held, so a design that never updates the held copy
+       passes every released run.
+     - high
+     - No weight access is granted to a bank from a fill's first read to
+       its last capture (cycles 5 to 14). The revision's bench writes held
+       words during traffic, at a swap, at a beam-set change, in each
+       cycle of a fill and after it.
+     - The revision's bench, which fails on
+       ``lp/faults/ignore_writes.patch`` (``tests/checks/test_weight_hold.sh``)
+   * - P4
+     - The plan put the elastic buffer at 3.9 mW and the banks at 1.9 mW;
+       the Liberty energies allow the buffer at most about 2.4 mW in the
+       protocol run. The block goal binds harder than the partition goal:
+       87.6 - 14.14 mW of top leaves 18.37 mW a partition.
+     - medium
+     - The split is redone per macro instance before any change. The
+       budget is 18.2 mW a partition with no growth in the top, and
+       clock-tree and downsizing measures wait until they are needed.
+     - The power analysis (run 26) and the power goals of both levels
+       (run 27)
+   * - P5
+     - The plan expected the view check in the routed top to pass once the
+       top buffers the partition outputs, but run 24 also left input hold
+       optimism at ``wgt_addr`` and ``wgt_wdata`` and pessimism at
+       ``dsk_hunt``, from the clock path shared inside the partition.
+     - medium
+     - The check is run and judged. Rows left by those causes are listed
+       with the cause from the start, and flat timing signs off the paths
+       through those pins.
+     - ``scripts/view_slews.sh --context 1`` on the revision's top in
+       ``make signoff-lp`` and ``scripts/flat_timing.sh`` (run 27)

@@ -321,3 +321,47 @@ words with bit 4 set are stored and read back, and weight no beam.
 MAC 2 reads its bank in 4 of the 8 cycles of an instant, every second cycle,
 so an access to bank 2 waits no longer than one to bank 0 or 1, and the
 weight-access bound of the specification stands.
+
+Low-power revision (release 1.6)
+--------------------------------
+
+``larch_bf_lp`` and ``larch_lane_lp`` have the ports, registers, budgets and
+ID (0x4C420204) of release 1.4's ECO 2, so software cannot tell the two
+products apart. What changes is when a weight access waits, and where a
+write meets the weights that the MACs hold.
+
+Each MAC holds the 8 words that its instants read (4 antennas x 2 beams of
+the active half and beam set). The first instant after a core reset, a swap
+or a beam-set change reads them from the bank, a fill, and every later
+instant reads the held words, so the bank is read only in a fill and for
+weight accesses. Cycles below count from the go at the partition's port
+(cycle 0), as in "Deskew timing at the partition". A fill reads the bank in
+cycles 5 to 12 and takes the last word in cycle 14. The held words carry the
+half and beam set of the instant that filled them.
+
+=================================================  ==============================================
+Requests                                           Outcome
+=================================================  ==============================================
+Weight access and a fill of its bank               The access waits for the fill's last capture
+                                                   and is granted from cycle 15. In every other
+                                                   cycle it is granted at once.
+Weight write to a held word                        The bank word and the held word take the write
+                                                   together. The instant in progress may use the
+                                                   old or the new word; later ones use the new.
+Weight write to the held half and beam set in      The write waits for the fill (row above); the
+the cycle of a fill                                filling instant uses the old word, later
+                                                   instants the new.
+Weight write to the new half or beam set before    Only the bank word changes. The fill that
+the fill that switches to it                       follows reads the new word, and the instants
+                                                   still running use their own held words.
+Slot strobe with a swap and a weight write in one  The write goes to the half named in its
+cycle                                              address, and to the held word only if that
+                                                   half and beam set are the ones held.
+Core reset during a fill                           The held words are dropped and the banks keep
+                                                   their words. The first instant after the
+                                                   reset fills again.
+=================================================  ==============================================
+
+The wait for a weight access is therefore at most the 10 cycles of one fill
+after the strobe that switches the half or beam set, and none in steady
+traffic. Release 1.4 waits up to one instant's 8 reads in every instant.

@@ -816,3 +816,54 @@ seven unchanged and both 5-beam levels, with every own script on each top.
 The run passes every sign-off item and leaves only named own rows failing:
 the base's and ECO 2's model rows, and the strip's overflow row if it
 stands.
+
+Power recovery of the 133 MHz product (release 1.6)
+---------------------------------------------------
+
+The low-power revision is release 1.4's ECO 2 at both levels
+(``larch_lane_lp``, ``larch_bf_lp``), a drop-in for it in the chip: release
+1.1's die, core and partition outline, partitions at the same places, and
+the top's pins, pin order and TopMetal2 straps as released. Levels, modes,
+clocks, port prefixes, instance names and ID (0x4C420204) stay. Its limits
+are the 133 MHz ones with a power goal at each level, 10% under release
+1.4: 18.7 mW for the partition on its bench's protocol run (20.80 mW in run
+14) and 87.6 mW for the block on the top's workload (97.35 mW in run 19).
+The block figure is the top's own cells plus each partition copy at its own
+run, so with the top's 14.14 mW unchanged each partition must reach
+18.37 mW. We budget 18.2 mW a partition and no growth in the top.
+
+We split release 1.4's power by class, unit and macro instance before any
+change (run 26), and take the measures in the order of their yield:
+
+- Weight hold registers in each MAC (specification, section Weight hold
+  registers). Within a slot every instant reads the same 8 words from each
+  bank, so after a fill the banks stay disabled but for weight accesses.
+  They add about 448 flops and 16 clock gates a partition, about
+  48,000 um2, which raises the partition's starting utilization in the
+  released outline from 52% to about 57%. The floorplan check holds the
+  revision's partition to 55% to 65% placed.
+- Register gating of free-running registers that hold their value in most
+  cycles, only where the split shows a saving.
+- The top's own power, with the same analysis. The output buffers that the
+  views need are paid for there.
+- Clock tree and downsizing only if the budget is still unmet, against the
+  partition's margins (+0.088 ns setup, +0.059 ns hold in release 1.4).
+
+Each measure is judged on the placed netlist with the power split before
+it goes into a routed run. The partition's sign-off power comes from a
+protocol script of holds, fills and resets, so its power under the top's
+sustained workload is also estimated before and after.
+
+The partition's views are made by the 5-beam method (input, clock and
+output pins at the top's loads), and the top sizes its lane port buffers by
+rule (``sg13g2_buf_4``) and buffers every partition output beside its pin.
+The view check in the routed top is run and judged. Input hold optimism at
+``wgt_addr`` and ``wgt_wdata`` and the pessimism at ``dsk_hunt`` come from
+the clock path shared inside the partition, which no view can credit; rows
+that they leave are listed with that cause, and flat timing signs off the
+paths through those pins.
+
+The strip's global-route overflow should stay within release 1.1's 416
+tracks at the flow's own placer draw and at four others, with no chosen
+draw. Release 1.6 signs off eleven configurations with ``--release``:
+release 1.5's nine unchanged and both levels of the revision.

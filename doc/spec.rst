@@ -519,3 +519,39 @@ keeps the stream unit's output enable and the FIFO word at the read pointer
 as nets of their own through synthesis, so that the ready input reaches the
 output registers through their enable multiplexers alone. It changes no
 function, port or register.
+
+The low-power revision (release 1.6) has one patch of its own, applied after
+ECO 2's (``lp/rtl.patch``), in the MAC alone. Its reason is the power
+analysis of run 26: the weight banks drew 4.29 mW of the partition's
+20.80 mW in the protocol run, each read in 65% of cycles, and every instant
+of a slot read the same eight words again. The patch changes no port, register or ID.
+
+Weight hold registers (release 1.6)
+-----------------------------------
+
+Every instant of a slot reads the same 8 words from each bank: 4 antennas
+by 2 beams of the active half and beam set. In the low-power revision each
+MAC keeps those words in held registers behind clock gates.
+
+- The first instant after a core reset, a swap or a beam-set change is a
+  fill. Its 8 bank reads, in the cycles in which release 1.4 reads, are
+  captured into the held words as they leave the bank, and its operands
+  come from the held words one cycle later.
+- Every later instant takes its operands from the held words and leaves the
+  bank disabled, so the bank is read only in fills and for weight accesses.
+- The held words carry a tag, the half and beam set of the instant that
+  filled them (its context, loaded 4 cycles after its go). An instant whose
+  context differs from the tag is a fill.
+- A granted weight write whose address has the tag's half and beam set is
+  copied into the held word of its beam and antenna, with its byte enables,
+  in the cycle of the grant.
+- No weight access is granted to a bank from a fill's first read to its
+  last capture, so a write cannot fall between a fill's read of a word and
+  the capture of that word.
+- A core reset drops the tag; the banks keep their words. Held words have
+  no reset and are read only after a fill.
+
+Bits 31:28 of a bank word are not held, since no operand uses them; weight
+accesses still read and write all 32 bits of the bank. The outcomes at the
+ports are listed in the interface specification, section Low-power
+revision (release 1.6).

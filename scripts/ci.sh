@@ -37,11 +37,15 @@ mkdir -p build/ci
 # Every patched source tree first. The sign-off command's bench runs below
 # only read them, so they run beside the other steps, longest first; their
 # results join the count at the end.
-step sources make eco1-src grade-src spare-src eco2-src b5-src
+step sources make eco1-src grade-src spare-src eco2-src b5-src lp-src
 
 benches() {
   step bench_larch_bf_b5 signoff_step build/ci/bench_larch_bf_b5.log signoff/larch_bf_b5.toml \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_bf_b5
+  step bench_larch_lane_lp signoff_step build/ci/bench_larch_lane_lp.log signoff/larch_lane_lp.toml \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_lane_lp
+  step bench_larch_bf_lp signoff_step build/ci/bench_larch_bf_lp.log signoff/larch_bf_lp.toml \
+    --only lock,design,bench --out build/signoff/ci_larch_bf_lp
   step bench_larch_bf signoff_step build/ci/bench_larch_bf.log signoff/larch_bf.toml \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_bf
   step bench_larch_bf_eco1 signoff_step build/ci/bench_larch_bf_eco1.log signoff/larch_bf_eco1.toml \
@@ -156,6 +160,25 @@ step spare_groups_check_fails_b5 tests/checks/test_spare_check.sh larch_lane_b5
 step place_larch_lane_b5 make place LEVEL=larch_lane_b5
 step floorplan_larch_lane_b5 python3 scripts/check_floorplan.py --outline b5 build/larch_lane_b5/placed.def
 step floorplan_check_fails_b5 python3 tests/checks/test_check_floorplan.py --b5 build/larch_lane_b5/placed.def
+
+# LOW-POWER REVISION, RELEASE 1.6
+# ECO 2's sources with the revision's patch, the revision's own bench on it
+# and on two faulty designs, the early sign-off of the partition on its
+# netlist and of the top on its netlist with the partition's views from its
+# floorplan, both netlists proved against their RTL, and the partition's
+# first placement held to release 1.1's outline.
+step lp_sources make lp-src
+step weight_hold_fails tests/checks/test_weight_hold.sh
+step synth_larch_lane_lp make synth LEVEL=larch_lane_lp
+step early_larch_lane_lp signoff_step build/ci/early_larch_lane_lp.log signoff/larch_lane_lp.toml \
+  --early build/larch_lane_lp/synth.v
+step synth_larch_bf_lp make lp-early-synth
+step early_views_lp bash -c 'mkdir -p build/larch_lane_lp/views && cp build/larch_lane_lp/early_views/* build/larch_lane_lp/views/'
+step early_larch_bf_lp signoff_step build/ci/early_larch_bf_lp.log signoff/larch_bf_lp.toml \
+  --early build/larch_bf_lp/synth.v
+step equivalence_lp make lp-equivalence VIEWS_DIR_larch_bf_lp=build/larch_lane_lp/early_views
+step place_larch_lane_lp make place LEVEL=larch_lane_lp
+step floorplan_larch_lane_lp python3 scripts/check_floorplan.py --outline lp build/larch_lane_lp/placed.def
 
 # BENCHES, JOINED
 wait $benches_pid
