@@ -58,6 +58,12 @@ if grep -ho 'sg13g2_[a-z0-9_]*' "${rtl[@]}" | grep -qv '^sg13g2_slgcp_1$'; then
 fi
 counters=(tests/power/larch_event_count.sv tests/power/larch_change_count.sv)
 binds=(tests/power/larch_lane_counts.sv)
+# MACs with weight hold registers (the low-power revision) or without.
+if grep -q 'u_held_gate' "${rtl[@]}"; then
+  binds+=(tests/power/larch_hold_counts.sv)
+else
+  binds+=(tests/power/larch_mac_counts.sv)
+fi
 if grep -q '^module larch_sram_block' "${rtl[@]}"; then
   binds+=(tests/power/larch_bf_counts.sv)
 fi
