@@ -498,6 +498,7 @@ def main():
                            mw(power(name)).strip()])
         table(["instance", "reads", "/instant", "% edges", "writes", "/instant", "% edges", "pJ read", "pJ write",
                "by count", "sign-off"], listed, [52, 6, 8, 7, 6, 8, 7, 7, 8, 8, 8])
+        held_report(counts, changes, instants)
 
     # CLOCK NETWORK
     print("Clock network (mW)")
@@ -767,6 +768,30 @@ def main():
                        mw(entry["logic"]).strip(), mw(entry["macro"]).strip(), mw(total).strip()])
     table(["unit", "group", "bits", "cells", "registers", "gates", "logic", "macro", "total"], listed,
           [20, 52, 4, 6, 9, 7, 8, 8, 8])
+
+
+def held_report(counts, changes, instants):
+    """Fills and held-word captures and updates of MACs with weight hold registers, where counted."""
+    macs = sorted(where[:-len(".u_count_fill")] for where in counts if where.endswith(".u_count_fill"))
+    if not macs:
+        return
+    print("Fills and held words counted in the simulation (MACs with weight hold registers): fills started,")
+    print("bank reads of fills, held-word captures, writes copied into a held word, register reads, and edges")
+    print("at which any held word took a new value")
+    print()
+    listed = []
+    for mac in macs:
+        found = []
+        for name in ("u_count_fill", "u_count_fill_read", "u_count_capture", "u_count_update", "u_count_register_read"):
+            if f"{mac}.{name}" not in counts:
+                raise ParseError(f"no {name} counter in {mac}")
+            found.append(counts[f"{mac}.{name}"][1])
+        if f"{mac}.u_change_held" not in changes:
+            raise ParseError(f"no u_change_held counter in {mac}")
+        held = changes[f"{mac}.u_change_held"][2]
+        listed.append([mac] + [f"{value}" for value in found] + [f"{held}", f"{found[1] / instants:.4f}"])
+    table(["MAC", "fills", "fill reads", "captures", "updates", "register reads", "held new", "fill reads/instant"],
+          listed, [30, 5, 10, 8, 7, 14, 8, 18])
 
 
 def releases(counts, path, prefix=""):

@@ -1,5 +1,7 @@
 // Counters bound into every lane partition: SRAM accesses, releases and the free-running register groups.
 `timescale 1ns/1ps
+// An undeclared name must fail the build, not become an implicit net.
+`default_nettype none
 
 // SRAM ACCESSES
 bind larch_sram_bank larch_event_count u_count_read (.clk(clk), .event_high(en && !we));
@@ -17,7 +19,6 @@ bind lane_mac larch_change_count #(.WIDTH(50)) u_change_sum (.clk(clk), .value({
 bind lane_mac larch_change_count #(.WIDTH(76)) u_change_aligned (.clk(clk), .value({aligned_re, aligned_im}));
 bind lane_mac larch_change_count #(.WIDTH(12)) u_change_step (.clk(clk), .value({step_valid, step}));
 bind lane_mac larch_change_count #(.WIDTH(10)) u_change_bank_access (.clk(clk), .value({bank_en, bank_we, bank_addr}));
-bind lane_mac larch_change_count #(.WIDTH(17)) u_change_control (.clk(clk), .value({bank_read, operand_valid, operand_beam, operand_first, operand_last, product_valid, product_beam, product_first, product_last, sum_valid, sum_beam, sum_first, sum_last, aligned_valid, aligned_beam, aligned_first, aligned_last}));
 bind lane_mac larch_change_count #(.WIDTH(9)) u_change_normalize (.clk(clk), .value({done_valid, done_beam, norm_valid, norm_beam, norm_shift}));
 bind lane_mac larch_event_count u_count_operand_valid (.clk(clk), .event_high(operand_valid));
 bind lane_mac larch_event_count u_count_product_valid (.clk(clk), .event_high(product_valid));
@@ -33,3 +34,5 @@ bind lane_status larch_change_count #(.WIDTH(12)) u_change_outputs (.clk(clk), .
 bind lane_weight_port larch_change_count #(.WIDTH(6)) u_change_control (.clk(clk), .value({request, state, wait_count, wgt_ack}));
 bind lane_psum_out larch_change_count #(.WIDTH(4)) u_change_outputs (.clk(clk), .value({psum_valid, psum_beam}));
 bind larch_sync larch_change_count #(.WIDTH(2 * WIDTH)) u_change_stages (.clk(clk), .value({stage1, stage2}));
+
+`default_nettype wire
