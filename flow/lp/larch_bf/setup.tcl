@@ -16,3 +16,7 @@ set partition_output_buffer_cell sg13g2_buf_4
 set place_density 0.55
 set routability_driven 1
 
+
+# SPARES
+# ECO rounds keep their new wires off the groups too.
+set spare_eco_keepout 1
