@@ -69,6 +69,20 @@ larch_bf_eco2,setup_slack_ns,0.393052
 larch_bf_eco2,synth_cells,7421
 larch_bf_eco2,timed_endpoints,10331
 larch_bf_eco2,wire_length_um,1.28696e+06
+larch_bf_lp,bench_instant_cycles,8
+larch_bf_lp,cell_area_um2,225535
+larch_bf_lp,core_area_um2,4.41216e+06
+larch_bf_lp,die_area_um2,4.58672e+06
+larch_bf_lp,excepted_endpoints,30
+larch_bf_lp,exceptions,12
+larch_bf_lp,hold_slack_ns,0.047238
+larch_bf_lp,max_delays_ns,5
+larch_bf_lp,period_ns,7.518
+larch_bf_lp,power_mw,79.8318
+larch_bf_lp,setup_slack_ns,0.329544
+larch_bf_lp,synth_cells,7534
+larch_bf_lp,timed_endpoints,10336
+larch_bf_lp,wire_length_um,1.32537e+06
 larch_bf_spare,bench_instant_cycles,8
 larch_bf_spare,cell_area_um2,222088
 larch_bf_spare,core_area_um2,4.41216e+06
@@ -125,3 +139,17 @@ larch_lane_b5,setup_slack_ns,0.07619
 larch_lane_b5,synth_cells,19605
 larch_lane_b5,timed_endpoints,12143
 larch_lane_b5,wire_length_um,1.12148e+06
+larch_lane_lp,bench_instant_cycles,8
+larch_lane_lp,cell_area_um2,337168
+larch_lane_lp,core_area_um2,781731
+larch_lane_lp,die_area_um2,901376
+larch_lane_lp,excepted_endpoints,140
+larch_lane_lp,exceptions,24
+larch_lane_lp,hold_slack_ns,0.104528
+larch_lane_lp,max_delays_ns,9
+larch_lane_lp,period_ns,7.518
+larch_lane_lp,power_mw,16.324
+larch_lane_lp,setup_slack_ns,0.062783
+larch_lane_lp,synth_cells,17089
+larch_lane_lp,timed_endpoints,12057
+larch_lane_lp,wire_length_um,984701
