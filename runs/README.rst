@@ -349,3 +349,13 @@ paths or report lines, the cause and what followed.
      - as before
      - 0
      - as before
+   * - `27 low-power revision <27_lp_revision.rst>`_
+     - 2e2c457
+     - larch_lane_lp, larch_bf_lp
+     - sign-off, both levels
+     - +0.063 / +0.330 (flat +0.129)
+     - 0
+     - +0.105 / +0.047 (flat +0.046)
+     - 640 (own draw)
+     - 0
+     - 337,168 / 225,535
