@@ -49,7 +49,7 @@ Script                                   Worst figure (run 24)
 ``clock_tree.sh``                        ``core_clk`` 2.574 ns, skew 0.325 ns;
                                          ``cfg_clk`` 2.488 / 0.115 ns;
                                          ``lane_clkN`` 0.873 / 0.159 ns
-``gray_buses.sh``                        latest bit 2.888 ns, spread 0.030 ns (slow)
+``gray_buses.sh``                        latest bit 2.910 ns, spread 0.068 ns (slow)
 ``utilization.sh``                       placed 53.3% (partition), 51.3% (strip)
 ``ir_drop.sh``                           partition 0.058 / 0.068%, top 0.330 /
                                          0.326%, both 0.389 / 0.394% (estimate)
