@@ -117,6 +117,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the top's chains are inserted after placement"
 
+# THE REVISION'S OWN BENCH
+# Writes to held weight words of every lane and bank while the stream runs.
+[[extra_bench]]
+top = "larch_bf_hold_tb"
+files = ["build/lp/src/tests/bench/larch_tb_model.sv", "lp/bench/larch_bf_hold_tb.sv"]
+plusargs = ["+test=held_words +seed=1", "+test=held_words +seed=2"]
+
 [power]
 workload = "test=workload"
 

@@ -15,6 +15,14 @@ runs=(
   "+test=fill +seed=1"
   "+test=core_reset +seed=1"
 )
+# The top's own bench of the revision, on the revision, on the held copy that
+# ignores writes and on one whose held words lose bit 2 of every write.
+top_bench=lp/bench/larch_bf_hold_tb.sv
+top_faults=(ignore_writes held_bit2)
+top_runs=(
+  "+test=held_words +seed=1"
+  "+test=held_words +seed=2"
+)
 failures=0
 
 bad() {
@@ -34,6 +42,7 @@ for tool in verilator patch python3 bc timeout; do
 done
 [ -f $root/rtl/lane/lane_mac.sv ] || cannot_run "no $root/rtl/lane/lane_mac.sv"
 [ -f $bench ] || cannot_run "no $bench"
+[ -f $top_bench ] || cannot_run "no $top_bench"
 # The partition's files are those of the revision's design file, taken from
 # the source root.
 rtl_files=$(python3 -c "
@@ -45,6 +54,15 @@ for name in json.load(open('designs/larch_lane_lp.json'))['files']:
 ") || cannot_run "designs/larch_lane_lp.json gives no file list"
 period=$(python3 -c "import json; print(json.load(open('designs/larch_lane_lp.json'))['clocks'][0]['period_ns'])") \
   || cannot_run "no core clock period in designs/larch_lane_lp.json"
+top_rtl_files=$(python3 -c "
+import json
+for name in json.load(open('designs/larch_bf_lp.json'))['files']:
+    if not name.startswith('build/lp/src/'):
+        raise SystemExit('file outside build/lp/src: ' + name)
+    print(name[len('build/lp/src/'):])
+") || cannot_run "designs/larch_bf_lp.json gives no file list"
+top_period=$(python3 -c "import json; print(json.load(open('designs/larch_bf_lp.json'))['clocks'][0]['period_ns'])") \
+  || cannot_run "no core clock period in designs/larch_bf_lp.json"
 
 # BROKEN COPIES
 # A held copy that ignores writes, and one that takes a write by the active
@@ -63,22 +81,53 @@ for fault in "${faults[@]}"; do
   fi
 done
 
+# The survivor of the top's mutants, by hand: a write copied into a held word
+# loses data bit 2, while the bank takes it whole.
+mkdir -p $work/held_bit2
+cp -r $root/rtl $work/held_bit2/ || cannot_run "cannot copy $root/rtl"
+python3 - $work/held_bit2/rtl/lane/lane_mac.sv <<'EOF_PY' || cannot_run "no single held-word update in $root/rtl/lane/lane_mac.sv"
+import sys
+path = sys.argv[1]
+text = open(path).read()
+update = "(access_data[HeldBits-1:0] & write_mask)"
+if text.count(update) != 1:
+    raise SystemExit(1)
+open(path, "w").write(text.replace(update, "({access_data[HeldBits-1:3], 1'b0, access_data[1:0]} & write_mask)"))
+EOF_PY
+[ "$(diff $root/rtl/lane/lane_mac.sv $work/held_bit2/rtl/lane/lane_mac.sv | grep -c '^>')" = 1 ] \
+  || cannot_run "held_bit2 does not change exactly one line of lane_mac.sv"
+
 # BENCHES
+# A name that begins with top_ is the top's bench.
 build_bench() {
   local name=$1 rtl_root=$2
-  local files=() file
-  for file in $rtl_files; do
+  local files=() file list=$rtl_files module=larch_lane_hold_tb
+  [[ $name == top_* ]] && list=$top_rtl_files module=larch_bf_hold_tb
+  # Globs of the design file expand under the source root.
+  while read -r file; do
     files+=($rtl_root/$file)
-  done
+  done <<< "$list"
   files+=(
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
     $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
     $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v
     $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v
-    $root/tests/bench/sg13g2_slgcp_1.sv
-    $root/tests/bench/larch_tb_model.sv
-    $bench
   )
+  if [[ $name == top_* ]]; then
+    files+=(
+      $sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v
+      $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+      $root/tests/bench/sg13g2_*.sv
+      $root/tests/bench/larch_tb_model.sv
+      $top_bench
+    )
+  else
+    files+=(
+      $root/tests/bench/sg13g2_slgcp_1.sv
+      $root/tests/bench/larch_tb_model.sv
+      $bench
+    )
+  fi
   for file in "${files[@]}"; do
     if [ ! -f "$file" ]; then
       echo "BAD  cannot run: missing $file"
@@ -86,7 +135,7 @@ build_bench() {
     fi
   done
   if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-      --top-module larch_lane_hold_tb -Mdir $work/$name.obj "${files[@]}" > $work/$name.build.log 2>&1; then
+      --top-module $module -Mdir $work/$name.obj "${files[@]}" > $work/$name.build.log 2>&1; then
     echo "BAD  cannot run: the bench does not build with $rtl_root/rtl"
     grep -E '%Error' $work/$name.build.log | head -20
     return 1
@@ -98,6 +147,12 @@ build_bench revision $root &
 jobs+=($!)
 for fault in "${faults[@]}"; do
   build_bench $fault $work/$fault &
+  jobs+=($!)
+done
+build_bench top_revision $root &
+jobs+=($!)
+for fault in "${top_faults[@]}"; do
+  build_bench top_$fault $work/$fault &
   jobs+=($!)
 done
 built=1
@@ -124,20 +179,27 @@ verdict() {
 }
 
 total=0
-for name in revision "${faults[@]}"; do
+for name in revision "${faults[@]}" top_revision "${top_faults[@]/#/top_}"; do
   failed=0
-  for run in "${runs[@]}"; do
+  set_runs=("${runs[@]}")
+  [[ $name == top_* ]] && set_runs=("${top_runs[@]}")
+  for run in "${set_runs[@]}"; do
     label=$name,$(echo "$run" | tr -d '+' | tr ' ' ',')
     log=$work/$label.log
     start=$(date +%s.%N)
-    # shellcheck disable=SC2086
-    timeout 120 $work/$name.obj/Vlarch_lane_hold_tb $run +period_ns=$period > $log 2>&1
+    if [[ $name == top_* ]]; then
+      # shellcheck disable=SC2086
+      timeout 120 $work/$name.obj/Vlarch_bf_hold_tb $run +period_ns=$top_period > $log 2>&1
+    else
+      # shellcheck disable=SC2086
+      timeout 120 $work/$name.obj/Vlarch_lane_hold_tb $run +period_ns=$period > $log 2>&1
+    fi
     code=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     result=$(verdict $log $code)
     first=$(grep -m1 ' ERROR ' $log | sed 's/^ *//' | cut -c1-150)
     printf '%-44s %5.1f s  %-6s %s\n' "$label" "$seconds" "$result" "$first"
-    if [ $name = revision ]; then
+    if [[ $name == *revision ]]; then
       total=$(echo "$total + $seconds" | bc)
       [ $result = pass ] || bad "$label: expected BENCH PASS"
     else
@@ -145,12 +207,13 @@ for name in revision "${faults[@]}"; do
       [ $result = fail ] && failed=$((failed + 1))
     fi
   done
-  if [ $name = revision ]; then
-    printf 'revision: %d runs in %.1f s\n' ${#runs[@]} $total
+  if [[ $name == *revision ]]; then
+    printf '%s: %d runs in %.1f s\n' $name ${#set_runs[@]} $total
+    total=0
   elif [ $failed -eq 0 ]; then
     bad "$name: every run passes"
   else
-    echo "ok   $name: $failed of ${#runs[@]} runs fail"
+    echo "ok   $name: $failed of ${#set_runs[@]} runs fail"
   fi
 done
 
