@@ -538,7 +538,7 @@ from ``dsk_go`` at the partition's port (cycle 0).
        its last capture (cycles 5 to 14). The revision's bench writes held
        words during traffic, at a swap, at a beam-set change, in each
        cycle of a fill and after it.
-     - The revision's bench, which fails on
+     - The revision's benches at both levels, which fail on
        ``lp/faults/ignore_writes.patch`` (``tests/checks/test_weight_hold.sh``)
    * - P4
      - The plan put the elastic buffer at 3.9 mW and the banks at 1.9 mW;

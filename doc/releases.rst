@@ -101,8 +101,9 @@ Open (listed in ``signoff/pending``)
 - ``spare_larch_bf_lp``: one net crosses spare group g14 on Metal2.
 - Not in a row: the top's own power is 0.40 mW above ECO 2's, against the
   plan's budget of no growth, for the 415 partition output buffers. At the
-  top the mutant bar is met exactly (26 of 30), with one survivor in the
-  revision's held-word update that no locked top-bench run reaches.
+  top the locked bench meets the mutant bar exactly (26 of 30); the
+  revision's top-level bench, added after the release commit, catches the
+  survivor in the held-word update (27 of 30).
 
 Release 1.5: 5-beam product
 ---------------------------

@@ -216,10 +216,16 @@ five of them in the held-word update path or the tag's comparison. With
 the revision's bench as an extra bench the partition catches 29 of 30 and
 19 of 20; the survivors are ``operand_valid`` stuck at 1 and release
 1.4's ``!sram_re`` in the reader. At a release only the locked bench
-counts. The top meets its bars exactly (26 of 30); survivor 2 is
-the revision's own, a data bit lost in the copy of a write into a held word
-of ``u_lane1``, which no top-bench run reaches since none writes the active
-half during traffic.
+counts. The top meets its bars exactly with the locked bench (26 of 30, the
+release's count); survivor 2 is the revision's own, a data bit lost in the
+copy of a write into a held word of ``u_lane1``, which no locked top-bench
+run reaches since none writes the active half during traffic. The
+revision's top-level bench (``lp/bench/larch_bf_hold_tb.sv``, an extra
+bench of ``larch_bf_lp``) writes every active word of every lane twice in
+steady traffic and checks every packet; with it the top catches 27 of 30
+and survivor 2 among them (``signoff run signoff/larch_bf_lp.toml --only
+coverage,mutants``). ``tests/checks/test_weight_hold.sh`` shows it failing
+on the design that ignores writes and on one that loses bit 2 of a write.
 
 Not done or not checked
 -----------------------
