@@ -62,8 +62,14 @@ straps. Its limits are the 133 MHz ones with a power goal at each level,
 10% under release 1.4 on the same workloads: 18.7 mW for the partition
 (20.80 mW, run 14) and 87.6 mW for the block (97.35 mW, run 19).
 
-The release run (run 28) is made on a clean clone of ff7810a with an empty
-build folder; its figures follow when it ends.
+Release 1.6 was made on a clean clone of ff7810a with an empty build folder
+(run 28). One ``make signoff SIGNOFF_ARGS=--release
+GRADE_SIGNOFF_ARGS=--release`` rebuilt all eleven configurations in
+1 h 26 min 5 s. It gave SIGNOFF PASS for each, with every record check
+passing (16 of 16) and every committed view rebuilt, ``views/lp``
+included, and the same DEFs for releases 1.0 to 1.5. Make exits 2 only on
+the own checks of listed rows: the base's and ECO 2's model comparison,
+the 5-beam view check, and the revision's view check and spare check.
 
 Closed
 ~~~~~~

@@ -359,3 +359,13 @@ paths or report lines, the cause and what followed.
      - 640 (own draw)
      - 0
      - 337,168 / 225,535
+   * - `28 release 1.6 <28_release_16.rst>`_
+     - ff7810a
+     - eleven configurations
+     - SIGNOFF PASS at all eleven with --release; own checks fail only on the listed rows
+     - as runs 09, 16, 19, 24, 27
+     - 0
+     - as runs 09, 16, 19, 24, 27
+     - as before
+     - 0
+     - as before

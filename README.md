@@ -8,8 +8,8 @@ per-antenna AGC and forms partial beams with two complex multiply-accumulators.
 The top (`larch_bf`) adds the partial sums, normalizes the four beams and sends
 16-sample block-floating-point packets on AXI4-Stream at 133 MHz, or at
 150 MHz in the faster speed grade. Weights are loaded over AXI4-Lite. The same
-combiner is also built at five beams, and a low-power revision of the 133 MHz
-product is in progress for release 1.6.
+combiner is also built at five beams, and release 1.6 adds a low-power
+revision of the 133 MHz product, 18% under release 1.4's block power.
 
 ![Routed top of release 1.0 (run 08): four partitions along the north edge, the top's logic and SRAMs in the south strip](runs/larch_bf_routed.png)
 
@@ -53,21 +53,21 @@ netlists and parasitics, level figures from the sign-off runs, and estimates
 from an estimated distribution of a partition's power. Sign-off times the top
 with the partition's timing view, and the fast-corner SRAM models are
 characterized at -55 C against the cells' -40 C (integration notes). Runs
-09, 14, 16, 19 and 24 ran on commits d44bf8b, 78b496d, d8b8d4e, bf714ba and
-c3a95ed (5-beam DEFs 39e9a37e and c96164f4, rebuilt unchanged in release
-1.5's run). Release 1.1's and the spared base's figures are in the
+09, 14, 16, 19, 24 and 27 ran on commits d44bf8b, 78b496d, d8b8d4e, bf714ba,
+c3a95ed and 2e2c457 (5-beam DEFs 39e9a37e and c96164f4, the revision's
+717dcc0e and 1c5d20d0, all rebuilt unchanged in release 1.6's run 28). Release 1.1's and the spared base's figures are in the
 [release notes](doc/releases.rst).
 
 ## Products and status
 
-| Product | Configurations | Release | Commit | Release run | Verdict in release 1.5's run (run 25) | Open rows in `signoff/pending` |
+| Product | Configurations | Release | Commit | Release run | Verdict in release 1.6's run (run 28) | Open rows in `signoff/pending` |
 |---|---|---|---|---|---|---|
 | 133 MHz, release 1.1 (and release 1.0's top) | `larch_lane`, `larch_bf`, `larch_bf_eco1` | 1.1 | 43f3c00 | run 09 | SIGNOFF PASS at all three; own scripts pass | none |
 | 150 MHz grade | `larch_lane_150`, `larch_bf_150` | 1.3 | d8b8d4e | run 16 | SIGNOFF PASS at both; own scripts pass | none |
 | 133 MHz spared base | `larch_bf_spare` | 1.4 | bf714ba | run 19 | SIGNOFF PASS; model comparison fails (listed) | `model_larch_bf_spare` |
 | 133 MHz ECO 2 | `larch_bf_eco2` | 1.4 | bf714ba | run 19 | SIGNOFF PASS; model comparison fails (listed) | `model_larch_bf_eco2` |
 | 5-beam product | `larch_lane_b5`, `larch_bf_b5` | 1.5 | ce302ac | run 25 | SIGNOFF PASS at both; view check in the routed top fails (listed) | `view_context_larch_bf_b5`, `overflow_larch_bf_b5` |
-| Low-power revision of the 133 MHz product | `larch_lane_lp`, `larch_bf_lp` | 1.6 | in progress | in progress | in progress | in progress |
+| Low-power revision of the 133 MHz product | `larch_lane_lp`, `larch_bf_lp` | 1.6 | ff7810a | run 28 | SIGNOFF PASS at both, power goals met; view check and spare check fail (listed) | `view_context_larch_bf_lp`, `overflow_larch_bf_lp`, `spare_larch_bf_lp` |
 
 Each verdict comes from a release run in which the sign-off command passes
 at every configuration and make fails only on the own checks of the listed
