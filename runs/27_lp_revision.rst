@@ -233,3 +233,7 @@ Not done or not checked
 - No placed-only power split was made; every judged step was routed.
 - The overflow target and the spare check are missed as listed.
 - The partition's power under the top's workload is an estimate.
+- The revision's two benches repeat the lane drivers, the AXI4-Lite tasks
+  and the block model of the released benches (``duplicates`` lists about
+  120 lines each), since the released benches are locked and cannot be
+  changed to share them.

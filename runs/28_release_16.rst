@@ -46,3 +46,15 @@ and the revision's 717dcc0e and 1c5d20d0 (run 27's).
 In the clone the lock item is not applicable, since the locked limits are
 outside it. ``signoff run CONFIG --only lock`` in the working folder passes
 at all eleven configurations.
+
+CI
+--
+
+``.ci/run`` on a clean clone of e8b0e73 (the release commit with the
+revision's top-level bench and documents) with an empty HOME, on cores 0 to
+6 after the release run ended, passed 75 of 75 steps in 19 min 21 s (63 in
+22 min 50 s in run 25, beside the release). The revision adds its sources,
+its own benches and their faulty designs, both levels' bench runs (with
+mutants and coverage at the partition), the early sign-off of both levels,
+the proof of both netlists, and the partition's first placement against
+release 1.1's outline.

@@ -94,8 +94,9 @@ project's sign-off: only its SIGNOFF PASS at every level signs the design off.
   `scripts/ci.sh`): the sign-off command's lock, design and bench checks on
   every configuration, lint, the X-check, model tests, the partition's flow
   through global placement, early sign-off, equivalence, the floorplan, spare
-  and view checks, and each own check's failing input. On a clean clone of
-  ce302ac it passed 63 of 63 steps in 22 min 50 s on 7 cores (run 25).
+  and view checks, the revision's own benches on their faulty designs, and
+  each own check's failing input. On a clean clone of e8b0e73 with an empty
+  HOME it passed 75 of 75 steps in 19 min 21 s on 7 cores (run 28).
 - `make signoff`: release 1.6's eleven configurations from a clean checkout
   to GDS and hand-off, the sign-off command on each and the own scripts. The
   5-beam part (`make signoff-b5-checks`, log in `build/signoff_b5.log`) and
