@@ -20,7 +20,9 @@ since every instant of a slot read the same eight words from each bank
 registers the partition has 2.4 mW in hand against its goal and the block
 7.8 mW, so register gating, clock-tree and downsizing measures stay out
 (run 26 puts gating at about 1 mW a partition, mostly from the bench's idle
-time). The revision's RTL is ``lp/rtl.patch`` over ECO 2's sources, in the
+time). Operand isolation has nothing to take: the multipliers' operands
+already stand in registers behind a clock gate that opens only on a step,
+so the multiplier inputs hold between instants. The revision's RTL is ``lp/rtl.patch`` over ECO 2's sources, in the
 MAC alone.
 
 The layout flow takes under two minutes for the partition and four for the
