@@ -432,6 +432,7 @@ ci:
 include handoff.mk
 include b5.mk
 include lp.mk
+include ar.mk
 include power.mk
 
 clean:

@@ -36,10 +36,23 @@ OUTLINES = {
         "views": "build/larch_lane_lp/views",
         "placed_utilization": {"larch_lane": (0.55, 0.65)},
     },
+    "ar": {
+        "settings": {"larch_lane": (("core_rows", 327),), "larch_bf": (("strip_rows", 54),)},
+        "lane_core": (718.08, 1236.06),
+        "top_die": (3059.04, 1499.40),
+        "flow": "flow/ar",
+        "views": "build/larch_lane_ar/views",
+        "start_utilization": {"larch_lane": 0.520},
+        "placed_utilization": {"larch_lane": (0.50, 0.60)},
+    },
 }
 # The low-power revision's partition keeps release 1.1's outline with about
 # 48,000 um2 of hold registers more, so it starts at 57.2% and not 52%; its
-# placed bounds move with it.
+# placed bounds move with it. The area-recovered revision is held to a fixed
+# starting utilization of 52.0% in that outline, read from its floorplan DEF
+# with every flop counted as its scan twin, so that no flow saving can hide
+# a netlist that starts above it; its placed bounds are release 1.1's, which
+# started at 52%.
 PLACED_UTILIZATION = (0.50, 0.60)
 SIZE_TOLERANCE = 0.01
 LANE_MARGIN = (3.36, 3.78)
@@ -118,7 +131,7 @@ def items(text, name, required=True):
     return found
 
 
-def read_def(path, library):
+def read_def(path, library, placed=True):
     with open(path) as def_file:
         text = def_file.read()
     design = {"name": re.search(r"^DESIGN\s+(\S+)", text, re.M)}
@@ -142,6 +155,14 @@ def read_def(path, library):
     design["components"] = {}
     for item in items(text, "COMPONENTS"):
         match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", item, re.S)
+        if not match and not placed:
+            match = re.fullmatch(r"-\s+(\S+)\s+(\S+)(?:\s+\+\s+SOURCE\s+\w+)?\s*", item)
+            if match:
+                name, master = match.groups()
+                if master not in library["macros"]:
+                    raise ParseError(f"no LEF for master {master} of {name}")
+                design["components"][name] = {"master": master, "orientation": None, "box": None}
+                continue
         if not match:
             raise ParseError(f"component not placed: {item[:80]}")
         name, master, x, y, orientation = match.groups()
@@ -154,7 +175,7 @@ def read_def(path, library):
         design["components"][name] = {"master": master, "orientation": orientation, "box": Rect(x, y, x + width, y + height)}
 
     # Rows stop short of the macros, so the core is the extent of rows and macros.
-    boxes = design["rows"] + [c["box"] for c in design["components"].values() if library["macros"][c["master"]]["class"] == "BLOCK"]
+    boxes = design["rows"] + [c["box"] for c in design["components"].values() if c["box"] and library["macros"][c["master"]]["class"] == "BLOCK"]
     design["core"] = Rect(min(b.x0 for b in boxes), min(b.y0 for b in boxes), max(b.x1 for b in boxes), max(b.y1 for b in boxes))
 
     design["pins"] = {}
@@ -240,7 +261,11 @@ def flow_scripts(level, flow):
     if not own:
         raise ParseError(f"no flow scripts in {flow}/{level}")
     known = {os.path.realpath(path) for path in paths}
-    for script in sorted(own):
+    # A derived outline's script may source another derived outline's
+    # script of the same level (ar from lp), which is read in turn.
+    pending = sorted(own)
+    while pending:
+        script = pending.pop(0)
         with open(script) as source:
             text = source.read()
         for line in re.findall(r"^\s*source\s+(.*?)\s*$", text, re.M):
@@ -254,6 +279,9 @@ def flow_scripts(level, flow):
             if os.path.realpath(path) not in known:
                 known.add(os.path.realpath(path))
                 paths.append(os.path.normpath(path))
+                folder = os.path.dirname(os.path.realpath(path))
+                if os.path.basename(folder) == level and os.path.dirname(os.path.dirname(folder)) == os.path.realpath(f"{REPOSITORY}/flow"):
+                    pending.append(path)
     return paths
 
 
@@ -615,7 +643,8 @@ def main():
     parser.add_argument("def_file", help="placed DEF of larch_lane or larch_bf, or with --stage final its final DEF")
     parser.add_argument("--outline", choices=sorted(OUTLINES), default="release",
                         help="outline to hold the DEF and the flow to: release (the 4-beam products), b5 (the 5-beam derivative) "
-                             "or lp (the low-power revision, in release 1.1's outline)")
+                             "lp (the low-power revision, in release 1.1's outline) "
+                             "or ar (the area-recovered revision, in the same outline)")
     parser.add_argument("--stage", choices=("placed", "final"), default="placed",
                         help="final: a DEF after clock tree, repair, routing and fill; the placed utilization target is not held on it, "
                              "and every net of two or more pins must be routed")
@@ -626,6 +655,8 @@ def main():
                         help="flow scripts that set core_rows (partition) or strip_rows (top), macro_halo, channel (top) and set_routing_layers; "
                              "default flow/lib/*.tcl and flow/LEVEL/*.tcl, with --outline b5 flow/lib/*.tcl, flow/b5/LEVEL/*.tcl "
                              "and the scripts that these source")
+    parser.add_argument("--start", metavar="DEF",
+                        help="floorplan DEF of the same level, before scan insertion, for the starting utilization of an outline that bounds it (ar)")
     parser.add_argument("--unstitched", action="store_true", help="scan chains are not expected to be stitched yet")
     arguments = parser.parse_args()
     if arguments.unstitched and arguments.stage == "final":
@@ -711,6 +742,37 @@ def main():
             return False, f"{text}; the DEF is past placement ({', '.join(later)}), read it with --stage final"
         return ok, text
 
+    # The netlist as synthesized, each flop counted as its scan twin, beside
+    # the SRAMs in the core: the figure that the outline was sized by.
+    def utilization_start():
+        bound = outline["start_utilization"][level]
+        if not arguments.start:
+            return False, f"could not run: the outline bounds the starting utilization at {100 * bound:.1f}%, and no --start DEF was given"
+        start = read_def(arguments.start, library, placed=False)
+        if start["name"] != level:
+            raise ParseError(f"{arguments.start} holds {start['name']}, not {level}")
+        scan = [name for name, component in start["components"].items() if re.match(r"sg13g2_sdf", component["master"])]
+        if scan:
+            raise ParseError(f"{arguments.start} already holds {len(scan)} scan flops (e.g. {scan[0]}): give the DEF before scan insertion")
+        cells = macros = 0.0
+        twins = 0
+        for component in start["components"].values():
+            master = component["master"]
+            twin = re.sub(r"^sg13g2_(dfrbpq?_\d)$", r"sg13g2_s\1", master)
+            if twin != master:
+                twins += 1
+            size = library["macros"][twin]["size"]
+            if master.startswith("RM_IHPSG13_"):
+                macros += size[0] * size[1]
+            elif library["macros"][master]["class"].startswith("CORE"):
+                cells += size[0] * size[1]
+        core = start["core"].width() * start["core"].height()
+        figure = (cells + macros) / core
+        allowed = bound * core - macros
+        ok = cells > 0 and macros > 0 and twins > 0 and round(figure, 6) <= bound
+        return ok, (f"{100 * figure:.2f}% = (cells with scan twins {cells:,.0f} + SRAMs {macros:,.0f}) / core {core:,.0f} um2 "
+                    f"({twins} flops counted as their scan twins), bound {100 * bound:.1f}%, which allows {allowed:,.0f} um2 of cells")
+
     def size():
         core, die = design["core"], design["die"]
         lane_core, top_die = outline["lane_core"], outline["top_die"]
@@ -729,6 +791,10 @@ def main():
 
     report("outline setting", outline_settings)
     report("utilization placed", utilization_placed)
+    if level in outline.get("start_utilization", {}):
+        report("utilization start", utilization_start)
+    elif arguments.start:
+        report("utilization start", lambda: (False, f"outline {arguments.outline} bounds no starting utilization of {level}"))
     report("size", size)
     report("keep-outs", lambda: check_keepouts(design, library, one_setting(values, "macro_halo")))
     if level == "larch_bf":

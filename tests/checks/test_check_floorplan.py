@@ -442,6 +442,52 @@ def test(good, b5_lef=None):
     return failures, len(found)
 
 
+# The area-recovered revision's starting utilization, read from its floorplan
+# DEF: the revision's own passes, and fails when grown past the bound, when
+# scan flops are already in, when no floorplan DEF is given and when it is the
+# low-power revision's netlist.
+def test_start(placed, start, other):
+    os.makedirs(WORK, exist_ok=True)
+    with open(start) as def_file:
+        text = def_file.read()
+    base = ["--outline", "ar"]
+    code, lines, output = run(placed, *base, "--start", start)
+    good = lines.get("utilization start", "(no line)")
+    match = re.search(r"allows ([\d,]+) um2 of cells", good)
+    figure = re.search(r"cells with scan twins ([\d,]+)", good)
+    steps = [("floorplan DEF of the revision", [], "PASS", r"bound 52\.0%")]
+    grown = os.path.join(WORK, "start_grown.def")
+    scanned = os.path.join(WORK, "start_scanned.def")
+    if match and figure:
+        # Enough inverters become sg13g2_inv_16 to pass the bound by 100 um2.
+        needed = float(match.group(1).replace(",", "")) - float(figure.group(1).replace(",", "")) + 100.0
+        count = max(1, int(needed / (34.4736 - 5.4432)) + 1)
+        state = {"left": count}
+
+        def widen(found):
+            if state["left"] <= 0:
+                return found.group(0)
+            state["left"] -= 1
+            return found.group(1) + "sg13g2_inv_16"
+        with open(grown, "w") as handle:
+            handle.write(re.sub(r"^(\s*- \S+ )sg13g2_inv_1\b", widen, text, flags=re.M))
+        with open(scanned, "w") as handle:
+            handle.write(re.sub(r"^(\s*- \S+ )sg13g2_dfrbpq_1\b", r"\1sg13g2_sdfrbpq_1", text, count=1, flags=re.M))
+        steps += [("cells grown past the bound", ["--start", grown], "FAIL", r"bound 52\.0%"),
+                  ("scan flops already inserted", ["--start", scanned], "FAIL", r"before scan insertion")]
+    steps += [("no floorplan DEF", None, "FAIL", r"no --start DEF"),
+              ("the low-power revision's netlist", ["--start", other], "FAIL", r"bound 52\.0%")]
+    failures = 0 if good.startswith("PASS") else 1
+    print(f"{'ok  ' if good.startswith('PASS') else 'BAD '} floorplan DEF of the revision: exit {code}: {good}")
+    for name, options, status, pattern in steps[1:]:
+        code, lines, _ = run(placed, *base, *(options or []))
+        line = lines.get("utilization start", "(no line)")
+        ok = line.startswith(status) and re.search(pattern, line) and code != 0
+        print(f"{'ok  ' if ok else 'BAD '} {name}: exit {code}: {line}")
+        failures += not ok
+    return failures, len(steps)
+
+
 def main():
     global WORK
     parser = argparse.ArgumentParser(description="Damages DEFs and flow settings and expects the floorplan check to fail on each.")
@@ -449,16 +495,21 @@ def main():
     parser.add_argument("--b5", action="append", default=[], metavar="DEF", help="placed or final DEF of the 5-beam derivative")
     parser.add_argument("--b5-lef", default=os.path.join(REPOSITORY, "build", "larch_lane_b5", "views", "larch_lane.lef"),
                         help="abstract LEF of the 5-beam partition, for a 5-beam top")
+    parser.add_argument("--ar", nargs=3, metavar=("PLACED", "START", "OTHER"),
+                        help="the area-recovered partition's placed DEF and floorplan DEF, and another revision's floorplan DEF that starts above the bound")
     parser.add_argument("--work", default=WORK, help="folder for the damaged copies; default build/checks")
     arguments = parser.parse_args()
     WORK = os.path.abspath(arguments.work)
-    goods = arguments.defs or ([] if arguments.b5 else [os.path.join(REPOSITORY, "build", "larch_lane", "placed.def")])
+    goods = arguments.defs or ([] if arguments.b5 or arguments.ar else [os.path.join(REPOSITORY, "build", "larch_lane", "placed.def")])
     failures = total = 0
     for good in goods:
         wrong, count = test(good)
         failures, total = failures + wrong, total + count
     for good in arguments.b5:
         wrong, count = test(good, os.path.abspath(arguments.b5_lef))
+        failures, total = failures + wrong, total + count
+    if arguments.ar:
+        wrong, count = test_start(*[os.path.abspath(path) for path in arguments.ar])
         failures, total = failures + wrong, total + count
     missing_code, lines, _ = run(os.path.join(WORK, "no_such.def"))
     ok = missing_code != 0 and lines.get("read", "").startswith("FAIL")

@@ -1,0 +1,1 @@
+source [file dirname [info script]]/../../lp/larch_lane/floorplan.tcl
