@@ -85,6 +85,18 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) == 150} {
   set_layout_estimate -figures {latency 0}
   lappend grade_options -effort high
 }
+# MAPPING
+# A level may ask for a mapping that weighs area more (SYNTH_MAPPING=area)
+# or searches longer (SYNTH_MAPPING=effort); the released levels set none.
+if {[info exists ::env(SYNTH_MAPPING)]} {
+  foreach item $::env(SYNTH_MAPPING) {
+    switch -- $item {
+      area { lappend grade_options -goal area }
+      effort { lappend grade_options -effort high }
+      default { error "SYNTH_MAPPING: unknown item $item" }
+    }
+  }
+}
 synthesize -stages $out_dir/stages {*}$grade_options
 
 report_results > $out_dir/results.rpt
