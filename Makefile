@@ -133,12 +133,13 @@ F_$1 := $(or $(FLOW_DIR_$1),flow)/$(BASE_$1)
 PARTITION_VIEWS_$1 := $$(foreach p,$$(PARTITIONS_$1),$(VIEWS_DIR_$1)/$$(p)_slow.lib $(VIEWS_DIR_$1)/$$(p)_fast.lib $(VIEWS_DIR_$1)/$$(p).lef)
 
 $$(B_$1)/synth.stamp: FORCE | $$(PARTITION_VIEWS_$1) $(RTL_PACKAGE) $$(RTL_$1)
-	$$(call stamp,$$@,tools/synth.tcl $$(RTL_$1) $$(sort $$(wildcard constraints/$1.*sdc constraints/$(BASE_$1).*sdc)) $$(PARTITION_VIEWS_$1),$(BASE_$1) $(MODE))
+	$$(call stamp,$$@,tools/synth.tcl $$(RTL_$1) $$(sort $$(wildcard constraints/$1.*sdc constraints/$(BASE_$1).*sdc)) $$(PARTITION_VIEWS_$1),$(BASE_$1) $(MODE)$(if $(SYNTH_MAPPING_$1), mapping $(SYNTH_MAPPING_$1)))
 
 $$(B_$1)/synth.v: $$(B_$1)/synth.stamp
 	@mkdir -p $$(B_$1)/synth $$(B_$1)/logs
 	LEVEL=$(BASE_$1) GRADE=$(GRADE_$1) RTL_FILES="$$(RTL_$1)" SDC=constraints/$(or $(SDC_NAME_$1),$1).$(MODE).sdc SDC_DIR=/opt/signoff \
 	  FLOW_HOME=$(FLOW_HOME) PARTITIONS="$$(PARTITIONS_$1)" PARTITION_LIBS="$$(filter %_slow.lib,$$(PARTITION_VIEWS_$1))" OUT_DIR=$$(B_$1)/synth THREADS=$(THREADS) \
+	  $(if $(SYNTH_MAPPING_$1),SYNTH_MAPPING="$(SYNTH_MAPPING_$1)") \
 	  $$(call synthesize,$$(B_$1)/logs/1_synth.log)
 	cp $$(B_$1)/synth/$(BASE_$1).v $$@
 	@cat $$(B_$1)/synth/counts.txt

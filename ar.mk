@@ -45,6 +45,8 @@ PARTITION_GDS_$(AR_TOP)  := $(BUILD)/$(AR_LANE)/final.gds
 # Release 1.1's pins at both levels.
 PINS_$(AR_LANE)     := $(BUILD)/larch_lane/2_floorplan.def
 PINS_$(AR_TOP)      := $(BUILD)/larch_bf/2_floorplan.def
+# The partition's synthesis searches longer for a smaller mapping (run 30).
+SYNTH_MAPPING_$(AR_LANE) := effort
 FLOW_FILES_$(AR_LANE) := $(sort $(wildcard flow/ar/larch_lane/*.tcl flow/lp/larch_lane/*.tcl flow/larch_lane/*.tcl))
 FLOW_FILES_$(AR_TOP)  := $(sort $(wildcard flow/ar/larch_bf/*.tcl flow/lp/larch_bf/*.tcl flow/larch_bf/*.tcl))
 

@@ -83,6 +83,14 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
+
+# AREA RECOVERY
+# A level's setup may hand the setup slack beyond the margin back as smaller
+# cells on that share of the paths with slack (area_recovery, percent).
+if {[info exists area_recovery]} {
+  repair_timing -recover_power $area_recovery -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.1
+}
 detailed_placement
 global_route -end_incremental
 
