@@ -346,26 +346,30 @@ SPARE_SIGNOFF_CONFIGS ?= $(SPARE) $(ECO2)
 GRADE_SIGNOFF_ARGS    ?= $(SIGNOFF_ARGS)
 SIGNOFF_SCRIPTS ?= scripts/flat_timing.sh scripts/clock_tree.sh scripts/gray_buses.sh scripts/utilization.sh \
   scripts/ir_drop.sh scripts/scan_enable.sh scripts/compare_model.sh tools/scan_shift.sh tools/xcheck.sh
-# Release 1.6 signs off eleven configurations: release 1.4's seven on CPUS,
+# Release 1.7 signs off thirteen configurations: release 1.4's seven, then
+# the area-recovered revision's two with its own checks (ar.mk), on CPUS,
 # and on B5_CPUS the 5-beam product's two with its own checks (b5.mk), then
 # the low-power revision's two with its own checks (lp.mk), side by side
 # once the 5-beam and revision levels and their hand-offs are built, each
 # part and all that it starts held to its CPU set; each sign-off keeps
-# THREADS. The second part's output goes to its logs, shown at the end, and
-# any part failing fails the target.
+# THREADS. The second part's output and the area-recovered revision's go to
+# their logs, shown at the end, and any part failing fails the target.
 B5_CPUS ?= 0-6
 .PHONY: signoff signoff-released
 signoff:
-	$(MAKE) --no-print-directory b5 handoff-b5 lp handoff-lp
+	$(MAKE) --no-print-directory b5 handoff-b5 lp handoff-lp ar handoff-ar
 	@mkdir -p $(BUILD); status=0; \
 	{ taskset -c $(B5_CPUS) $(MAKE) --no-print-directory signoff-b5-checks CPUS=$(B5_CPUS) > $(BUILD)/signoff_b5.log 2>&1; \
 	  b5_status=$$?; \
 	  taskset -c $(B5_CPUS) $(MAKE) --no-print-directory signoff-lp-checks CPUS=$(B5_CPUS) > $(BUILD)/signoff_lp.log 2>&1 \
 	    && [ $$b5_status -eq 0 ]; } & second=$$!; \
 	taskset -c $(CPUS) $(MAKE) --no-print-directory signoff-released || status=1; \
+	taskset -c $(CPUS) $(MAKE) --no-print-directory signoff-ar-checks > $(BUILD)/signoff_ar.log 2>&1 \
+	  || { status=1; echo "failed: make signoff-ar-checks"; }; \
 	wait $$second || { status=1; echo "failed: make signoff-b5-checks or signoff-lp-checks"; }; \
 	echo "--- 5-beam product ($(BUILD)/signoff_b5.log)"; cat $(BUILD)/signoff_b5.log; \
 	echo "--- low-power revision ($(BUILD)/signoff_lp.log)"; cat $(BUILD)/signoff_lp.log; \
+	echo "--- area-recovered revision ($(BUILD)/signoff_ar.log)"; cat $(BUILD)/signoff_ar.log; \
 	exit $$status
 
 # Release 1.4's seven configurations and their own checks.

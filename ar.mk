@@ -127,9 +127,10 @@ ar-equivalence: $(BUILD)/$(AR_LANE)/synth.v $(BUILD)/$(AR_TOP)/synth.v
 # Both levels, then the project's own scripts on the revision's top with
 # their own scratch folder, the partition's views in the routed top
 # (--context), the spare check on the top and its failing case, the
-# floorplan check with release 1.1's outlines on both final DEFs, and the
-# revision's own bench with its faulty designs. Every step runs, and any
-# failure fails the target.
+# floorplan check with release 1.1's outlines on both final DEFs and with the
+# fixed starting bound on the partition's placement, and the revision's own
+# bench with its faulty designs. Every step runs, and any failure fails the
+# target.
 AR_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 AR_SCRATCH := $(BUILD)/checks_signoff_ar
 .PHONY: signoff-ar signoff-ar-checks
@@ -154,8 +155,10 @@ signoff-ar-checks:
 	  python3 scripts/check_floorplan.py --outline ar --stage final $(BUILD)/$$level/final.def \
 	    || failed="$$failed scripts/check_floorplan.py($$level)"; \
 	done; \
-	taskset -c $(CPUS) tests/checks/test_weight_hold.sh > $(AR_SCRATCH)/weight_hold.log 2>&1 \
-	  || failed="$$failed tests/checks/test_weight_hold.sh"; \
+	python3 scripts/check_floorplan.py --outline ar --start $(BUILD)/$(AR_LANE)/2_floorplan.def $(BUILD)/$(AR_LANE)/placed.def \
+	  || failed="$$failed scripts/check_floorplan.py($(AR_LANE) placed)"; \
+	taskset -c $(CPUS) tests/checks/test_area_revision.sh > $(AR_SCRATCH)/area_revision.log 2>&1 \
+	  || failed="$$failed tests/checks/test_area_revision.sh"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # PICTURES AND PIN MAPS

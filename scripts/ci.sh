@@ -37,7 +37,7 @@ mkdir -p build/ci
 # Every patched source tree first. The sign-off command's bench runs below
 # only read them, so they run beside the other steps, longest first; their
 # results join the count at the end.
-step sources make eco1-src grade-src spare-src eco2-src b5-src lp-src
+step sources make eco1-src grade-src spare-src eco2-src b5-src lp-src ar-src
 
 benches() {
   step bench_larch_bf_b5 signoff_step build/ci/bench_larch_bf_b5.log signoff/larch_bf_b5.toml \
@@ -46,6 +46,10 @@ benches() {
     --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_lane_lp
   step bench_larch_bf_lp signoff_step build/ci/bench_larch_bf_lp.log signoff/larch_bf_lp.toml \
     --only lock,design,bench --out build/signoff/ci_larch_bf_lp
+  step bench_larch_lane_ar signoff_step build/ci/bench_larch_lane_ar.log signoff/larch_lane_ar.toml \
+    --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_lane_ar
+  step bench_larch_bf_ar signoff_step build/ci/bench_larch_bf_ar.log signoff/larch_bf_ar.toml \
+    --only lock,design,bench --out build/signoff/ci_larch_bf_ar
   step bench_larch_bf signoff_step build/ci/bench_larch_bf.log signoff/larch_bf.toml \
     --only lock,design,bench,mutants,coverage --out build/signoff/ci_larch_bf
   step bench_larch_bf_eco1 signoff_step build/ci/bench_larch_bf_eco1.log signoff/larch_bf_eco1.toml \
@@ -179,6 +183,27 @@ step early_larch_bf_lp signoff_step build/ci/early_larch_bf_lp.log signoff/larch
 step equivalence_lp make lp-equivalence VIEWS_DIR_larch_bf_lp=build/larch_lane_lp/early_views
 step place_larch_lane_lp make place LEVEL=larch_lane_lp
 step floorplan_larch_lane_lp python3 scripts/check_floorplan.py --outline lp build/larch_lane_lp/placed.def
+
+# AREA-RECOVERED REVISION, RELEASE 1.7
+# The low-power revision's sources with the revision's patches, its own bench
+# on it and on its faulty designs, the early sign-off of both levels, both
+# netlists proved against their RTL, and the partition's first placement
+# held to release 1.1's outline with the fixed starting bound, which the
+# low-power netlist must fail.
+step area_revision_fails tests/checks/test_area_revision.sh
+step synth_larch_lane_ar make synth LEVEL=larch_lane_ar
+step early_larch_lane_ar signoff_step build/ci/early_larch_lane_ar.log signoff/larch_lane_ar.toml \
+  --early build/larch_lane_ar/synth.v
+step synth_larch_bf_ar make ar-early-synth
+step early_views_ar bash -c 'mkdir -p build/larch_lane_ar/views && cp build/larch_lane_ar/early_views/* build/larch_lane_ar/views/'
+step early_larch_bf_ar signoff_step build/ci/early_larch_bf_ar.log signoff/larch_bf_ar.toml \
+  --early build/larch_bf_ar/synth.v
+step equivalence_ar make ar-equivalence VIEWS_DIR_larch_bf_ar=build/larch_lane_ar/early_views
+step place_larch_lane_ar make place LEVEL=larch_lane_ar
+step floorplan_larch_lane_ar python3 scripts/check_floorplan.py --outline ar --start build/larch_lane_ar/2_floorplan.def \
+  build/larch_lane_ar/placed.def
+step floorplan_check_fails_ar python3 tests/checks/test_check_floorplan.py --ar build/larch_lane_ar/placed.def \
+  build/larch_lane_ar/2_floorplan.def build/larch_lane_lp/2_floorplan.def
 
 # BENCHES, JOINED
 wait $benches_pid

@@ -116,6 +116,14 @@ top = "larch_lane_hold_tb"
 files = ["build/ar/src/tests/bench/larch_tb_model.sv", "lp/bench/larch_lane_hold_tb.sv"]
 plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=swap +seed=1", "+test=beam_set +seed=1", "+test=fill +seed=1", "+test=core_reset +seed=1"]
 
+# THE AREA-RECOVERED REVISION'S BENCH
+# The shared AGC and the multipliers at their extremes, block ends at 8-cycle
+# spacing, and a hunt and a core reset at each offset from a go.
+[[extra_bench]]
+top = "larch_lane_area_tb"
+files = ["build/ar/src/tests/bench/larch_tb_model.sv", "ar/bench/larch_lane_area_tb.sv"]
+plusargs = ["+test=agc_extremes +seed=1", "+test=mac_extremes +seed=1", "+test=agc_spacing +seed=1", "+test=agc_hunt +seed=1", "+test=agc_reset +seed=1"]
+
 [power]
 workload = "test=protocol,seed=1"
 
