@@ -150,7 +150,12 @@ proc eco_timing {guard max_rounds} {
     puts [format "ECO: round %d, setup %.3f ns, hold %.3f ns, %d pins over a limit" $rounds $setup $hold $limits]
   }
 
-  if {!$rounds} {
+  # A level whose tie nets were routed first keeps the group blockages
+  # through every round, and the final database goes without them.
+  if {[info exists ::spare_ties_first] && [spared]} {
+    spares_unblock_ties
+    eco_write
+  } elseif {!$rounds} {
     eco_write
   }
   file copy -force $::build/parasitics/[expr {$rounds ? "eco_round$rounds" : "eco_before"}].spef $::build/final.spef

@@ -3,6 +3,20 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+source $::env(FLOW_DIR)/lib/spares.tcl
+set ties_first [expr {[spared] && [info exists spare_ties_first]}]
+
+# SPARE TIES FIRST
+# On a level that asks for it, the groups' tie nets are routed before any
+# other net, from Metal2 up, and the groups are then blocked again around
+# them, so that no other net can be moved over a group to make way for a
+# tie.
+if {$ties_first} {
+  spares_join
+  spares_route_ties
+  spares_block_ties
+}
+
 # DETAILED ROUTE
 # Signals and clocks stay on Metal1 to Metal5; the supply straps above are the
 # grid's own.
@@ -14,8 +28,7 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
 # crosses on Metal1 or Metal2. They start at Metal2, so that each spare pin
 # takes its own via and a later change cuts one pin off without splitting
 # the net.
-source $::env(FLOW_DIR)/lib/spares.tcl
-if {[spared]} {
+if {[spared] && !$ties_first} {
   spares_join
   detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -output_drc $build/reports/route_ties_drc.rpt -verbose 1

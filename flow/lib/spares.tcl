@@ -604,6 +604,149 @@ proc spares_join {} {
   global_route -end_incremental
 }
 
+# TIES FIRST
+# A level whose setup sets spare_ties_first routes the groups' tie nets in
+# the detailed route stage before any other net, holds their wires fixed,
+# and blocks Metal1 and Metal2 over the groups again for the other nets and
+# for every ECO round. Only the blockages leave the final database.
+
+proc spare_tie_nets {} {
+  set names {}
+  foreach tie [concat [expr {[has_revision] ? [revision_ties] : {}}] {*}[lmap group [spare_groups] {spare_ties $group}]] {
+    dict set names [lindex $tie 2] 1
+  }
+  return [dict keys $names]
+}
+
+# Every other net is marked special meanwhile, which the router leaves
+# unrouted, as the metal-only ECO's scratch design does.
+proc spares_route_ties {} {
+  set block [ord::get_db_block]
+  set ties {}
+  foreach name [spare_tie_nets] {
+    dict set ties $name 1
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $ties [$net getName]]} {
+      $net setSpecial
+      lappend held $net
+    }
+  }
+  detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+    -output_drc $::build/reports/route_ties_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  foreach net $held {
+    $net clearSpecial
+  }
+  foreach name [dict keys $ties] {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      error "tie net $name has no wire"
+    }
+    $net setWireType FIXED
+  }
+  puts "Spares: [dict size $ties] tie nets routed and fixed, $violations violations"
+  return $violations
+}
+
+# Rectangles of a net's wire on one layer, vias' pads included, in DBU.
+proc wire_rects {net layer} {
+  set rects {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      if {[$shape getTechLayer] eq $layer} {
+        lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    lassign [$shape getViaXY] x y
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $layer} {
+        lappend rects [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+    }
+  }
+  return $rects
+}
+
+# Metal1 and Metal2 blockages over every group box, less the tie wiring in
+# it with the layer's spacing around, so that no other wire fits between.
+proc spares_block_ties {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set boxes [expr {[has_revision] ? [revision_boxes] : {}}]
+  foreach group [spare_groups] {
+    lappend boxes {*}[spare_boxes $group]
+  }
+  set count 0
+  foreach name {Metal1 Metal2} {
+    set layer [$tech findLayer $name]
+    set wiring {}
+    foreach tie [spare_tie_nets] {
+      foreach rect [wire_rects [$block findNet $tie] $layer] {
+        lassign $rect x0 y0 x1 y1
+        set wiring [expr {$wiring eq "" ? [odb::newSetFromRect $x0 $y0 $x1 $y1] : [odb::orSet $wiring [odb::newSetFromRect $x0 $y0 $x1 $y1]]}]
+      }
+    }
+    if {$wiring ne ""} {
+      set wiring [odb::bloatSet $wiring [$layer getSpacing]]
+    }
+    foreach box $boxes {
+      set region [odb::newSetFromRect {*}$box]
+      if {$wiring ne ""} {
+        set region [odb::subtractSet $region $wiring]
+      }
+      foreach rect [odb::getRectangles $region] {
+        odb::dbObstruction_create $block $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+        incr count
+      }
+    }
+  }
+  puts "Spares: [llength $boxes] group boxes blocked on Metal1 and Metal2 around their ties, $count blockages"
+}
+
+# The group blockages leave the database, and the tie wires are routed
+# wires again, so that a later metal-only change reaches the spare pins.
+proc spares_unblock_ties {} {
+  set block [ord::get_db_block]
+  set boxes [expr {[has_revision] ? [revision_boxes] : {}}]
+  foreach group [spare_groups] {
+    lappend boxes {*}[spare_boxes $group]
+  }
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set layer [[$obstruction getBBox] getTechLayer]
+    if {[$layer getName] ni {Metal1 Metal2}} {
+      continue
+    }
+    set rect [list [[$obstruction getBBox] xMin] [[$obstruction getBBox] yMin] [[$obstruction getBBox] xMax] [[$obstruction getBBox] yMax]]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      lassign $rect a0 b0 a1 b1
+      if {$a0 >= $x0 && $b0 >= $y0 && $a1 <= $x1 && $b1 <= $y1} {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+        break
+      }
+    }
+  }
+  if {!$removed} {
+    error "no group blockages found"
+  }
+  foreach name [spare_tie_nets] {
+    [$block findNet $name] setWireType ROUTED
+  }
+  puts "Spares: $removed group blockages removed"
+}
+
 proc has_revision {} {
   return [expr {[[ord::get_db_block] findInst "u_registers.u_revision.g_bit\\\[0\\\].u_cell"] ne "NULL"}]
 }

@@ -2,8 +2,9 @@
 # Run from the repository root. The group check passes on a spared level and
 # fails on a copy in which another net's Metal2 wire crosses the first group.
 # The level is the spared base's routed top (the default), the 5-beam top
-# routed (larch_bf_b5), the low-power revision's top routed (larch_bf_lp), or the 5-beam partition at its first placement
-# (larch_lane_b5), whose groups stand from then on.
+# routed (larch_bf_b5), the low-power or area-recovered revision's top
+# routed (larch_bf_lp, larch_bf_ar), or the 5-beam partition at its first
+# placement (larch_lane_b5), whose groups stand from then on.
 set -u
 level=${1:-larch_bf_spare}
 work=build/checks/spare_check_$level
@@ -23,6 +24,11 @@ case $level in
   larch_bf_lp)
     base=build/larch_bf_lp/final.def
     lefs="$lefs build/larch_lane_lp/views/larch_lane.lef"
+    options=""
+    ;;
+  larch_bf_ar)
+    base=build/larch_bf_ar/final.def
+    lefs="$lefs build/larch_lane_ar/views/larch_lane.lef"
     options=""
     ;;
   larch_lane_b5)

@@ -1,1 +1,1 @@
-source [file dirname [info script]]/../../lp/larch_bf/eco.tcl
+source [file dirname [info script]]/../../larch_bf/eco.tcl
