@@ -562,3 +562,66 @@ from ``dsk_go`` at the partition's port (cycle 0).
        through those pins.
      - ``scripts/view_slews.sh --context 1`` on the revision's top in
        ``make signoff-lp`` and ``scripts/flat_timing.sh`` (run 27)
+
+Review of the area-recovery plan
+--------------------------------
+
+The plan of release 1.7 (area recovery of the low-power revision) and its
+limits were reviewed against the floorplan check, the AGC's schedule and
+the top's spare-group flow before any RTL was written. Cycles count from
+``dsk_go`` at the partition's port (cycle 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the plan
+     - Covered by
+   * - A1
+     - The core is 887,590 um2 and the SRAMs 195,244 um2, so 52.0% allows
+       about 266,300 um2 of synthesized cells with scan twins. A netlist of
+       272,000 um2 starts at 52.6%; if the flow trims its added cells to
+       15,000 um2 it ends at 287,000 um2 and meets the cell-area goal,
+       while a floorplan check whose bounds follow the figure reached
+       passes too.
+     - high
+     - The floorplan check holds the revision's starting utilization to a
+       fixed 52.0%, read from its floorplan DEF with every flop as its scan
+       twin, and its placed bounds are release 1.1's. The cell-area goal
+       holds the end of the flow, and flow savings count only there.
+     - ``scripts/check_floorplan.py --outline ar --start`` in CI and in
+       ``make signoff-ar``, failing on the low-power netlist (57.23%) and
+       on a grown netlist (``tests/checks/test_check_floorplan.py --ar``);
+       ``cell_area_um2`` in sign-off
+   * - A2
+     - Word 2 (antenna 3) leaves the buffer in cycle 5. A shared AGC started
+       by the instant's valid (cycle 7) lands antenna 3's shift in cycle 14,
+       9 cycles after its word leaves, against the specification's 8, yet
+       before the next window load, so a test that only checks the next
+       instant passes. A hunt in cycle 9 or 10 leaves antennas 2 and 3 of
+       the old instant in flight, which then count in the new block.
+     - medium
+     - Each antenna enters the shared path as its word leaves the buffer,
+       and the shifts land in cycle 11 as before. A hunt or a core reset
+       clears the path.
+     - The revision's bench (``ar/bench``): runs at 8-cycle spacing with a
+       decision change on antenna 3 or 0, and a hunt and a core reset at
+       each offset 0 to 11 from a go, which fail on
+       ``ar/faults/start_on_valid.patch`` and ``no_hunt_cancel.patch``
+       (``tests/checks/test_area_revision.sh``)
+   * - A3
+     - The flow blocks Metal1 and Metal2 over every spare group through
+       global routing. The crossing comes after: the blockages are removed
+       so that the tie nets can be routed, and the detailed route then puts
+       a neighbouring net over group g14 in every ECO round. Keeping the
+       blockages through the tie route leaves the tie pins unroutable, and
+       leaving them in the database blocks a later metal-only change.
+     - medium
+     - The tie nets are routed first, with every other net held, the
+       blockages stay through detailed routing and the ECO rounds, and
+       only the blockage objects are removed from the final database.
+     - The spare check on the revision's routed top with no reroute
+       rounds, and its failing case (``make signoff-ar``)
