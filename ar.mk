@@ -151,10 +151,10 @@ signoff-ar-checks:
 	python3 scripts/spare_check.py --def $(BUILD)/$(AR_TOP)/final.def --lef $(B5_LEFS) $(AR_VIEWS)/larch_lane.lef \
 	  --report $(BUILD)/$(AR_TOP)/reports/spare_check.rpt > /dev/null || failed="$$failed scripts/spare_check.py($(AR_TOP))"; \
 	tests/checks/test_spare_check.sh $(AR_TOP) > /dev/null || failed="$$failed tests/checks/test_spare_check.sh($(AR_TOP))"; \
-	for level in $(AR_LANE) $(AR_TOP); do \
-	  python3 scripts/check_floorplan.py --outline ar --stage final $(BUILD)/$$level/final.def \
-	    || failed="$$failed scripts/check_floorplan.py($$level)"; \
-	done; \
+	python3 scripts/check_floorplan.py --outline ar --stage final --start $(BUILD)/$(AR_LANE)/2_floorplan.def $(BUILD)/$(AR_LANE)/final.def \
+	  || failed="$$failed scripts/check_floorplan.py($(AR_LANE))"; \
+	python3 scripts/check_floorplan.py --outline ar --stage final $(BUILD)/$(AR_TOP)/final.def \
+	  || failed="$$failed scripts/check_floorplan.py($(AR_TOP))"; \
 	python3 scripts/check_floorplan.py --outline ar --start $(BUILD)/$(AR_LANE)/2_floorplan.def $(BUILD)/$(AR_LANE)/placed.def \
 	  || failed="$$failed scripts/check_floorplan.py($(AR_LANE) placed)"; \
 	taskset -c $(CPUS) tests/checks/test_area_revision.sh > $(AR_SCRATCH)/area_revision.log 2>&1 \

@@ -867,3 +867,60 @@ The strip's global-route overflow should stay within release 1.1's 416
 tracks at the flow's own placer draw and at four others, with no chosen
 draw. Release 1.6 signs off eleven configurations with ``--release``:
 release 1.5's nine unchanged and both levels of the revision.
+
+Area recovery of the low-power revision (release 1.7)
+-----------------------------------------------------
+
+The low-power revision starts at 57.2% in release 1.1's partition outline,
+against the 52% that the partition was sized for: its held words added
+about 47,000 um2 of synthesized cells. The area-recovered revision
+(``larch_lane_ar``, ``larch_bf_ar``) keeps the low-power revision's function
+at the ports, cycle for cycle, and its ID (0x4C420204), and is a drop-in for
+releases 1.4 and 1.6: release 1.1's die, partition outline and places, the
+top's pins, pin order and TopMetal2 straps, and the base's spare groups.
+Its limits are the low-power revision's with three goals: at most
+287,000 um2 of cells at the end of the partition's flow, at most 16.7 mW a
+partition on the protocol run and 81.5 mW for the block.
+
+Both earlier partitions end the flow at 1.08 times their synthesized area
+with scan twins, so 287,000 um2 corresponds to 52.0% at the start. Since a
+flow that trims more would let a larger netlist meet that goal, the
+floorplan check holds the starting utilization itself to 52.0% of the
+887,590 um2 core, that is at most 266,303 um2 of cells beside the SRAMs'
+195,244 um2, and the placed bounds are release 1.1's (50% to 60%).
+
+The RTL is the low-power revision's with the revision's own patches
+(``ar/``), so that ``rtl/`` and releases 1.0 to 1.6 rebuild unchanged. The
+area split of run 29 ranks the measures:
+
+- The AGC: one squarer pair, one power adder and one energy adder shared by
+  the four antennas, with the four energies kept. Each antenna enters the
+  shared path as its word leaves the buffer (antenna 0 in cycle 4, antenna
+  3 in cycle 7), and every shift still lands in cycle 11, 6 cycles after
+  word 2 leaves, within the specification's 8. A hunt or a core reset
+  clears the path.
+- The MACs: products and complex sum in one stage, the exponent shift
+  moved into the accumulate stage, and a two-deep delay of the sum to keep
+  the operand-to-accumulator latency at four cycles. Both beams of a MAC
+  share one adder per part, since they never update in one cycle. The held
+  words load through one input shared by the eight words, with a clock
+  gate per byte lane.
+- Synthesis searches longer on the partition, and the paths with setup
+  slack take smaller cells on the global routes.
+
+The weight banks keep both enables low when idle, since the SRAM's Liberty
+charges an idle clock edge with either enable high. The locked benches and
+the low-power revision's own benches judge function. The revision's own
+bench (``ar/bench``) adds runs at the extremes of the new datapaths, at
+8-cycle spacing with a decision change on one antenna, and with a hunt and a
+core reset at every offset from a go, and must fail on five faulty designs
+(``ar/faults``).
+
+In the top the spare groups' tie nets are routed first with every other net
+held, and the Metal1 and Metal2 blockages over the groups stay through
+detailed routing and the ECO rounds; only the blockage objects leave the
+final database. Over the strip under lanes 0 and 1 the TopMetal1 straps stand
+at twice release 1.1's pair pitch, so that half of the via-stack columns,
+where run 27 found the overflow, go. Release 1.7 signs off thirteen
+configurations with ``--release``: release 1.6's eleven unchanged and both
+levels of the revision.

@@ -27,6 +27,20 @@ larch_bf_150,setup_slack_ns,0.215373
 larch_bf_150,synth_cells,7395
 larch_bf_150,timed_endpoints,10283
 larch_bf_150,wire_length_um,1.27527e+06
+larch_bf_ar,bench_instant_cycles,8
+larch_bf_ar,cell_area_um2,226472
+larch_bf_ar,core_area_um2,4.41216e+06
+larch_bf_ar,die_area_um2,4.58672e+06
+larch_bf_ar,excepted_endpoints,30
+larch_bf_ar,exceptions,12
+larch_bf_ar,hold_slack_ns,0.073113
+larch_bf_ar,max_delays_ns,5
+larch_bf_ar,period_ns,7.518
+larch_bf_ar,power_mw,72.9107
+larch_bf_ar,setup_slack_ns,0.322973
+larch_bf_ar,synth_cells,7410
+larch_bf_ar,timed_endpoints,10336
+larch_bf_ar,wire_length_um,1.32908e+06
 larch_bf_b5,bench_instant_cycles,8
 larch_bf_b5,cell_area_um2,224204
 larch_bf_b5,core_area_um2,5.60367e+06
@@ -125,6 +139,20 @@ larch_lane_150,setup_slack_ns,0.308838
 larch_lane_150,synth_cells,14752
 larch_lane_150,timed_endpoints,9919
 larch_lane_150,wire_length_um,822335
+larch_lane_ar,bench_instant_cycles,8
+larch_lane_ar,cell_area_um2,270491
+larch_lane_ar,core_area_um2,781731
+larch_lane_ar,die_area_um2,901376
+larch_lane_ar,excepted_endpoints,140
+larch_lane_ar,exceptions,24
+larch_lane_ar,hold_slack_ns,0.111239
+larch_lane_ar,max_delays_ns,9
+larch_lane_ar,period_ns,7.518
+larch_lane_ar,power_mw,14.5944
+larch_lane_ar,setup_slack_ns,0.022498
+larch_lane_ar,synth_cells,12527
+larch_lane_ar,timed_endpoints,10507
+larch_lane_ar,wire_length_um,803798
 larch_lane_b5,bench_instant_cycles,8
 larch_lane_b5,cell_area_um2,367004
 larch_lane_b5,core_area_um2,1.12626e+06
