@@ -834,3 +834,101 @@ Open items
 - One net over spare group g14 on Metal2 (``spare_larch_bf_lp``), so a
   later metal change at that group must route around it.
 - The top's own power is 0.40 mW over ECO 2's.
+
+Release 1.7: area-recovered revision
+------------------------------------
+
+The area-recovered revision (``larch_lane_ar``, ``larch_bf_ar``) is a
+drop-in for releases 1.4 and 1.6: the same die, partition outline and
+places, pins, pin order and TopMetal2 straps as release 1.1, and the low-power
+revision's function and port timing, cycle for cycle. Its partition
+starts at 49.95% utilization in release 1.1's outline (the low-power
+revision 57.2%) and ends the flow with 270,491 um2 of cells (337,168). It
+draws 14.59 mW a partition on the protocol run and 72.91 mW for the block
+(16.32 and 79.83 mW). Both levels have SIGNOFF PASS (run 31), and figures
+below are from run 31.
+
+What differs at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing: names, widths, clocks, budgets, pins and pin order are as in
+releases 1.4 and 1.6 (``runs/reports/pin_map_larch_bf_ar.txt`` and
+``pin_map_larch_lane_ar.txt``, equal to the low-power revision's maps). ID
+reads 0x4C420204, as on both, so software cannot tell the products apart.
+The partition's outputs were compared per cycle with the low-power
+revision's over the locked benches' runs, and matched: every output with the
+AGC change alone, and the partial sums and weight ports with all changes
+together. The comparison harness stands outside the repository, so this is
+a record of runs 30 and 31, not a check that CI repeats. The AGC's
+decision still lands 11 cycles after a go (6 cycles after the last word
+leaves the buffer), and a weight access waits for a fill as in release 1.6.
+
+Area and power by class
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Cell area from ``scripts/area_units.py`` (runs 29 and 31), power from
+sign-off at the typical corner.
+
+==================================  ===========  ===========
+Item                                Release 1.6  Release 1.7
+==================================  ===========  ===========
+Partition cells, synthesized (um2)  312,766      248,081
+  scan flops                        170,472      147,616
+  arithmetic                        89,209       44,578
+  selection and other logic         32,007       43,227
+  clock gates                       5,059        3,177
+  buffers of synthesis              16,005       9,469
+Partition cells, end of flow (um2)  337,168      270,491
+Top's own cells (um2)               225,535      226,472
+Partition, protocol run (mW)        16.32        14.59
+  clock tree and gates              2.92         2.51
+  registers                         7.96         6.93
+  logic                             3.83         3.62
+  SRAMs                             1.62         1.52
+Top's own cells, workload (mW)      14.54        14.53
+Block (top and four partitions)     79.83        72.91
+==================================  ===========  ===========
+
+The top's own cells grew by 937 um2: more hold and repair buffers on the
+revision's partition views. Their power is unchanged.
+
+Layout
+~~~~~~
+
+In the top, the TopMetal1 strap pairs over the strip under lanes 0 and 1
+stand at 151.2 um, twice release 1.1's pitch, and the pair between lanes 0
+and 1 stays. The TopMetal2 straps, which are the block's supply pins, are
+release 1.1's. The spare groups are those of the base; their tie nets are
+routed first, and no other net crosses a group on Metal1 or Metal2, so a
+later metal-only change reaches every spare pin.
+
+Views and their departures
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels' abstracts and timing models at three corners are in
+``views/ar/``, and ``make handoff-ar`` builds GDS, netlists, SPEF and the
+SDC of both modes in ``build/handoff/ar/``. The partition's views are made
+as the low-power revision's. Against the routed top's netlist
+(``scripts/view_slews.sh --context 1``):
+
+- Clock taps within 1.6 ps.
+- Deskew ports up to 111.5 ps pessimistic and the weight inputs up to
+  35.3 ps optimistic for hold, from the clock path that the partition's
+  registers share, which a view cannot credit.
+- Output setup up to 13.0 ps optimistic at the fast corner, at nearly
+  every registered output alike, from the clock latency inside the
+  partition.
+
+Every pin beyond the limits has at least 2.036 ns of flat setup slack and
+0.312 ns of flat hold slack. Flat timing, not the views, signs off the
+paths through these pins. The top's own model agrees with flat timing
+within 41.0 ps.
+
+Open items
+~~~~~~~~~~
+
+- The view departures above (``view_context_larch_bf_ar``).
+- The strip's global-route overflow: 357 tracks at the flow's draw, and 307,
+  2970, 548 and 320 at four others, against 416 (``overflow_larch_bf_ar``).
+  Detailed routing is clean.
+- The top's own cells are 937 um2 over the low-power revision's.

@@ -16,6 +16,14 @@ routed. The steps:
 - M3: M2 with the MAC changes (``ar/mac.patch``), the revision as committed
   in a4d987c; build ``build/larch_lane_ar``.
 
+Function was judged on the RTL of each step before it was laid out: the
+locked benches and the low-power revision's own benches passed at both
+levels. Per-cycle dumps of the partition's outputs, from a harness outside
+the repository, matched the low-power revision's over the locked benches'
+runs: every output of the partition and of the top with the AGC change
+(23 runs, about 870,000 cycles), and the partial sums, ``wgt_ack`` and
+``wgt_rdata`` with all changes together (9 partition runs).
+
 M1 and M2 were signed off for power and slack alone (``signoff run ...
 --only power,slack`` on copies of the configuration pointed at their
 builds), M3 in full.

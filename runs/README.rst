@@ -369,3 +369,33 @@ paths or report lines, the cause and what followed.
      - as before
      - 0
      - as before
+   * - `29 area analysis <29_area_analysis.rst>`_
+     - bd9e1b1
+     - larch_lane, larch_lane_lp
+     - area split of run 28's DEFs by unit and kind
+     - as runs 09, 27
+     - 0
+     - as runs 09, 27
+     - as before
+     - 0
+     - 286,167 / 337,168 (partitions)
+   * - `30 area measures <30_area_measures.rst>`_
+     - a4d987c
+     - larch_lane_ar and three steps to it
+     - routed and signed off for power and slack at each measure
+     - +0.095, +0.074, +0.022 (M1 to M3)
+     - 0
+     - +0.060, +0.106, +0.111
+     - not routed globally at the top
+     - 0
+     - 334,305, 301,963, 270,491
+   * - `31 area-recovered revision <31_ar_revision.rst>`_
+     - 11e663b
+     - larch_lane_ar, larch_bf_ar
+     - sign-off, both levels
+     - +0.022 / +0.323 (flat +0.114)
+     - 0
+     - +0.111 / +0.073 (flat +0.055)
+     - 357 (own draw)
+     - 0
+     - 270,491 / 226,472

@@ -8,55 +8,59 @@ per-antenna AGC and forms partial beams with two complex multiply-accumulators.
 The top (`larch_bf`) adds the partial sums, normalizes the four beams and sends
 16-sample block-floating-point packets on AXI4-Stream at 133 MHz, or at
 150 MHz in the faster speed grade. Weights are loaded over AXI4-Lite. The same
-combiner is also built at five beams, and release 1.6 adds a low-power
-revision of the 133 MHz product, 18% under release 1.4's block power.
+combiner is also built at five beams. Release 1.6 adds a low-power revision
+of the 133 MHz product, 18% under release 1.4's block power, and release 1.7
+an area-recovered revision of it, which starts at 49.95% utilization in the
+released partition outline and draws 25% less than release 1.4.
 
 ![Routed top of release 1.0 (run 08): four partitions along the north edge, the top's logic and SRAMs in the south strip](runs/larch_bf_routed.png)
 
 ## Targets and results
 
-| Target (requirements) | Limit | 133 MHz, release 1.4: `larch_bf_eco2` (run 19), `larch_lane` (run 09; power run 14) | 150 MHz grade: `larch_lane_150`, `larch_bf_150` (run 16) | 5-beam: `larch_lane_b5`, `larch_bf_b5` (run 24) | Low-power revision, release 1.6: `larch_lane_lp`, `larch_bf_lp` (run 27) |
-|---|---|---|---|---|---|
-| Instant spacing, throughput (`FIGURE instant_cycles`) | 8 cycles, 15.36 Msps | 8 cycles, 16.6 Msps | 8 cycles at 6.62 ns, 18.75 Msps | 8 cycles at both levels | 8 cycles at both levels |
-| Lane skew aligned in simulation | 48 lane words | 48 words | 48 words, bench run `deskew` at 6.62 ns | 48 words, bench run `deskew` | 48 words, bench run `deskew` |
-| core_clk setup, slow, func (period 7.518 / 6.666 ns) | 0 ns | partition +0.088 ns, top +0.393 ns, flat +0.246 ns | partition +0.309 ns, top +0.215 ns, flat +0.185 ns | partition +0.076 ns, top +0.284 ns, flat +0.143 ns | partition +0.063 ns, top +0.330 ns, flat +0.129 ns |
-| Hold, fast, func | 0 ns | partition +0.059 ns, top +0.093 ns, flat +0.053 ns | partition +0.095 ns, top +0.102 ns, flat +0.088 ns | partition +0.102 ns, top +0.097 ns, flat +0.078 ns | partition +0.105 ns, top +0.047 ns, flat +0.046 ns |
-| Shift mode (20 MHz) setup / hold | 0 ns | flat +3.992 / +0.053 ns | flat +4.175 / +0.088 ns | flat +3.781 / +0.078 ns | flat +4.108 / +0.046 ns |
-| Deskew loop u_lane3 to u_lane0 (flat) | one core cycle | +2.106 ns setup | +0.800 ns setup | +1.845 ns setup | +2.568 ns setup |
-| Lane data and K at the pins | valid 1.0 to 8.0 ns after lane_clk | setup +10.819 ns, hold +0.870 ns (flat) | setup +10.972 ns, hold +0.795 ns (flat) | setup +11.323 ns, hold +0.617 ns (flat) | setup +11.211 ns, hold +0.595 ns (flat) |
-| m_axis_tdata/tvalid/tlast output delay | 3.4 ns | setup +1.695 ns, hold +0.197 ns (flat) | setup +1.981 ns, hold +0.233 ns (flat) | setup +2.997 ns, hold +0.132 ns (flat) | setup +1.900 ns, hold +0.986 ns (flat) |
-| m_axis_tready input delay | 4.1 ns | setup +0.246 ns, hold +0.249 ns (flat) | setup +0.185 ns, hold +0.145 ns (flat) | setup +0.143 ns, hold +0.148 ns (flat) | setup +0.129 ns, hold +0.571 ns (flat) |
-| slot_strobe, slot_beam_set input delay | 3.8 ns | setup +2.168 ns, hold +0.158 ns (flat) | setup +1.241 ns, hold +0.197 ns (flat) | setup +2.104 ns, hold +0.173 ns (flat) | setup +2.092 ns, hold +0.572 ns (flat) |
-| s_axil_* input / output delay, on cfg_clk (15.036 / 13.332 ns) | 8.3 ns | +3.982 / +4.197 ns setup, +0.187 / +0.189 ns hold (flat) | +2.524 / +2.891 ns setup, +0.193 / +0.160 ns hold (flat) | +4.514 / +5.710 ns setup, +0.183 / +0.159 ns hold (flat) | +4.259 / +4.469 ns setup, +0.569 / +0.525 ns hold (flat) |
-| Uncertainty core_clk, lane_clk | 0.25 / 0.05 ns, 0.6 / 0.05 ns | as specified in both modes' constraints | as specified in both modes' constraints | as specified in both modes' constraints | as specified in both modes' constraints |
-| core_clk insertion, skew (flat, slow) | 5.1 ns, 0.8 ns | 2.486 ns, 0.445 ns | 2.490 ns, 0.402 ns | 2.574 ns, 0.325 ns | 2.625 ns, 0.531 ns |
-| lane_clk insertion, skew (flat, slow) | 4.6 ns, 0.5 ns | 0.676 ns, 0.203 ns | 0.728 ns, 0.206 ns | 0.873 ns, 0.159 ns | 1.056 ns, 0.210 ns |
-| Gray buses, every bit, spread (own script) | 5.0 ns, 1.0 ns | 2.820 ns, 0.061 ns (slow) | 2.829 ns, 0.052 ns (slow) | 2.910 ns, 0.068 ns (slow) | 2.942 ns, 0.037 ns (slow) |
-| Static IR, partition (sign-off) | 2.0% of the 3% | 0.075% / 0.072% | 0.103% | sign-off passes; 0.058% / 0.068% (own) | sign-off passes; 0.058% / 0.043% (own) |
-| Static IR, top with partitions, VDD / VSS (own, estimate) | 1.0% of the 3% | 0.388% / 0.394% | 0.341% / 0.370% | 0.330% / 0.326% | 0.318% / 0.351% |
-| Static IR, both levels, VDD / VSS (own, estimate) | 3.0% per rail | 0.487% / 0.464% | 0.506% / 0.433% | 0.389% / 0.394% | 0.377% / 0.394% |
-| Starting utilization, partition / top strip | 52% | 51.9% (release 1.0's outline, scan twins counted) / 51.0% of the strip with the spares (1.8% of the cell area), the base's placement | 51.6% / 51.0% in release 1.1's outline | 52.0% / 51.9%, measured in the frozen outlines (run 23) | 57.2% in release 1.1's outline with the hold registers (target 52%; the revision's floorplan bounds 55 to 65% placed) / 51.2% of the strip |
-| Channels between partitions | 40 um at most | 39.84 um | 39.84 um | 39.84 um | 39.84 um |
-| Die, outline | about 2 : 1 | 3,059.04 x 1,499.40 um (goal 4,590,000 um2), frozen against release 1.1 and the base | 3,059.04 x 1,499.40 um; pins, pin order and TopMetal2 straps frozen against release 1.1 | 3,443.04 x 1,684.62 um, 2.04 : 1, frozen as numbers (goal 5,801,000 um2) | 3,059.04 x 1,499.40 um; pins, pin order and TopMetal2 straps as release 1.1 (pin maps) |
-| Partition outline | goal 902,000 um2 | 724.80 x 1,243.62 um, 901,376 um2 | 724.80 x 1,243.62 um, 901,376 um2 | 820.80 x 1,391.04 um, 1,141,764 um2 (goal 1,142,000 um2) | 724.80 x 1,243.62 um, 901,376 um2 |
-| Cells, partition / top (synthesized, buffers aside); SRAMs | about 17,000 / 11,000; 15 | 14,506 / 7,405 (the base's, revision cells included; ECO 2 adds none); 15 | 14,217 / 6,899 (logic); 15 | 18,692 / 6,985 (logic, run 21); 19 | 16,070 / 7,014 (logic); 15 |
-| Routing layers | Metal1 to Metal5 | Metal1 to Metal5; ECO 2's new pieces on Metal2 and Metal3 only | Metal1 to Metal5; grids on Metal5, TopMetal1, TopMetal2 | Metal1 to Metal5; grids as release 1.1 | Metal1 to Metal5; grids as release 1.1 |
-| DRC, LVS, router, antenna | 0 | 0 | 0 at both levels | 0 at both levels | 0 at both levels |
-| Line, branch coverage | 90% | partition 99.6%, 96.1%; top 99.5%, 98.8% | partition 99.6%, 96.1%; top 99.5%, 98.8% | partition 99.6%, 96.1%; top 99.5%, 98.8% | partition 99.6%, 96.3%; top 99.3%, 98.3% |
-| Mutants caught, all / control | 85%, 70% | partition 30/30, 19/20; top 26/30, 18/20 | partition 30/30, 19/20; top 27/30, 18/20 | partition 29/30, 19/20; top 27/30, 18/20 | partition 29/30, 19/20; top 26/30, 18/20 |
-| Power, typical, workload | none; release 1.6: 18.7 mW a partition, 87.6 mW the block | 20.8 mW a partition, 97.35 mW the block | 20.8 mW a partition at 6.62 ns; 96.8 mW the block | 26.4 mW a partition, 122.1 mW the block | 16.32 mW a partition (goal 18.7), 79.83 mW the block (goal 87.6) |
-| Reset minimum, core and lane | chain with margin | 200 ns: 5 lane cycles at 40 MHz and 3 more | 200 ns, as release 1.1 | 200 ns, as release 1.1 | 200 ns, as release 1.1 |
-| ECO: cells moved / added / nets rerouted | goals from the patch | 0 / 0 / 30 (goals 0 / 0 / 30) | not an ECO | not an ECO | not an ECO |
+| Target (requirements) | Limit | 133 MHz, release 1.4: `larch_bf_eco2` (run 19), `larch_lane` (run 09; power run 14) | Low-power revision, release 1.6: `larch_lane_lp`, `larch_bf_lp` (run 27) | Area-recovered revision, release 1.7: `larch_lane_ar`, `larch_bf_ar` (run 31) |
+| --- | --- | --- | --- | --- |
+| Instant spacing, throughput (`FIGURE instant_cycles`) | 8 cycles, 15.36 Msps | 8 cycles, 16.6 Msps | 8 cycles at both levels | 8 cycles at both levels |
+| Lane skew aligned in simulation | 48 lane words | 48 words | 48 words, bench run `deskew` | 48 words, bench run `deskew` |
+| core_clk setup, slow, func (period 7.518 / 6.666 ns) | 0 ns | partition +0.088 ns, top +0.393 ns, flat +0.246 ns | partition +0.063 ns, top +0.330 ns, flat +0.129 ns | partition +0.022 ns, top +0.323 ns, flat +0.114 ns |
+| Hold, fast, func | 0 ns | partition +0.059 ns, top +0.093 ns, flat +0.053 ns | partition +0.105 ns, top +0.047 ns, flat +0.046 ns | partition +0.111 ns, top +0.073 ns, flat +0.055 ns |
+| Shift mode (20 MHz) setup / hold | 0 ns | flat +3.992 / +0.053 ns | flat +4.108 / +0.046 ns | flat +4.087 / +0.055 ns |
+| Deskew loop u_lane3 to u_lane0 (flat) | one core cycle | +2.106 ns setup | +2.568 ns setup | +2.765 ns setup |
+| Lane data and K at the pins | valid 1.0 to 8.0 ns after lane_clk | setup +10.819 ns, hold +0.870 ns (flat) | setup +11.211 ns, hold +0.595 ns (flat) | setup +11.204 ns, hold +0.602 ns (flat) |
+| m_axis_tdata/tvalid/tlast output delay | 3.4 ns | setup +1.695 ns, hold +0.197 ns (flat) | setup +1.900 ns, hold +0.986 ns (flat) | setup +1.982 ns, hold +1.148 ns (flat) |
+| m_axis_tready input delay | 4.1 ns | setup +0.246 ns, hold +0.249 ns (flat) | setup +0.129 ns, hold +0.571 ns (flat) | setup +0.271 ns, hold +0.554 ns (flat) |
+| slot_strobe, slot_beam_set input delay | 3.8 ns | setup +2.168 ns, hold +0.158 ns (flat) | setup +2.092 ns, hold +0.572 ns (flat) | setup +2.172 ns, hold +0.440 ns (flat) |
+| s_axil_* input / output delay, on cfg_clk (15.036 / 13.332 ns) | 8.3 ns | +3.982 / +4.197 ns setup, +0.187 / +0.189 ns hold (flat) | +4.259 / +4.469 ns setup, +0.569 / +0.525 ns hold (flat) | +4.260 / +4.465 ns setup, +0.562 / +0.585 ns hold (flat) |
+| Uncertainty core_clk, lane_clk | 0.25 / 0.05 ns, 0.6 / 0.05 ns | as specified in both modes' constraints | as specified in both modes' constraints | as specified in both modes' constraints |
+| core_clk insertion, skew (flat, slow) | 5.1 ns, 0.8 ns | 2.486 ns, 0.445 ns | 2.625 ns, 0.531 ns | 2.501 ns, 0.383 ns |
+| lane_clk insertion, skew (flat, slow) | 4.6 ns, 0.5 ns | 0.676 ns, 0.203 ns | 1.056 ns, 0.210 ns | 1.008 ns, 0.223 ns |
+| Gray buses, every bit, spread (own script) | 5.0 ns, 1.0 ns | 2.820 ns, 0.061 ns (slow) | 2.942 ns, 0.037 ns (slow) | 2.840 ns, 0.067 ns (slow) |
+| Static IR, partition (sign-off) | 2.0% of the 3% | 0.075% / 0.072% | sign-off passes; 0.058% / 0.043% (own) | sign-off passes; 0.062% / 0.057% (own) |
+| Static IR, top with partitions, VDD / VSS (own, estimate) | 1.0% of the 3% | 0.388% / 0.394% | 0.318% / 0.351% | 0.362% / 0.371% |
+| Static IR, both levels, VDD / VSS (own, estimate) | 3.0% per rail | 0.487% / 0.464% | 0.377% / 0.394% | 0.424% / 0.428% |
+| Starting utilization, partition / top strip | 52% | 51.9% (release 1.0's outline, scan twins counted) / 51.0% of the strip with the spares (1.8% of the cell area), the base's placement | 57.2% in release 1.1's outline with the hold registers (target 52%; the revision's floorplan bounds 55 to 65% placed) / 51.2% of the strip | 49.95% in release 1.1's outline (the floorplan check's fixed bound 52.0%; 51.4% placed) / 51.1% of the strip |
+| Channels between partitions | 40 um at most | 39.84 um | 39.84 um | 39.84 um |
+| Die, outline | about 2 : 1 | 3,059.04 x 1,499.40 um (goal 4,590,000 um2), frozen against release 1.1 and the base | 3,059.04 x 1,499.40 um; pins, pin order and TopMetal2 straps as release 1.1 (pin maps) | 3,059.04 x 1,499.40 um; pins, pin order and TopMetal2 straps as release 1.1 (pin maps); TopMetal1 pairs at twice the pitch over the strip under lanes 0 and 1 |
+| Partition outline | goal 902,000 um2 | 724.80 x 1,243.62 um, 901,376 um2 | 724.80 x 1,243.62 um, 901,376 um2 | 724.80 x 1,243.62 um, 901,376 um2 |
+| Cells, partition / top (synthesized, buffers aside); SRAMs | about 17,000 / 11,000; 15 | 14,506 / 7,405 (the base's, revision cells included; ECO 2 adds none); 15 | 16,070 / 7,014 (logic); 15 | 11,954 / 6,894 (logic); 15 |
+| Partition cell area at the end of the flow (sign-off) | release 1.7: 287,000 um2 | 286,167 um2 (release 1.1) | 337,168 um2 | 270,491 um2 |
+| Routing layers | Metal1 to Metal5 | Metal1 to Metal5; ECO 2's new pieces on Metal2 and Metal3 only | Metal1 to Metal5; grids as release 1.1 | Metal1 to Metal5; grids as release 1.1 but TopMetal1 over part of the strip |
+| DRC, LVS, router, antenna | 0 | 0 | 0 at both levels | 0 at both levels |
+| Line, branch coverage | 90% | partition 99.6%, 96.1%; top 99.5%, 98.8% | partition 99.6%, 96.3%; top 99.3%, 98.3% | partition 100%, 98.9%; top 99.5%, 98.6% |
+| Mutants caught, all / control | 85%, 70% | partition 30/30, 19/20; top 26/30, 18/20 | partition 29/30, 19/20; top 26/30, 18/20 | partition 29/30, 20/20; top 27/30, 18/20 |
+| Power, typical, workload | none; release 1.6: 18.7 mW a partition, 87.6 mW the block; release 1.7: 16.7 mW, 81.5 mW | 20.8 mW a partition, 97.35 mW the block | 16.32 mW a partition (goal 18.7), 79.83 mW the block (goal 87.6) | 14.59 mW a partition (goal 16.7), 72.91 mW the block (goal 81.5) |
+| Reset minimum, core and lane | chain with margin | 200 ns: 5 lane cycles at 40 MHz and 3 more | 200 ns, as release 1.1 | 200 ns, as release 1.1 |
+| ECO: cells moved / added / nets rerouted | goals from the patch | 0 / 0 / 30 (goals 0 / 0 / 30) | not an ECO | not an ECO |
 
 Flat figures come from the own scripts (`scripts/`) on both levels' sign-off
 netlists and parasitics, level figures from the sign-off runs, and estimates
 from an estimated distribution of a partition's power. Sign-off times the top
 with the partition's timing view, and the fast-corner SRAM models are
 characterized at -55 C against the cells' -40 C (integration notes). Runs
-09, 14, 16, 19, 24 and 27 ran on commits d44bf8b, 78b496d, d8b8d4e, bf714ba,
-c3a95ed and 2e2c457 (5-beam DEFs 39e9a37e and c96164f4, the revision's
-717dcc0e and 1c5d20d0, all rebuilt unchanged in release 1.6's run 28). Release 1.1's and the spared base's figures are in the
-[release notes](doc/releases.rst).
+09, 14, 19, 27 and 31 ran on commits d44bf8b, 78b496d, bf714ba, 2e2c457 and
+11e663b (the low-power revision's DEFs 717dcc0e and 1c5d20d0, the
+area-recovered revision's 4223c492 and 12928909). The 150 MHz grade's and
+the 5-beam product's figures, and release 1.1's and the spared base's, are
+in the [release notes](doc/releases.rst).
 
 ## Products and status
 
@@ -97,27 +101,34 @@ project's sign-off: only its SIGNOFF PASS at every level signs the design off.
   and view checks, the revision's own benches on their faulty designs, and
   each own check's failing input. On a clean clone of e8b0e73 with an empty
   HOME it passed 75 of 75 steps in 19 min 21 s on 7 cores (run 28).
-- `make signoff`: release 1.6's eleven configurations from a clean checkout
-  to GDS and hand-off, the sign-off command on each and the own scripts. The
-  5-beam part (`make signoff-b5-checks`, log in `build/signoff_b5.log`) and
-  then the low-power revision's (`make signoff-lp-checks`, log in
-  `build/signoff_lp.log`) run on `B5_CPUS` beside release 1.4's seven (`make
-  signoff-released`, on `CPUS`). `SIGNOFF_ARGS`, `GRADE_SIGNOFF_ARGS`,
-  `B5_SIGNOFF_ARGS` and `LP_SIGNOFF_ARGS` go to the 133 MHz, grade, 5-beam
+- `make signoff`: release 1.7's thirteen configurations from a clean
+  checkout to GDS and hand-off, the sign-off command on each and the own
+  scripts. Release 1.4's seven (`make signoff-released`) and then the
+  area-recovered revision's two with its checks (`make signoff-ar-checks`,
+  log in `build/signoff_ar.log`) run on `CPUS`; the 5-beam part (`make
+  signoff-b5-checks`, `build/signoff_b5.log`) and then the low-power
+  revision's (`make signoff-lp-checks`, `build/signoff_lp.log`) on
+  `B5_CPUS`. `SIGNOFF_ARGS`, `GRADE_SIGNOFF_ARGS`, `B5_SIGNOFF_ARGS`,
+  `LP_SIGNOFF_ARGS` and `AR_SIGNOFF_ARGS` go to the 133 MHz, grade, 5-beam
   and revision runs (`--record` renews `runs/signoff.csv`, `--release`
   applies the release bars).
 - `make gds LEVEL=larch_bf` (or `larch_bf_150`, `larch_bf_spare`), `make b5`,
-  `make lp`: both levels of a product to GDS. `make eco1` and `make eco2` lay out the
-  ECOs, `make eco2-patch` edits the base's netlist and proves it.
-- `make signoff-b5`, `make signoff-lp`, `make handoff`, `make handoff-b5`,
-  `make handoff-lp`, `make views-commit`, `make views-commit-b5`,
-  `make views-commit-lp`: a product's sign-off, the hand-off views in
+  `make lp`, `make ar`: both levels of a product to GDS. `make eco1` and
+  `make eco2` lay out the ECOs, `make eco2-patch` edits the base's netlist
+  and proves it.
+- `make signoff-b5`, `make signoff-lp`, `make signoff-ar`, `make handoff`,
+  `make handoff-b5`, `make handoff-lp`, `make handoff-ar`, `make
+  views-commit`, `make views-commit-b5`, `make views-commit-lp`, `make
+  views-commit-ar`: a product's sign-off, the hand-off views in
   `build/handoff`, and their abstracts and timing models copied to `views/`.
 - `make power-reports` (with `POWER_LANE`, `POWER_TOP`): a product's
-  sign-off power split by class, unit and macro, with counted SRAM accesses.
-- `make eco1-image`, `make spare-images`, `make b5-images`,
-  `make b5-pin-maps`, `make lp-pin-maps`: pictures and pin maps. `scripts/spare_draws.sh` and
-  `scripts/draws.sh` give the overflow over several placer draws.
+  sign-off power split by class, unit and macro, with counted SRAM accesses
+  (not for the area-recovered revision, run 31). `make area-reports` (with
+  `AREA_LEVELS`): a partition's cell area by unit and kind.
+- `make eco1-image`, `make spare-images`, `make b5-images`, `make
+  ar-images`, `make b5-pin-maps`, `make lp-pin-maps`, `make ar-pin-maps`:
+  pictures and pin maps. `scripts/spare_draws.sh` and `scripts/draws.sh`
+  give the overflow over several placer draws.
 - `make gatesim BEAMS=3`: the top's bench on synthesized netlists of that size.
 
 ## Repository
