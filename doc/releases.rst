@@ -551,3 +551,138 @@ in the same way. The 5-beam derivative's RTL is ``rtl/`` with ECO 1's, the
 base's and ECO 2's patches and its own ``b5/rtl.patch``, which sets
 BEAMS = 5. It is frozen at 2b75639 (run 21). Its layout settings are in
 ``flow/b5`` and its make targets in ``b5.mk``.
+
+Targets of the 150 MHz grade and the 5-beam product
+---------------------------------------------------
+
+These columns stood in the README until release 1.7. Figures come from run
+16 on commit d8b8d4e and run 24 on commit c3a95ed (DEFs 39e9a37e and c96164f4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 28 28
+
+   * - Target (requirements)
+     - Limit
+     - 150 MHz grade: ``larch_lane_150``, ``larch_bf_150`` (run 16)
+     - 5-beam: ``larch_lane_b5``, ``larch_bf_b5`` (run 24)
+   * - Instant spacing, throughput (``FIGURE instant_cycles``)
+     - 8 cycles, 15.36 Msps
+     - 8 cycles at 6.62 ns, 18.75 Msps
+     - 8 cycles at both levels
+   * - Lane skew aligned in simulation
+     - 48 lane words
+     - 48 words, bench run ``deskew`` at 6.62 ns
+     - 48 words, bench run ``deskew``
+   * - core_clk setup, slow, func (period 7.518 / 6.666 ns)
+     - 0 ns
+     - partition +0.309 ns, top +0.215 ns, flat +0.185 ns
+     - partition +0.076 ns, top +0.284 ns, flat +0.143 ns
+   * - Hold, fast, func
+     - 0 ns
+     - partition +0.095 ns, top +0.102 ns, flat +0.088 ns
+     - partition +0.102 ns, top +0.097 ns, flat +0.078 ns
+   * - Shift mode (20 MHz) setup / hold
+     - 0 ns
+     - flat +4.175 / +0.088 ns
+     - flat +3.781 / +0.078 ns
+   * - Deskew loop u_lane3 to u_lane0 (flat)
+     - one core cycle
+     - +0.800 ns setup
+     - +1.845 ns setup
+   * - Lane data and K at the pins
+     - valid 1.0 to 8.0 ns after lane_clk
+     - setup +10.972 ns, hold +0.795 ns (flat)
+     - setup +11.323 ns, hold +0.617 ns (flat)
+   * - m_axis_tdata/tvalid/tlast output delay
+     - 3.4 ns
+     - setup +1.981 ns, hold +0.233 ns (flat)
+     - setup +2.997 ns, hold +0.132 ns (flat)
+   * - m_axis_tready input delay
+     - 4.1 ns
+     - setup +0.185 ns, hold +0.145 ns (flat)
+     - setup +0.143 ns, hold +0.148 ns (flat)
+   * - slot_strobe, slot_beam_set input delay
+     - 3.8 ns
+     - setup +1.241 ns, hold +0.197 ns (flat)
+     - setup +2.104 ns, hold +0.173 ns (flat)
+   * - s_axil_* input / output delay, on cfg_clk (15.036 / 13.332 ns)
+     - 8.3 ns
+     - +2.524 / +2.891 ns setup, +0.193 / +0.160 ns hold (flat)
+     - +4.514 / +5.710 ns setup, +0.183 / +0.159 ns hold (flat)
+   * - Uncertainty core_clk, lane_clk
+     - 0.25 / 0.05 ns, 0.6 / 0.05 ns
+     - as specified in both modes' constraints
+     - as specified in both modes' constraints
+   * - core_clk insertion, skew (flat, slow)
+     - 5.1 ns, 0.8 ns
+     - 2.490 ns, 0.402 ns
+     - 2.574 ns, 0.325 ns
+   * - lane_clk insertion, skew (flat, slow)
+     - 4.6 ns, 0.5 ns
+     - 0.728 ns, 0.206 ns
+     - 0.873 ns, 0.159 ns
+   * - Gray buses, every bit, spread (own script)
+     - 5.0 ns, 1.0 ns
+     - 2.829 ns, 0.052 ns (slow)
+     - 2.910 ns, 0.068 ns (slow)
+   * - Static IR, partition (sign-off)
+     - 2.0% of the 3%
+     - 0.103%
+     - sign-off passes; 0.058% / 0.068% (own)
+   * - Static IR, top with partitions, VDD / VSS (own, estimate)
+     - 1.0% of the 3%
+     - 0.341% / 0.370%
+     - 0.330% / 0.326%
+   * - Static IR, both levels, VDD / VSS (own, estimate)
+     - 3.0% per rail
+     - 0.506% / 0.433%
+     - 0.389% / 0.394%
+   * - Starting utilization, partition / top strip
+     - 52%
+     - 51.6% / 51.0% in release 1.1's outline
+     - 52.0% / 51.9%, measured in the frozen outlines (run 23)
+   * - Channels between partitions
+     - 40 um at most
+     - 39.84 um
+     - 39.84 um
+   * - Die, outline
+     - about 2 : 1
+     - 3,059.04 x 1,499.40 um; pins, pin order and TopMetal2 straps frozen against release 1.1
+     - 3,443.04 x 1,684.62 um, 2.04 : 1, frozen as numbers (goal 5,801,000 um2)
+   * - Partition outline
+     - goal 902,000 um2
+     - 724.80 x 1,243.62 um, 901,376 um2
+     - 820.80 x 1,391.04 um, 1,141,764 um2 (goal 1,142,000 um2)
+   * - Cells, partition / top (synthesized, buffers aside); SRAMs
+     - about 17,000 / 11,000; 15
+     - 14,217 / 6,899 (logic); 15
+     - 18,692 / 6,985 (logic, run 21); 19
+   * - Routing layers
+     - Metal1 to Metal5
+     - Metal1 to Metal5; grids on Metal5, TopMetal1, TopMetal2
+     - Metal1 to Metal5; grids as release 1.1
+   * - DRC, LVS, router, antenna
+     - 0
+     - 0 at both levels
+     - 0 at both levels
+   * - Line, branch coverage
+     - 90%
+     - partition 99.6%, 96.1%; top 99.5%, 98.8%
+     - partition 99.6%, 96.1%; top 99.5%, 98.8%
+   * - Mutants caught, all / control
+     - 85%, 70%
+     - partition 30/30, 19/20; top 27/30, 18/20
+     - partition 29/30, 19/20; top 27/30, 18/20
+   * - Power, typical, workload
+     - none; release 1.6: 18.7 mW a partition, 87.6 mW the block
+     - 20.8 mW a partition at 6.62 ns; 96.8 mW the block
+     - 26.4 mW a partition, 122.1 mW the block
+   * - Reset minimum, core and lane
+     - chain with margin
+     - 200 ns, as release 1.1
+     - 200 ns, as release 1.1
+   * - ECO: cells moved / added / nets rerouted
+     - goals from the patch
+     - not an ECO
+     - not an ECO
