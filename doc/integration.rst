@@ -859,9 +859,9 @@ The partition's outputs were compared per cycle with the low-power
 revision's over the locked benches' runs, and matched: every output with the
 AGC change alone, and the partial sums and weight ports with all changes
 together. The comparison harness stands outside the repository, so this is
-a record of runs 30 and 31, not a check that CI repeats. The AGC's
-decision still lands 11 cycles after a go (6 cycles after the last word
-leaves the buffer), and a weight access waits for a fill as in release 1.6.
+a record of runs 30 and 31, not a check that CI repeats. A block's AGC
+decision shows at ``stat_agc_shift`` 12 core cycles after the go of its last
+instant, as in release 1.6, and a weight access waits for a fill as before.
 
 Area and power by class
 ~~~~~~~~~~~~~~~~~~~~~~~

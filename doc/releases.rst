@@ -15,6 +15,11 @@ releases' databases unchanged (same DEFs).
      - Commit
      - Run
      - Content
+   * - 1.7
+     - f931154
+     - run 32
+     - area-recovered revision of the low-power revision (``larch_lane_ar``,
+       ``larch_bf_ar``); release 1.6's eleven configurations unchanged
    * - 1.6
      - ff7810a
      - run 28
@@ -50,6 +55,86 @@ releases' databases unchanged (same DEFs).
      - f352001
      - run 08
      - both levels at BEAMS = 4
+
+Release 1.7: area-recovered revision
+------------------------------------
+
+Release 1.7 adds an area-recovered revision of the low-power revision
+(``larch_lane_ar``, ``larch_bf_ar``), a drop-in for releases 1.4 and 1.6:
+the same function, cycle for cycle, registers, ID and port timing, and
+release 1.1's die, partition outline and places, pins, pin order and
+TopMetal2 straps. Its limits are the low-power revision's with three goals:
+at most 287,000 um2 of partition cells at the end of the flow (52% at the
+start in this outline), 16.7 mW a partition and 81.5 mW for the block.
+
+Release 1.7 was made on a clean clone of f931154 with an empty build folder
+(run 32). One ``make signoff SIGNOFF_ARGS=--release
+GRADE_SIGNOFF_ARGS=--release`` rebuilt all thirteen configurations in
+1 h 57 min 22 s. It gave SIGNOFF PASS for each, with every record check
+passing (16 of 16) and every committed view rebuilt, ``views/ar`` included,
+and the same DEFs for releases 1.0 to 1.6. Make exits 2 only on the own
+checks of listed rows: the base's and ECO 2's model comparison, the 5-beam
+view check, the low-power revision's view check and spare check, and the
+area-recovered revision's view check.
+
+Closed
+~~~~~~
+
+- Area split of release 1.1 and the low-power revision by unit and kind,
+  at synthesis and at the end of the flow, adding up to sign-off's figure
+  (run 29): the low-power revision had added 46,978 um2 of synthesized
+  cells, 29,584 um2 of them scan flops.
+- The revision's patches (``ar/``): the AGC's four antennas on one shared
+  datapath, the MAC's products and sum in one stage with the shift in the
+  accumulate stage and one adder per part for both beams, the held words
+  loaded through one shared input with a clock gate per byte lane, and the
+  idle weight banks with both enables low. Each measure was routed and
+  judged (run 30).
+- The partition starts at 49.95% against the floorplan check's fixed
+  52.0% bound, which fails on the low-power netlist (57.23%), and ends with
+  270,491 um2 of cells (goal 287,000). It draws 14.59 mW (goal 16.7), and
+  the block 72.91 mW (goal 81.5). SIGNOFF PASS at both levels (run 31):
+  partition +0.022 / +0.111 ns, top +0.323 / +0.073 ns, flat +0.114 /
+  +0.055 ns.
+- The locked benches and the low-power revision's own benches pass on the
+  revision at both levels. The revision's own bench (``ar/bench``) checks
+  the new datapaths at their extremes, block ends at 8-cycle spacing with a
+  decision change on antenna 3 or 0, and a hunt and a core reset at each
+  offset from a go, and fails on all five faulty designs in ``ar/faults``
+  (``tests/checks/test_area_revision.sh``).
+- The spare groups' tie nets are routed first and the groups stay blocked
+  through detailed routing and the ECO rounds: the spare check passes with
+  no reroute round.
+- Every own script passes on the revision's top but the view check
+  (listed): flat timing in both modes, clocks, Gray buses, IR (0.362% /
+  0.371% of the top's 1.0%), utilization, scan enable and shift, X-check,
+  spare check, floorplan checks and the model comparison.
+- Views of both levels in ``views/ar``; ``make handoff-ar`` builds the
+  hand-off; pin maps equal to release 1.1's at both levels.
+
+Open (listed in ``signoff/pending``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``view_context_larch_bf_ar``: the deskew ports up to 111.5 ps
+  pessimistic and the weight inputs up to 35.3 ps optimistic for hold, from
+  the clock path shared inside the partition, listed with that cause from
+  the start; and output setup up to 13.0 ps optimistic at every registered
+  output alike, traced to the clock latency inside the partition. Flat
+  timing signs off those paths.
+- ``overflow_larch_bf_ar``: with the TopMetal1 pairs at twice the pitch
+  over the strip under lanes 0 and 1, the strip overflows 357 tracks at
+  the flow's draw and 307, 2970, 548 and 320 at four others, against 416.
+  Held at one placement the via stacks explain little of it, and the draw
+  still moves it most.
+- Not in a row: the top's own cells grew by 937 um2 (0.4%) on the
+  revision's partition views, against the plan's budget of no growth; their
+  power did not. The partition's setup margin is +0.022 ns at the deskew
+  inputs, against +0.063 ns in the low-power revision. One partition
+  mutant survives every bench (``operand_valid`` stuck at 1, run 31), and
+  no bench run was written for it. The power
+  split by unit (``make power-reports``) does not run on the revision, and
+  the per-cycle comparison with the low-power revision was made outside the
+  repository.
 
 Release 1.6: low-power revision
 -------------------------------

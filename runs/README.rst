@@ -399,3 +399,13 @@ paths or report lines, the cause and what followed.
      - 357 (own draw)
      - 0
      - 270,491 / 226,472
+   * - `32 release 1.7 <32_release_17.rst>`_
+     - f931154
+     - thirteen configurations
+     - SIGNOFF PASS at all thirteen with --release; own checks fail only on the listed rows
+     - as runs 09, 16, 19, 24, 27, 31
+     - 0
+     - as runs 09, 16, 19, 24, 27, 31
+     - as before
+     - 0
+     - as before

@@ -64,7 +64,7 @@ in the [release notes](doc/releases.rst).
 
 ## Products and status
 
-| Product | Configurations | Release | Commit | Release run | Verdict in release 1.6's run (run 28) | Open rows in `signoff/pending` |
+| Product | Configurations | Release | Commit | Release run | Verdict in release 1.7's run (run 32) | Open rows in `signoff/pending` |
 |---|---|---|---|---|---|---|
 | 133 MHz, release 1.1 (and release 1.0's top) | `larch_lane`, `larch_bf`, `larch_bf_eco1` | 1.1 | 43f3c00 | run 09 | SIGNOFF PASS at all three; own scripts pass | none |
 | 150 MHz grade | `larch_lane_150`, `larch_bf_150` | 1.3 | d8b8d4e | run 16 | SIGNOFF PASS at both; own scripts pass | none |
@@ -72,6 +72,7 @@ in the [release notes](doc/releases.rst).
 | 133 MHz ECO 2 | `larch_bf_eco2` | 1.4 | bf714ba | run 19 | SIGNOFF PASS; model comparison fails (listed) | `model_larch_bf_eco2` |
 | 5-beam product | `larch_lane_b5`, `larch_bf_b5` | 1.5 | ce302ac | run 25 | SIGNOFF PASS at both; view check in the routed top fails (listed) | `view_context_larch_bf_b5`, `overflow_larch_bf_b5` |
 | Low-power revision of the 133 MHz product | `larch_lane_lp`, `larch_bf_lp` | 1.6 | ff7810a | run 28 | SIGNOFF PASS at both, power goals met; view check and spare check fail (listed) | `view_context_larch_bf_lp`, `overflow_larch_bf_lp`, `spare_larch_bf_lp` |
+| Area-recovered revision of the low-power revision | `larch_lane_ar`, `larch_bf_ar` | 1.7 | f931154 | run 32 | SIGNOFF PASS at both, area and power goals met; view check fails (listed); top's own cells 937 um2 over release 1.6's | `view_context_larch_bf_ar`, `overflow_larch_bf_ar` |
 
 Each verdict comes from a release run in which the sign-off command passes
 at every configuration and make fails only on the own checks of the listed
@@ -99,8 +100,8 @@ project's sign-off: only its SIGNOFF PASS at every level signs the design off.
   every configuration, lint, the X-check, model tests, the partition's flow
   through global placement, early sign-off, equivalence, the floorplan, spare
   and view checks, the revision's own benches on their faulty designs, and
-  each own check's failing input. On a clean clone of e8b0e73 with an empty
-  HOME it passed 75 of 75 steps in 19 min 21 s on 7 cores (run 28).
+  each own check's failing input. On a clean clone of 438d524 with an empty
+  HOME it passed 87 of 87 steps in 23 min 21 s on 7 cores (run 32).
 - `make signoff`: release 1.7's thirteen configurations from a clean
   checkout to GDS and hand-off, the sign-off command on each and the own
   scripts. Release 1.4's seven (`make signoff-released`) and then the
