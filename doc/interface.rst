@@ -365,3 +365,10 @@ Core reset during a fill                           The held words are dropped an
 The wait for a weight access is therefore at most the 10 cycles of one fill
 after the strobe that switches the half or beam set, and none in steady
 traffic. Release 1.4 waits up to one instant's 8 reads in every instant.
+
+Area-recovered revision (release 1.7)
+-------------------------------------
+
+``larch_bf_ar`` and ``larch_lane_ar`` behave at every port exactly as the
+low-power revision, cycle for cycle, with the same ID (0x4C420204). Every
+outcome of the table above holds for them.

@@ -555,3 +555,26 @@ Bits 31:28 of a bank word are not held, since no operand uses them; weight
 accesses still read and write all 32 bits of the bank. The outcomes at the
 ports are listed in the interface specification, section Low-power
 revision (release 1.6).
+
+Area-recovered revision (release 1.7)
+-------------------------------------
+
+The area-recovered revision (``larch_lane_ar``, ``larch_bf_ar``) applies
+three patches of its own after the low-power revision's (``ar/``), all in the
+partition. Their reason is the area split of run 29: the low-power
+partition started at 57.2% in release 1.1's outline. They change no port,
+register map, value, cycle or ID, and every section above holds for the
+revision as written.
+
+- The AGC computes the four antennas' squares, powers and energies on one
+  shared path, one antenna a cycle. Antenna ``a`` enters the path in cycle
+  ``4 + a`` after the go, as its word leaves the buffer, and the shifts of a
+  block's decision land in cycle 11, as before, 6 cycles after the last word
+  leaves the buffer. A hunt or a core reset clears the path, so no sample of
+  an instant before the hunt counts in the next block.
+- Each MAC forms the complex product and sum in one stage and aligns and
+  accumulates in one, with the sum delayed two cycles, so that the partial
+  sums leave at the same cycle. The two beams of a MAC share one adder per
+  part. The held words take both the fill's words and the writes through
+  one shared input, with a clock gate for each byte lane.
+- A weight bank holds its read enable low when it is idle.
