@@ -2,12 +2,13 @@
 # The low-power revision's function and power in fewer cells, at both levels
 # (larch_lane_ar, larch_bf_ar): a drop-in for releases 1.4 and 1.6, in
 # release 1.1's outlines and pins. Its sources are the low-power revision's
-# with the revision's own patches (ar/) applied last, so that rtl/ and
-# releases 1.0 to 1.6 rebuild unchanged. The locked benches and the
+# with the revision's own patches (ar/) and then release 1.8's repairs
+# (repair/ar) applied last, so that rtl/ and releases 1.0 to 1.6 rebuild
+# unchanged. The locked benches and the
 # low-power revision's own benches judge it; the revision's own benches
 # stand in ar/bench.
 AR_SRC     := $(BUILD)/ar/src
-AR_PATCHES := $(sort $(wildcard ar/*.patch))
+AR_PATCHES := $(sort $(wildcard ar/*.patch)) $(sort $(wildcard repair/ar/*.patch))
 AR_LANE    := larch_lane_ar
 AR_TOP     := larch_bf_ar
 

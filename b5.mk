@@ -2,13 +2,13 @@
 # The same combiner at BEAMS = 5 at both levels (larch_lane_b5, larch_bf_b5):
 # a new base with its own memories, outline and pins, not a drop-in for the
 # 4-beam products. Its sources are ECO 2's (rtl/, ECO 1's patches, the spared
-# base's, ECO 2's) with the derivative's own patches (b5/) applied last: the
-# RTL patch sets BEAMS in the size package, the test and model patches take
-# BEAMS from it. The model cases of the top's bench are generated again from
+# base's, ECO 2's) with the derivative's own patches (b5/) and then release
+# 1.8's repairs (repair/b5) applied last: the RTL patch sets BEAMS in the
+# size package, the test and model patches take BEAMS from it. The model cases of the top's bench are generated again from
 # the patched model at five beams. rtl/ and releases 1.0 to 1.4 rebuild
 # unchanged.
 B5_SRC     := $(BUILD)/b5/src
-B5_PATCHES := $(sort $(wildcard b5/*.patch))
+B5_PATCHES := $(sort $(wildcard b5/*.patch)) $(sort $(wildcard repair/b5/*.patch))
 B5_LANE    := larch_lane_b5
 B5_TOP     := larch_bf_b5
 

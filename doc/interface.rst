@@ -183,7 +183,9 @@ Sequence numbers and ``DROPS`` advance when a block's 16th instant
 is released, whether the block is stored or dropped. A block cut short by a
 hunt takes no sequence number. The discontinuity bit stays pending until a
 block is stored, so if the first block after a hunt is dropped, the next
-stored block carries it.
+stored block carries it. From release 1.8, the first block after a hunt is
+dropped only if both buffers are still full when its first samples arrive;
+earlier releases decide at the hunt, from the buffers' state then.
 
 A stopped core_clk
 ------------------
@@ -260,6 +262,12 @@ A lane in reset                                    Its words are dropped, ``dsk_
                                                    works as usual.
 Core reset                                         Every ready and valid output is low; slot
                                                    strobes are ignored.
+Core reset during a granted weight write           From release 1.8 the write completes at its
+                                                   own address or does not happen, and every
+                                                   other bank word is kept.
+Hunt while both block buffers are full             From release 1.8 the first block afterwards is
+                                                   stored if a buffer is free when its first
+                                                   samples arrive.
 =================================================  ==============================================
 
 5-beam derivative (release 1.5)

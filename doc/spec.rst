@@ -285,7 +285,9 @@ On a hunt the top discards the block in progress and every partial sum of an
 instant released before the hunt. A block whose 16th instant was released
 fewer than 32 + BEAMS cycles before the hunt still has samples in flight, and
 counts as the block in progress. The next release starts a new block at
-sample 0. A hunt also restarts the 8-cycle count of the deskew combine, and no
+sample 0. After a hunt, the first block is dropped only if both buffers are
+still full when its first samples arrive (release 1.8; earlier releases take
+this decision at the hunt). A hunt also restarts the 8-cycle count of the deskew combine, and no
 go is driven in a cycle that drives a hunt.
 
 Configuration
@@ -389,7 +391,11 @@ A lane reset alone leaves the core domain running. The top sees ``dsk_fault``
 and hunts, so every lane realigns on the next common marker, and the
 configuration, weights and stream are untouched. A core reset also clears the
 stream, the registers and the weights' active half and beam set (weights in
-the SRAMs are kept).
+the SRAMs are kept). The weight banks' enables and address change only at
+clock edges, and a core reset clears the enables at the first edge that
+samples it low, so a weight write that the reset meets completes at its own
+address or does not happen (release 1.8; in earlier releases the reset
+clears them at once, and a write cut by it can land in another word).
 
 No port accepts a transfer while the logic behind it is in reset: the AXI4-Lite
 ready signals and ``m_axis_tvalid`` are low, a slot strobe is ignored and lane
