@@ -129,9 +129,9 @@ ar-equivalence: $(BUILD)/$(AR_LANE)/synth.v $(BUILD)/$(AR_TOP)/synth.v
 # their own scratch folder, the partition's views in the routed top
 # (--context), the spare check on the top and its failing case, the
 # floorplan check with release 1.1's outlines on both final DEFs and with the
-# fixed starting bound on the partition's placement, and the revision's own
-# bench with its faulty designs. Every step runs, and any failure fails the
-# target.
+# fixed starting bound on the partition's placement, the revision's own
+# bench with its faulty designs, and release 1.8's repair benches with each
+# repair reversed. Every step runs, and any failure fails the target.
 AR_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 AR_SCRATCH := $(BUILD)/checks_signoff_ar
 .PHONY: signoff-ar signoff-ar-checks
@@ -160,6 +160,10 @@ signoff-ar-checks:
 	  || failed="$$failed scripts/check_floorplan.py($(AR_LANE) placed)"; \
 	taskset -c $(CPUS) tests/checks/test_area_revision.sh > $(AR_SCRATCH)/area_revision.log 2>&1 \
 	  || failed="$$failed tests/checks/test_area_revision.sh"; \
+	for check in bank_reset block_start; do \
+	  taskset -c $(CPUS) tests/checks/test_$$check.sh ar > $(AR_SCRATCH)/$$check.log 2>&1 \
+	    || failed="$$failed tests/checks/test_$$check.sh(ar)"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # PICTURES AND PIN MAPS

@@ -205,6 +205,10 @@ signoff-b5-checks:
 	python3 tests/checks/test_check_floorplan.py --b5 $(BUILD)/$(B5_LANE)/final.def --b5 $(BUILD)/$(B5_TOP)/final.def \
 	  --work $(BUILD)/checks_signoff_b5/floorplan > $(BUILD)/checks_signoff_b5/floorplan_check_fails.log \
 	  || failed="$$failed tests/checks/test_check_floorplan.py(b5)"; \
+	for check in bank_reset block_start; do \
+	  taskset -c $(CPUS) tests/checks/test_$$check.sh b5 > $(BUILD)/checks_signoff_b5/$$check.log 2>&1 \
+	    || failed="$$failed tests/checks/test_$$check.sh(b5)"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # PICTURES

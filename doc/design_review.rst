@@ -625,3 +625,63 @@ the top's spare-group flow before any RTL was written. Cycles count from
        only the blockage objects are removed from the final database.
      - The spare check on the revision's routed top with no reroute
        rounds, and its failing case (``make signoff-ar``)
+
+Repairs of release 1.8
+----------------------
+
+Three faults were found in the area-recovered revision and the 5-beam
+product after release 1.7. Both products carry the same repair patches
+(``repair/ar``, ``repair/b5``), applied after their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A core reset asserted between the edge that launches a granted
+       weight write and the macro's write edge cleared the bank's enable,
+       write enable and address registers at once. The SRAM's slow Liberty
+       samples ``A_ADDR`` up to 0.85 ns after the edge and the enables
+       earlier, so the new word can land in word 0 or at a mix of both
+       addresses. Static timing checks only the reset's release, and a
+       zero-delay bench clears the registers before the edge, so neither
+       saw it.
+     - high
+     - The enables clear at the first clock edge that samples the core
+       reset low, and the address has no reset. The bank's data and bit
+       mask already change only at edges. No other macro holds a word that
+       must survive a core reset.
+     - ``repair/bench/larch_lane_reset_tb.sv``: resets at fractions of the
+       grant cycle and the cycle after it, a checker bound to every bank
+       macro that fails on an enable or address change away from a clock
+       edge, and a read-back of every word. It fails with the repair
+       reversed (``tests/checks/test_bank_reset.sh``)
+   * - R2
+     - On a hunt the block writer took the store-or-drop decision for the
+       next block from the buffers' state at the hunt. With the stream
+       stalled at the hunt and free again microseconds before the lanes
+       realigned, block 0 of the new alignment was dropped and counted in
+       ``DROPS`` although both buffers were free when it started.
+     - medium
+     - The first block after a hunt is decided when its first sample
+       arrives. The decision at a block's end is unchanged.
+     - ``repair/bench/larch_bf_hunt_tb.sv``: a stall that fills both
+       buffers, a lane reset 3.5 to 5 us into it with the stream released,
+       and block 0 checked stored with the discontinuity bit and the next
+       sequence number; and a stall held past block 0's start, which must
+       drop it. The first fails with the repair reversed
+       (``tests/checks/test_block_start.sh``)
+   * - R3
+     - The hand-offs of releases 1.4 to 1.7 held no Gray-bus report, so an
+       integrator found only release 1.1's.
+     - low
+     - Each product's hand-off holds the per-instance Gray-bus report of
+       its routed top at the slow and fast corners, listed in its
+       ``SHA256SUMS``.
+     - ``make handoff-ar``, ``handoff-b5``, ``handoff-lp`` and
+       ``handoff``

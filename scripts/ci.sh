@@ -205,6 +205,12 @@ step floorplan_larch_lane_ar python3 scripts/check_floorplan.py --outline ar --s
 step floorplan_check_fails_ar python3 tests/checks/test_check_floorplan.py --ar build/larch_lane_ar/placed.def \
   build/larch_lane_ar/2_floorplan.def build/larch_lane_lp/2_floorplan.def
 
+# REPAIRS, RELEASE 1.8
+# The repair benches of the area-recovered revision and the 5-beam product,
+# which pass on each product and fail with its repair reversed.
+step bank_reset_fails tests/checks/test_bank_reset.sh
+step block_start_fails tests/checks/test_block_start.sh
+
 # BENCHES, JOINED
 wait $benches_pid
 cat build/ci/benches.log
