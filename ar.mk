@@ -82,7 +82,9 @@ $(eval $(call handoff_rules,larch_bf,$(AR_TOP),$(BUILD)/$(AR_TOP)/views,flow/lib
 AR_HANDOFF := $(foreach level,$(LEVELS),$(HANDOFF_DIR)/ar/$(level).lef $(HANDOFF_DIR)/ar/$(level).gds $(HANDOFF_DIR)/ar/$(level).v \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/ar/$(level)_$(corner).lib) \
   $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/ar/$(level)_$(corner).spef) \
-  $(foreach mode,$(CONSTRAINT_MODES),$(HANDOFF_DIR)/ar/$(level).$(mode).sdc))
+  $(foreach mode,$(CONSTRAINT_MODES),$(HANDOFF_DIR)/ar/$(level).$(mode).sdc)) \
+  $(HANDOFF_DIR)/ar/gray_buses.rpt
+$(eval $(call gray_report_rules,$(HANDOFF_DIR)/ar,$(AR_TOP),$(AR_LANE)))
 
 .PHONY: handoff-ar
 handoff-ar: $(AR_HANDOFF)

@@ -114,7 +114,9 @@ $(eval $(call handoff_rules,larch_bf,$(B5_TOP),$(BUILD)/$(B5_TOP)/views,flow/lib
 B5_HANDOFF := $(foreach level,$(LEVELS),$(HANDOFF_DIR)/b5/$(level).lef $(HANDOFF_DIR)/b5/$(level).gds $(HANDOFF_DIR)/b5/$(level).v \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/b5/$(level)_$(corner).lib) \
   $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/b5/$(level)_$(corner).spef) \
-  $(foreach mode,$(CONSTRAINT_MODES),$(HANDOFF_DIR)/b5/$(level).$(mode).sdc))
+  $(foreach mode,$(CONSTRAINT_MODES),$(HANDOFF_DIR)/b5/$(level).$(mode).sdc)) \
+  $(HANDOFF_DIR)/b5/gray_buses.rpt
+$(eval $(call gray_report_rules,$(HANDOFF_DIR)/b5,$(B5_TOP),$(B5_LANE)))
 
 .PHONY: handoff-b5
 handoff-b5: $(B5_HANDOFF)

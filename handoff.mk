@@ -95,6 +95,19 @@ $(HANDOFF_DIR)/150/gray_buses.rpt: $(BUILD)/larch_lane_150/final.def $(BUILD)/la
 	@mkdir -p $(dir $@)
 	LARCH_GRADE=150 taskset -c $(CPUS) scripts/gray_buses.sh --report $@
 
+# $(call gray_report_rules,HAND-OFF FOLDER,TOP BUILD,PARTITION BUILD): the
+# per-instance Gray-bus report of a product's routed top, slow and fast, in
+# its hand-off folder, from a scratch folder of its own.
+define gray_report_rules
+$1/gray_buses.rpt: $(BUILD)/$3/final.def $(BUILD)/$3/final.v $(BUILD)/$2/final.def $(BUILD)/$2/final.v \
+  scripts/gray_buses.sh scripts/gray_buses.tcl scripts/flat_design.tcl scripts/signoff_inputs.sh $(wildcard constraints/*.sdc)
+	@mkdir -p $$(dir $$@)
+	LARCH_TOP=$2 LARCH_LANE=$3 LARCH_SCRATCH=$(BUILD)/checks_handoff_$(notdir $1) taskset -c $(CPUS) scripts/gray_buses.sh --report $$@
+endef
+
+$(eval $(call gray_report_rules,$(HANDOFF_DIR)/spare,$(SPARE),larch_lane))
+$(eval $(call gray_report_rules,$(HANDOFF_DIR)/eco2,$(ECO2),larch_lane))
+
 # TARGETS
 HANDOFF_VIEWS := $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level).lef \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(level)_$(corner).lib))
@@ -120,7 +133,8 @@ $(foreach top,spare eco2,$(eval $(top)_VIEWS := $(HANDOFF_DIR)/$(top)/larch_bf.l
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(top)/larch_bf_$(corner).lib)))
 $(foreach top,spare eco2,$(eval $(top)_HANDOFF := $($(top)_VIEWS) $(HANDOFF_DIR)/$(top)/larch_bf.gds $(HANDOFF_DIR)/$(top)/larch_bf.v \
   $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/$(top)/larch_bf_$(corner).spef) \
-  $(foreach mode,$(CONSTRAINT_MODES),$(HANDOFF_DIR)/$(top)/larch_bf.$(mode).sdc)))
+  $(foreach mode,$(CONSTRAINT_MODES),$(HANDOFF_DIR)/$(top)/larch_bf.$(mode).sdc) \
+  $(HANDOFF_DIR)/$(top)/gray_buses.rpt))
 
 handoff: $(HANDOFF) $(RELEASED_TOP_VIEWS) $(GRADE_HANDOFF) $(spare_HANDOFF) $(eco2_HANDOFF)
 	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF)) > SHA256SUMS

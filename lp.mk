@@ -78,7 +78,9 @@ $(eval $(call handoff_rules,larch_bf,$(LP_TOP),$(BUILD)/$(LP_TOP)/views,flow/lib
 LP_HANDOFF := $(foreach level,$(LEVELS),$(HANDOFF_DIR)/lp/$(level).lef $(HANDOFF_DIR)/lp/$(level).gds $(HANDOFF_DIR)/lp/$(level).v \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/lp/$(level)_$(corner).lib) \
   $(foreach corner,$(SPEF_CORNERS),$(HANDOFF_DIR)/lp/$(level)_$(corner).spef) \
-  $(foreach mode,$(CONSTRAINT_MODES),$(HANDOFF_DIR)/lp/$(level).$(mode).sdc))
+  $(foreach mode,$(CONSTRAINT_MODES),$(HANDOFF_DIR)/lp/$(level).$(mode).sdc)) \
+  $(HANDOFF_DIR)/lp/gray_buses.rpt
+$(eval $(call gray_report_rules,$(HANDOFF_DIR)/lp,$(LP_TOP),$(LP_LANE)))
 
 .PHONY: handoff-lp
 handoff-lp: $(LP_HANDOFF)
