@@ -21,8 +21,9 @@ if {$corner eq "slow"} {
   # own wiring reaches the gate, so the top's antenna repair counted none of
   # the top's lower wires against it, while sign-off, which reads both
   # levels' shapes, counts them from the pin's layer up. The 150 MHz grade's
-  # abstract gives the gate area on every layer.
-  if {$grade == 150} {
+  # abstract and those of levels that set gate_area_every_layer give the gate
+  # area on every layer.
+  if {$grade == 150 || [info exists gate_area_every_layer]} {
     set channel [open $views/$level.lef]
     set text [read $channel]
     close $channel
