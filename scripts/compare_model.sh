@@ -5,8 +5,8 @@ source "$(dirname "$0")/signoff_inputs.sh"
 # so that a difference is the model's own and not the extraction's. The
 # 150 MHz grade's hand-off is the folder 150 beside release 1.1's.
 # Release 1.4's base and ECO 2 have their top's views in the folders spare
-# and eco2, beside release 1.1's partition; the 5-beam derivative has both
-# levels' views in the folder b5.
+# and eco2, beside release 1.1's partition; the 5-beam product and the
+# revisions have both levels' views in the folders b5, lp and ar.
 handoff=build/handoff
 [ "$grade" = 133 ] || handoff=build/handoff/$grade
 views=$(option views $handoff)
@@ -14,9 +14,9 @@ top_views=$views
 case $top_build in
   larch_bf_spare) top_views=$(option top-views $handoff/spare) ;;
   larch_bf_eco2) top_views=$(option top-views $handoff/eco2) ;;
-  larch_bf_b5)
-    views=$(option views $handoff/b5)
-    top_views=$(option top-views $handoff/b5)
+  larch_bf_b5|larch_bf_lp|larch_bf_ar)
+    views=$(option views $handoff/${top_build#larch_bf_})
+    top_views=$(option top-views $handoff/${top_build#larch_bf_})
     ;;
 esac
 for file in $top_views/larch_bf.v $views/larch_lane.v; do

@@ -8,12 +8,12 @@ for stage in $(option stages "placed final"); do
   for level in larch_lane larch_bf; do
     # An ECO'd top keeps its base's placement, so its placed stage is the
     # grade's own build, or the spared base's for release 1.4; the 5-beam
-    # derivative's levels have their own.
+    # product's and the revisions' levels have their own.
     def=build/$(build_of $level)/$stage.def
     if [ $stage = placed ]; then
       case $(build_of $level) in
         larch_bf_spare|larch_bf_eco2) def=build/larch_bf_spare/placed.def ;;
-        larch_lane_b5|larch_bf_b5) def=build/$(build_of $level)/placed.def ;;
+        larch_lane_b5|larch_bf_b5|larch_lane_lp|larch_bf_lp|larch_lane_ar|larch_bf_ar) def=build/$(build_of $level)/placed.def ;;
         *) def=build/$(grade_of $level)/placed.def ;;
       esac
     fi
