@@ -346,7 +346,7 @@ SPARE_SIGNOFF_CONFIGS ?= $(SPARE) $(ECO2)
 GRADE_SIGNOFF_ARGS    ?= $(SIGNOFF_ARGS)
 SIGNOFF_SCRIPTS ?= scripts/flat_timing.sh scripts/clock_tree.sh scripts/gray_buses.sh scripts/utilization.sh \
   scripts/ir_drop.sh scripts/scan_enable.sh scripts/compare_model.sh tools/scan_shift.sh tools/xcheck.sh
-# Release 1.7 signs off thirteen configurations: release 1.4's seven, then
+# Release 1.8 signs off thirteen configurations: release 1.4's seven, then
 # the area-recovered revision's two with its own checks (ar.mk), on CPUS,
 # and on B5_CPUS the 5-beam product's two with its own checks (b5.mk), then
 # the low-power revision's two with its own checks (lp.mk), side by side

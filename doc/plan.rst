@@ -924,3 +924,35 @@ at twice release 1.1's pair pitch, so that half of the via-stack columns,
 where run 27 found the overflow, go. Release 1.7 signs off thirteen
 configurations with ``--release``: release 1.6's eleven unchanged and both
 levels of the revision.
+
+Repairs of release 1.8
+----------------------
+
+Release 1.8 ships the area-recovered revision and the 5-beam product again
+with two RTL repairs and one hand-off repair, and adds nothing else. Each
+RTL repair is a patch applied after the product's own (``repair/ar``,
+``repair/b5``), so ``rtl/`` and releases 1.0 to 1.4 and 1.6 rebuild
+unchanged. Both levels of both products are laid out again by the released
+flow and signed off.
+
+- Weight banks and the core reset. Each MAC's bank enable and write enable
+  clear at the first clock edge that samples the core reset low, and the
+  bank address has no reset, so that no pin of the bank macro moves between
+  clock edges when the reset asserts. The data and bit mask already come
+  from registers without a reset that load only at edges. The elastic
+  buffers, block buffers and exponent history hold nothing that must outlive
+  a reset, so no other macro input needs the change.
+- The first block after a hunt. The block writer takes the store-or-drop
+  decision for that block from the buffers' state when its first sample
+  arrives. The decision at a block's end stays as it is.
+- Gray-bus report. Each product's hand-off holds the per-instance Gray-bus
+  report of its routed top, slow and fast.
+
+A bench of its own covers each RTL repair and must fail with the repair
+reversed. The partition bench asserts the core reset at fractions of the
+cycles of a granted weight write, checks at every bank macro that the
+enables and address change only at clock edges, and reads back every word.
+The top bench stalls the stream until both buffers are full, hunts 3.5 to
+5 us later with the stream free again, and checks that block 0 of the new
+alignment is stored; a second run holds the stall past block 0's start and
+checks that it is dropped.

@@ -28,33 +28,33 @@ larch_bf_150,synth_cells,7395
 larch_bf_150,timed_endpoints,10283
 larch_bf_150,wire_length_um,1.27527e+06
 larch_bf_ar,bench_instant_cycles,8
-larch_bf_ar,cell_area_um2,226472
+larch_bf_ar,cell_area_um2,227098
 larch_bf_ar,core_area_um2,4.41216e+06
 larch_bf_ar,die_area_um2,4.58672e+06
-larch_bf_ar,excepted_endpoints,30
+larch_bf_ar,excepted_endpoints,32
 larch_bf_ar,exceptions,12
-larch_bf_ar,hold_slack_ns,0.073113
+larch_bf_ar,hold_slack_ns,0.054894
 larch_bf_ar,max_delays_ns,5
 larch_bf_ar,period_ns,7.518
-larch_bf_ar,power_mw,72.9107
-larch_bf_ar,setup_slack_ns,0.322973
-larch_bf_ar,synth_cells,7410
-larch_bf_ar,timed_endpoints,10336
-larch_bf_ar,wire_length_um,1.32908e+06
+larch_bf_ar,power_mw,73.3015
+larch_bf_ar,setup_slack_ns,0.662712
+larch_bf_ar,synth_cells,7541
+larch_bf_ar,timed_endpoints,10342
+larch_bf_ar,wire_length_um,1.31379e+06
 larch_bf_b5,bench_instant_cycles,8
-larch_bf_b5,cell_area_um2,224204
+larch_bf_b5,cell_area_um2,228560
 larch_bf_b5,core_area_um2,5.60367e+06
 larch_bf_b5,die_area_um2,5.80021e+06
 larch_bf_b5,excepted_endpoints,30
 larch_bf_b5,exceptions,12
-larch_bf_b5,hold_slack_ns,0.097225
+larch_bf_b5,hold_slack_ns,0.095071
 larch_bf_b5,max_delays_ns,5
 larch_bf_b5,period_ns,7.518
-larch_bf_b5,power_mw,122.134
-larch_bf_b5,setup_slack_ns,0.283962
-larch_bf_b5,synth_cells,7525
-larch_bf_b5,timed_endpoints,10427
-larch_bf_b5,wire_length_um,1.37701e+06
+larch_bf_b5,power_mw,122.284
+larch_bf_b5,setup_slack_ns,0.371784
+larch_bf_b5,synth_cells,7540
+larch_bf_b5,timed_endpoints,10432
+larch_bf_b5,wire_length_um,1.39021e+06
 larch_bf_eco1,bench_instant_cycles,8
 larch_bf_eco1,cell_area_um2,216227
 larch_bf_eco1,core_area_um2,4.41216e+06
@@ -140,33 +140,33 @@ larch_lane_150,synth_cells,14752
 larch_lane_150,timed_endpoints,9919
 larch_lane_150,wire_length_um,822335
 larch_lane_ar,bench_instant_cycles,8
-larch_lane_ar,cell_area_um2,270491
+larch_lane_ar,cell_area_um2,270620
 larch_lane_ar,core_area_um2,781731
 larch_lane_ar,die_area_um2,901376
 larch_lane_ar,excepted_endpoints,140
 larch_lane_ar,exceptions,24
-larch_lane_ar,hold_slack_ns,0.111239
+larch_lane_ar,hold_slack_ns,0.101386
 larch_lane_ar,max_delays_ns,9
 larch_lane_ar,period_ns,7.518
-larch_lane_ar,power_mw,14.5944
-larch_lane_ar,setup_slack_ns,0.022498
-larch_lane_ar,synth_cells,12527
-larch_lane_ar,timed_endpoints,10507
-larch_lane_ar,wire_length_um,803798
+larch_lane_ar,power_mw,14.7192
+larch_lane_ar,setup_slack_ns,0.081244
+larch_lane_ar,synth_cells,12500
+larch_lane_ar,timed_endpoints,10487
+larch_lane_ar,wire_length_um,792944
 larch_lane_b5,bench_instant_cycles,8
-larch_lane_b5,cell_area_um2,367004
+larch_lane_b5,cell_area_um2,367024
 larch_lane_b5,core_area_um2,1.12626e+06
 larch_lane_b5,die_area_um2,1.14177e+06
 larch_lane_b5,excepted_endpoints,140
 larch_lane_b5,exceptions,24
-larch_lane_b5,hold_slack_ns,0.102401
+larch_lane_b5,hold_slack_ns,0.094876
 larch_lane_b5,max_delays_ns,9
 larch_lane_b5,period_ns,7.518
-larch_lane_b5,power_mw,26.4431
-larch_lane_b5,setup_slack_ns,0.07619
-larch_lane_b5,synth_cells,19605
-larch_lane_b5,timed_endpoints,12143
-larch_lane_b5,wire_length_um,1.12148e+06
+larch_lane_b5,power_mw,26.4668
+larch_lane_b5,setup_slack_ns,0.095052
+larch_lane_b5,synth_cells,19570
+larch_lane_b5,timed_endpoints,12113
+larch_lane_b5,wire_length_um,1.10754e+06
 larch_lane_lp,bench_instant_cycles,8
 larch_lane_lp,cell_area_um2,337168
 larch_lane_lp,core_area_um2,781731
