@@ -188,10 +188,11 @@ Release 1.5: 5-beam product
 The 5-beam product (``larch_lane_b5``, ``larch_bf_b5``) is a second product
 for a radio unit that forms five uplink beams. It is a new base at both
 levels and not a drop-in for a 4-beam product: its memories, outline and
-pins differ. Its outlines were frozen as numbers before closure (run 23),
-and its closed layout (commit c3a95ed's) has SIGNOFF PASS at both levels
-(run 24, ``--record``; release run 25). Figures below are from run 24
-unless noted; timing at the slow corner unless noted.
+pins differ. Its outlines were frozen as numbers before closure (run 23).
+Release 1.8 ships it with two repairs (section Release 1.8) on a new layout
+of both levels, which has SIGNOFF PASS at both (run 33, ``--record``;
+release run 34). Figures below are from run 33 unless noted; timing at the
+slow corner unless noted.
 
 =========================  ==========================================================
 Item                       5-beam product
@@ -285,40 +286,40 @@ every input as a ``sg13g2_buf_4`` would.
 =================  ==========  =========  =========  ======================
 Clock (flat)       Sinks       Insertion  Skew       Cap (insertion, skew)
 =================  ==========  =========  =========  ======================
-``core_clk``       12,727      2.574 ns   0.325 ns   5.1 ns, 0.8 ns
-``cfg_clk``        97          2.488 ns   0.115 ns   5.1 ns, 0.8 ns
-``lane_clkN``      102         0.873 ns   0.159 ns   4.6 ns, 0.5 ns
+``core_clk``       12,728      2.764 ns   0.622 ns   5.1 ns, 0.8 ns
+``cfg_clk``        97          2.490 ns   0.063 ns   5.1 ns, 0.8 ns
+``lane_clkN``      102         0.741 ns   0.189 ns   4.6 ns, 0.5 ns
 =================  ==========  =========  =========  ======================
 
-Setup and hold, flat on both levels' netlists: +0.143 ns setup (slow), hold
-+0.078 ns (fast) in ``func``; ``m_axis_tready`` +0.143 ns setup; the
-deskew loop +1.845 ns; lane data and K +11.323 ns setup and +0.617 ns hold.
-Sign-off: partition setup +0.076 ns and hold +0.102 ns, top +0.284 ns and
-+0.097 ns.
+Setup and hold, flat on both levels' netlists: +0.075 ns setup (slow), hold
++0.073 ns (fast) in ``func``; ``m_axis_tready`` +0.075 ns setup, the
+worst path; the deskew loop +1.569 ns; lane data and K +11.071 ns setup and
++0.705 ns hold. Sign-off: partition setup +0.095 ns and hold +0.095 ns, top
++0.372 ns and +0.095 ns.
 
 Power by class
 ~~~~~~~~~~~~~~
 
 Sign-off's workload power at the typical corner (1.20 V, 25 C) is
-122.13 mW for the block with its four partitions, split by
+122.28 mW for the block with its four partitions, split by
 ``scripts/power_split.py`` (``runs/reports/power_split_larch_lane_b5.txt``
 and ``power_split_larch_bf_b5.txt``, generated):
 
 ===================================  ==================  ==================
 Class (mW, typical, workload)        ``larch_lane_b5``   ``larch_bf_b5`` own
 ===================================  ==================  ==================
-Clock network                        3.72                2.84
-Registers                            11.12               6.47
-Combinational logic                  4.83                1.67
+Clock network                        3.79                2.81
+Registers                            11.08               6.44
+Combinational logic                  4.82                1.79
 SRAMs                                6.77                5.38
 Leakage                              0.005               0.003
-Own total                            26.44               16.36
-Partitions (4 x 26.44)                                   105.77
+Own total                            26.47               16.42
+Partitions (4 x 26.47)                                   105.87
 ===================================  ==================  ==================
 
-Static IR drop, own estimate with this power: partition 0.058% / 0.068%
-(VDD / VSS), top with its partitions 0.330% / 0.326%, both levels 0.389% /
-0.394%, against 2.0%, 1.0% and 3.0%.
+Static IR drop, own estimate with this power: partition 0.059% / 0.090%
+(VDD / VSS), top with its partitions 0.331% / 0.327%, both levels 0.389% /
+0.416%, against 2.0%, 1.0% and 3.0%.
 
 Views and how far they depart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,8 +334,8 @@ not take:
   there (its effective capacitance), not its whole net; the top drives each
   partition input with a ``sg13g2_buf_2`` or stronger by rule.
 - Each clock pin carries the load that its driver at the top meets there:
-  the ``sg13g2_buf_8`` tap at ``core_clk`` (73.7 fF for 107.0 fF of net,
-  slow) and a ``sg13g2_buf_4`` at ``lane_clk``.
+  the ``sg13g2_buf_8`` tap at ``core_clk`` and a ``sg13g2_buf_4`` at
+  ``lane_clk``.
 - Every partition output port is driven by a ``sg13g2_buf_4``, so that the
   view's lumped wire behind each output costs less at the top.
 
@@ -342,23 +343,24 @@ How far they depart from flat timing of the routed hierarchy on the same
 extraction:
 
 - Model comparison of the top's own views (``scripts/compare_model.sh``):
-  within 8.3 ps at the slow corner and 10.1 ps at the fast one, on every
-  port (run 21: 22.7 ps). Release 1.1's top: 41.0 ps.
+  within 9.5 ps at the slow corner and 6.2 ps at the fast one, on every
+  port. Release 1.1's top: 41.0 ps.
 - The partition's views behind the top's drivers (``scripts/view_slews.sh``,
   each input driven by ``sg13g2_buf_1`` to ``sg13g2_buf_8`` and at the
-  top's own slews and loads): within 18.6 ps (slow, ``wgt_rdata[9]``).
+  top's own slews and loads): within 12.8 ps (slow, ``wgt_rdata[20]``).
 - The partition's views in the routed top, signed
   (``scripts/view_slews.sh --context 1``: the top timed once with the views
   and once flat, the worst path through every partition pin compared): the
-  clock taps agree within 1.4 ps, but the views stay beyond the 10 ps of
-  optimism that the check allows. Output setup is up to 37.5 ps (slow) and
-  40.3 ps (fast) optimistic, all on lane 3's weight read outputs, whose nets
-  run up to 1.6 mm unbuffered in the top; input hold is up to 17.0 ps
-  optimistic at ``wgt_addr`` and ``wgt_wdata``; input setup at the deskew
-  loop port ``dsk_hunt`` is 20.5 ps optimistic (fast) and 94.8 ps
-  pessimistic (slow), the clock path shared inside the partition that a
-  view cannot credit. Every pin beyond the limits has flat slack of at
-  least 1.742 ns (setup) and 0.908 ns (hold). This is open (below).
+  clock taps agree within 0.6 ps, but the views stay beyond the 10 ps of
+  optimism that the check allows. Output setup is up to 28.7 ps (slow) and
+  32.8 ps (fast) optimistic on lane 3's weight read outputs, whose nets run
+  unbuffered in the top; output hold is up to 15.7 ps optimistic at
+  ``wgt_rdata``, input setup at the deskew loop port ``dsk_hunt`` 14.2 ps
+  and input hold at ``wgt_wdata`` 11.4 ps. Pessimism reaches 122.1 ps at
+  ``dsk_fault`` and 73.8 ps at ``dsk_go`` (slow), the clock path shared
+  inside the partition that a view cannot credit. Every pin beyond the
+  limits has flat slack of at least 1.453 ns (setup) and 1.049 ns (hold).
+  This is open (below).
 
 A chip that times the 5-beam block through these views should keep 50 ps of
 margin at the partitions' edges, or time both levels flat: the hand-off
@@ -372,19 +374,20 @@ settings.
 Open
 ~~~~
 
-- The partition's views in the routed top are up to 40.3 ps optimistic
-  (output setup at lane 3's weight read outputs) and 17.0 ps (input hold)
-  against the check's 10 ps, and 94.8 ps pessimistic at ``dsk_hunt``
-  against 50 ps (run 24), listed in ``signoff/pending``. The next mend
-  would give each partition output a buffer in the top beside its pin.
-- The strip's global-route overflow at the flow's own placer draw is 33
-  tracks against the plan's target of none, after six floorplan attempts
-  (run 23); detailed routing leaves no violation, and four other draws give
-  35 to 45. It is listed in ``signoff/pending``.
-- Seven mutant survivors (partition 23 and control 90; top 11, 17, 31 and
-  control 90 and 99) are judged equivalent by reasoning, not by proof (run
-  23). For top 17 and top control 99, sign-off's analysis for changes seen
-  only at a RAM's pins did not finish at this size.
+- The partition's views in the routed top are up to 32.8 ps optimistic
+  (output setup at lane 3's weight read outputs) against the check's 10 ps,
+  and 122.1 ps pessimistic at ``dsk_fault`` against 50 ps (run 33), listed
+  in ``signoff/pending``. The next mend would give each partition output a
+  buffer in the top beside its pin.
+- The strip's global-route overflow at the flow's own placer draw is 61
+  tracks against the plan's target of none; detailed routing leaves no
+  violation, and four other draws give 27 to 54. It is listed in
+  ``signoff/pending``.
+- One net crosses a spare group on Metal1 or Metal2 in each level (g08 in
+  the partition, g17 in the top), so a metal-only change that needs those
+  groups' pins must move that net first. Listed in ``signoff/pending``.
+- Seven mutant survivors (partition control 90 and 98; top 11, 17, 31 and
+  control 90 and 99, run 33) have no test that catches them.
 - The partition has spares (46 groups), but it is one master placed four
   times: a metal-only change of it changes all four lanes alike.
 - The top's IR figures with the partitions are estimates, as at four beams.
@@ -417,7 +420,9 @@ Gray-bus report         ``gray_buses.rpt``, slow and fast       in the top's rep
   ``views/spare/`` and ``views/eco2/``), beside release 1.1's partition.
   The 5-beam product's views of both levels are in ``build/handoff/b5/``
   (``make handoff-b5``: GDS, abstracts, timing models, netlists, SPEF and
-  both modes' SDC) and committed in ``views/b5/``.
+  both modes' SDC) and committed in ``views/b5/``, and the revisions' in
+  ``build/handoff/lp/`` and ``build/handoff/ar/``. Every one of these
+  folders holds the Gray-bus report of its own routed top (release 1.8).
 - The Liberty corners are the kit's slow (1.08 V, 125 C), typ (1.20 V, 25 C)
   and fast (1.32 V, -40 C). Each model is written in a session of its own
   corner, on that corner's extraction, from constraints without the driving
@@ -822,7 +827,9 @@ as follows (``scripts/view_slews.sh --context 1``):
 Every pin beyond the limits has at least 1.128 ns of flat setup slack and
 1.505 ns of flat hold slack. Flat timing, not the views, signs off the
 paths through these pins. The top's own model agrees with flat timing
-within the 50 ps of ``scripts/compare_model.sh``.
+within 35.8 ps (``scripts/compare_model.sh`` on the revision's own
+hand-off, release 1.8; the comparison made for release 1.6 read release
+1.1's).
 
 Open items
 ~~~~~~~~~~
@@ -835,18 +842,19 @@ Open items
   later metal change at that group must route around it.
 - The top's own power is 0.40 mW over ECO 2's.
 
-Release 1.7: area-recovered revision
-------------------------------------
+Releases 1.7 and 1.8: area-recovered revision
+---------------------------------------------
 
 The area-recovered revision (``larch_lane_ar``, ``larch_bf_ar``) is a
 drop-in for releases 1.4 and 1.6: the same die, partition outline and
 places, pins, pin order and TopMetal2 straps as release 1.1, and the low-power
 revision's function and port timing, cycle for cycle. Its partition
-starts at 49.95% utilization in release 1.1's outline (the low-power
-revision 57.2%) and ends the flow with 270,491 um2 of cells (337,168). It
-draws 14.59 mW a partition on the protocol run and 72.91 mW for the block
-(16.32 and 79.83 mW). Both levels have SIGNOFF PASS (run 31), and figures
-below are from run 31.
+starts at 49.93% utilization in release 1.1's outline (the low-power
+revision 57.2%) and ends the flow with 270,620 um2 of cells (337,168). It
+draws 14.72 mW a partition on the protocol run and 73.30 mW for the block
+(16.32 and 79.83 mW). Release 1.8 ships it with two repairs (section
+Release 1.8) on a new layout of both levels, which has SIGNOFF PASS at both
+(run 33); figures below are from run 33 unless noted.
 
 What differs at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -866,11 +874,12 @@ instant, as in release 1.6, and a weight access waits for a fill as before.
 Area and power by class
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Cell area from ``scripts/area_units.py`` (runs 29 and 31), power from
-sign-off at the typical corner.
+Cell area from ``scripts/area_units.py`` (runs 29 and 31, release 1.7's
+layout), power and the end-of-flow areas from sign-off at the typical
+corner (run 33).
 
 ==================================  ===========  ===========
-Item                                Release 1.6  Release 1.7
+Item                                Release 1.6  Release 1.8
 ==================================  ===========  ===========
 Partition cells, synthesized (um2)  312,766      248,081
   scan flops                        170,472      147,616
@@ -878,19 +887,17 @@ Partition cells, synthesized (um2)  312,766      248,081
   selection and other logic         32,007       43,227
   clock gates                       5,059        3,177
   buffers of synthesis              16,005       9,469
-Partition cells, end of flow (um2)  337,168      270,491
-Top's own cells (um2)               225,535      226,472
-Partition, protocol run (mW)        16.32        14.59
-  clock tree and gates              2.92         2.51
-  registers                         7.96         6.93
-  logic                             3.83         3.62
-  SRAMs                             1.62         1.52
-Top's own cells, workload (mW)      14.54        14.53
-Block (top and four partitions)     79.83        72.91
+Partition cells, end of flow (um2)  337,168      270,620
+Top's own cells (um2)               225,535      227,098
+Partition, protocol run (mW)        16.32        14.72
+Top's own cells, workload (mW)      14.54        14.43
+Block (top and four partitions)     79.83        73.30
 ==================================  ===========  ===========
 
-The top's own cells grew by 937 um2: more hold and repair buffers on the
-revision's partition views. Their power is unchanged.
+The top's own cells grew by 1,563 um2: more hold and repair buffers on the
+revision's partition views. Their power did not grow. The synthesized split
+above the end-of-flow line is release 1.7's; the repairs add a register and
+a gate to the top and take the reset off 20 registers a partition.
 
 Layout
 ~~~~~~
@@ -911,24 +918,55 @@ SDC of both modes in ``build/handoff/ar/``. The partition's views are made
 as the low-power revision's. Against the routed top's netlist
 (``scripts/view_slews.sh --context 1``):
 
-- Clock taps within 1.6 ps.
-- Deskew ports up to 111.5 ps pessimistic and the weight inputs up to
-  35.3 ps optimistic for hold, from the clock path that the partition's
-  registers share, which a view cannot credit.
-- Output setup up to 13.0 ps optimistic at the fast corner, at nearly
-  every registered output alike, from the clock latency inside the
-  partition.
+- Clock taps within 1.3 ps.
+- Deskew ports up to 131.1 ps pessimistic, and the weight inputs and slot
+  strobe up to 28.4 ps optimistic for hold, from the clock path that the
+  partition's registers share, which a view cannot credit.
+- Output setup within 4.8 ps.
 
-Every pin beyond the limits has at least 2.036 ns of flat setup slack and
-0.312 ns of flat hold slack. Flat timing, not the views, signs off the
+Every pin beyond the limits has at least 1.671 ns of flat setup slack and
+0.810 ns of flat hold slack. Flat timing, not the views, signs off the
 paths through these pins. The top's own model agrees with flat timing
-within 41.0 ps.
+within 9.3 ps. The partition's abstract gives each pin's gate area on every
+layer (release 1.8), so a chip's antenna check counts the chip's wires into
+the partition's pins.
 
 Open items
 ~~~~~~~~~~
 
 - The view departures above (``view_context_larch_bf_ar``).
-- The strip's global-route overflow: 357 tracks at the flow's draw, and 307,
-  2970, 548 and 320 at four others, against 416 (``overflow_larch_bf_ar``).
-  Detailed routing is clean.
-- The top's own cells are 937 um2 over the low-power revision's.
+- The strip's global-route overflow: 312 tracks at the flow's draw, and
+  1717, 497, 219 and 168 at four others, against 416
+  (``overflow_larch_bf_ar``). Detailed routing is clean.
+- The top's own cells are 1,563 um2 over the low-power revision's.
+
+Release 1.8: repairs
+--------------------
+
+Release 1.8 ships the area-recovered revision and the 5-beam product with
+two repairs in the RTL and one in the hand-off. Ports, registers, ID, pins,
+outlines and port timing are unchanged, so software cannot tell a repaired
+block from the earlier one by its registers.
+
+- A core reset keeps every weight bank word, even when it asserts during a
+  weight write. The bank's enables clear at the first ``core_clk`` edge
+  that samples the reset low, and its address has no reset, so no macro
+  pin moves between clock edges. A write that the reset meets completes at
+  its own address or does not happen. In earlier releases such a write
+  could land in word 0 of the bank (half 0, beam set 0, antenna 0 of beam
+  2k) or at a mix of both addresses, with nothing to report it. Software
+  that drives releases 1.1 to 1.7 should write the weights again after any
+  core reset that may have met a weight write.
+- After a hunt, the first block of the new alignment is dropped only if
+  both block buffers are still full when its first samples arrive. Earlier
+  releases decided at the hunt, so a stream that stalled before the hunt
+  and recovered before the lanes realigned lost block 0, counted in
+  ``DROPS``, and the first packets carried the next block's number.
+- Each hand-off folder (``build/handoff/ar``, ``b5``, ``lp``, ``spare``,
+  ``eco2``, and release 1.1's) holds ``gray_buses.rpt``, the per-instance
+  Gray-bus report of the routed top it ships, at the slow and fast corners,
+  listed in its ``SHA256SUMS``.
+
+The products of releases 1.1 to 1.6 are not shipped again and keep both
+faults. Release 1.8's figures are in the sections on the two products
+above.

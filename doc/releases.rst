@@ -15,6 +15,12 @@ releases' databases unchanged (same DEFs).
      - Commit
      - Run
      - Content
+   * - 1.8
+     - 867a24e
+     - run 34
+     - the area-recovered revision and the 5-beam product shipped again with
+       two RTL repairs (``repair/``) and new layouts (run 33), and a Gray-bus
+       report in every hand-off; releases 1.0 to 1.4 and 1.6 unchanged
    * - 1.7
      - f931154
      - run 32
@@ -55,6 +61,95 @@ releases' databases unchanged (same DEFs).
      - f352001
      - run 08
      - both levels at BEAMS = 4
+
+Release 1.8: repairs
+--------------------
+
+Release 1.8 ships the area-recovered revision (``larch_lane_ar``,
+``larch_bf_ar``) and the 5-beam product (``larch_lane_b5``,
+``larch_bf_b5``) again, each with the same two RTL repairs applied after
+its own patches (``repair/ar``, ``repair/b5``). Ports, registers, ID,
+outlines, pins and limits are unchanged. Both levels of both products were
+laid out again by the released flow and signed off (run 33), so their DEFs
+differ from releases 1.5 and 1.7, which rebuild from their own commits.
+Releases 1.0 to 1.4 and 1.6 rebuild unchanged. Their products are not
+shipped again and keep both faults.
+
+- A core reset no longer moves a weight bank's enables or address between
+  clock edges. In earlier releases the reset cleared them at once, and the
+  SRAM samples its address later than its enables, so a weight write in
+  flight could land in word 0 or at a mix of both addresses. The enables
+  now clear at the first clock edge that samples the reset, and the address
+  has no reset (design review R1).
+- The first block after a hunt is dropped only if both block buffers are
+  still full when its first samples arrive. Earlier releases decided at the
+  hunt, and dropped block 0 of the new alignment when the stream had
+  stalled before the hunt and recovered before that block (R2).
+- Each hand-off holds the per-instance Gray-bus report of its routed top,
+  slow and fast, in ``SHA256SUMS`` (R3). Releases 1.4 to 1.7 held only
+  release 1.1's.
+
+Release 1.8 was made on a clean clone of 867a24e with an empty build folder
+(run 34). One ``make signoff SIGNOFF_ARGS=--release
+GRADE_SIGNOFF_ARGS=--release`` rebuilt all thirteen configurations.
+
+Closed
+~~~~~~
+
+- Both repairs, each with a bench of its own that fails with the repair
+  reversed (``tests/checks/test_bank_reset.sh``,
+  ``tests/checks/test_block_start.sh``), in CI and in both products'
+  sign-off targets. The locked benches pass unchanged.
+- SIGNOFF PASS at all four levels (run 33). Area-recovered revision:
+  partition +0.081 / +0.101 ns, 270,620 um2 (goal 287,000), 14.72 mW (goal
+  16.7); top +0.662 / +0.055 ns; flat +0.089 / +0.037 ns; block 73.30 mW
+  (goal 81.5). 5-beam product: partition +0.095 / +0.095 ns, 26.47 mW; top
+  +0.372 / +0.095 ns; flat +0.075 / +0.073 ns; block 122.28 mW.
+- The area-recovered partition's abstract gives each pin's gate area on
+  every layer, so that the top's antenna repair sees what sign-off sees.
+  The first repaired top had failed sign-off's antenna check on one net.
+- ``scripts/compare_model.sh`` and ``scripts/utilization.sh`` read the
+  low-power and area-recovered revisions' own files. Before, they read
+  release 1.1's, so the model comparisons given for releases 1.6 and 1.7
+  were release 1.1's. The revisions' own models agree with flat timing
+  within 9.3 ps (area-recovered, run 33) and 35.8 ps (low-power, its
+  unchanged layout).
+- Views of both products in ``views/ar`` and ``views/b5``, rebuilt by the
+  release run.
+
+Open (listed in ``signoff/pending``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``view_context_larch_bf_ar``: deskew ports up to 131.1 ps pessimistic and
+  weight inputs up to 28.4 ps optimistic for hold, from the clock path
+  shared inside the partition; every such row has at least 1.671 ns of flat
+  setup and 0.810 ns of flat hold slack.
+- ``overflow_larch_bf_ar``: 312 tracks at the flow's draw, and 1717, 497,
+  219 and 168 at four others, against 416.
+- ``view_context_larch_bf_b5``: lane 3's weight read outputs up to 32.8 ps
+  optimistic for setup, and 122.1 ps of pessimism at ``dsk_fault``; every
+  such row has at least 1.453 ns of flat setup and 1.049 ns of flat hold
+  slack.
+- ``overflow_larch_bf_b5``: 61 tracks at the flow's draw, 27 to 54 at four
+  others, against none.
+- ``spare_larch_lane_b5``, ``spare_larch_bf_b5``: one net over a spare
+  group in each level, where release 1.5's layouts had none.
+- Not in a row: the area-recovered top's own cells are 1,563 um2 over the
+  low-power revision's (937 in release 1.7), against the plan's budget of
+  no growth. The 5-beam top's core_clk skew rose to 0.622 ns (limit 0.8),
+  and its flat setup margin is +0.075 ns at ``m_axis_tready``. Top mutant
+  survivors in both products: the normalizer's width constant, a block
+  buffer's read enable held, the revision cell's tie, ``strobe_q`` of lane
+  1's slot unit held, and a block buffer's write enable held; the 5-beam
+  partition keeps two control survivors (``sram_re`` in the reader, a
+  MAC's ``sum_valid``). None has a new test. In zero-delay simulation a
+  write cut by the old reset is simply lost, so the partition repair bench
+  catches the fault by the pin timing at the macro, not by a wrong word.
+  The top repair bench starts its stalls between blocks, and covers only a
+  hunt from a lane reset. ``make power-reports`` still does not run on the
+  area-recovered revision. The view check's test had relied on the 5-beam
+  partition's unmended clock pin reading late, which the new layout no
+  longer does, and now loads that pin itself.
 
 Release 1.7: area-recovered revision
 ------------------------------------
@@ -108,7 +203,8 @@ Closed
 - Every own script passes on the revision's top but the view check
   (listed): flat timing in both modes, clocks, Gray buses, IR (0.362% /
   0.371% of the top's 1.0%), utilization, scan enable and shift, X-check,
-  spare check, floorplan checks and the model comparison.
+  spare check, floorplan checks and the model comparison (which read
+  release 1.1's hand-off, as release 1.8 found).
 - Views of both levels in ``views/ar``; ``make handoff-ar`` builds the
   hand-off; pin maps equal to release 1.1's at both levels.
 
@@ -174,7 +270,9 @@ Closed
 - Every 133 MHz target met: partition +0.063 / +0.105 ns, top +0.330 /
   +0.047 ns, flat +0.129 / +0.046 ns; flat timing in both modes, clocks,
   Gray buses, IR, utilization, scan shift, X-check, floorplan and model
-  checks pass on the revision's top (run 27).
+  checks pass on the revision's top (run 27). The model check and the
+  placed utilization read release 1.1's files, as release 1.8 found; on the
+  revision's own hand-off its model agrees within 35.8 ps.
 - Views of both levels in ``views/lp``; ``make handoff-lp`` builds the
   hand-off; pin maps against release 1.1 show the same pins in the same
   order at both levels.
