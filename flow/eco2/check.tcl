@@ -13,8 +13,10 @@ if {$mode eq "func" && [info exists ::env(WRITE_FINAL)]} {
   detailed_route -check_only -output_drc $build/reports/eco2_drc.rpt
   set violations [drt::detailed_route_num_drvs]
   set antennas [check_antennas -report_file $build/reports/eco2_antennas.rpt]
-  write_verilog $build/final.v
+  # The netlist goes last, so that checks that take a level's DEF and
+  # netlist together find them in order.
   write_def $build/final.def
+  write_verilog $build/final.v
 }
 
 read_extracted_parasitics eco2_$mode
