@@ -16,7 +16,7 @@ releases' databases unchanged (same DEFs).
      - Run
      - Content
    * - 1.8
-     - 867a24e
+     - 87c6a85
      - run 34
      - the area-recovered revision and the 5-beam product shipped again with
        two RTL repairs (``repair/``) and new layouts (run 33), and a Gray-bus
@@ -89,7 +89,7 @@ shipped again and keep both faults.
   slow and fast, in ``SHA256SUMS`` (R3). Releases 1.4 to 1.7 held only
   release 1.1's.
 
-Release 1.8 was made on a clean clone of 867a24e with an empty build folder
+Release 1.8 was made on a clean clone of 87c6a85 with an empty build folder
 (run 34). One ``make signoff SIGNOFF_ARGS=--release
 GRADE_SIGNOFF_ARGS=--release`` rebuilt all thirteen configurations.
 
@@ -144,7 +144,11 @@ Open (listed in ``signoff/pending``)
   partition keeps two control survivors (``sram_re`` in the reader, a
   MAC's ``sum_valid``). None has a new test. In zero-delay simulation a
   write cut by the old reset is simply lost, so the partition repair bench
-  catches the fault by the pin timing at the macro, not by a wrong word.
+  catches the fault by the pin timing at the macro, not by a wrong word;
+  its checker does not time the macro's data and bit-mask pins, which come
+  from registers without a reset. The bank registers now power up unknown,
+  so a bank may take one access at an unknown address on the first
+  ``core_clk`` edge under the power-on reset, before any weight is loaded.
   The top repair bench starts its stalls between blocks, and covers only a
   hunt from a lane reset. ``make power-reports`` still does not run on the
   area-recovered revision. The view check's test had relied on the 5-beam

@@ -12,10 +12,28 @@ the layouts of 64fa5a9 (views committed in 9318a27)::
    SIGNOFF PASS larch_lane_b5: 30 passed; not applicable: frozen, levels, faults, record
    SIGNOFF PASS larch_bf_b5: 31 passed; not applicable: frozen, faults, record
    failed: scripts/utilization.sh(ar) scripts/compare_model.sh(ar) scripts/view_slews.sh(ar)
+   failed: scripts/view_slews.sh(b5) tests/checks/test_view_context.sh scripts/spare_check.py(larch_lane_b5)
+           scripts/spare_check.py(larch_bf_b5) tests/checks/test_spare_check.sh(larch_bf_b5)
 
 DEFs: ``larch_lane_ar`` c5426f32, ``larch_bf_ar`` 7c84b4ea, ``larch_lane_b5``
 a49c92e2, ``larch_bf_b5`` c92f00b9. The repair benches passed on both
-products and failed with each repair reversed, in both targets.
+products and failed with each repair reversed, in both targets. The view
+checks fail on listed rows (below). The other failures:
+
+- The 5-beam layouts each leave one net over a spare group on Metal1 or
+  Metal2 (``_13269_`` over g08 in the partition after three ECO rounds
+  that rerouted five nets; ``_05538_`` over g17 in the top, where the ECO
+  stage's own test saw nothing and ran no round). Release 1.5's layouts had
+  none. Listed (``spare_larch_lane_b5``, ``spare_larch_bf_b5``); the
+  area-recovered top's ties-first flow was not tried here, since it would
+  mean new layouts of both levels again.
+- ``tests/checks/test_view_context.sh`` expected the unmended 5-beam views
+  to read the clock taps late. On the new partition the unmended
+  ``core_clk`` pin load (9.8 fF) is within 2% of the mended one (9.6 fF),
+  so they no longer do. The test now loads the pin thirty times in a copy
+  of the mended views, which reads 156 ps late at lane 0's tap.
+- ``scripts/utilization.sh`` and ``scripts/compare_model.sh`` read the
+  wrong product (below), and pass on the right one.
 
 Antenna
 -------

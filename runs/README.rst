@@ -409,3 +409,13 @@ paths or report lines, the cause and what followed.
      - as before
      - 0
      - as before
+   * - `33 repairs <33_repairs.rst>`_
+     - 9318a27
+     - larch_lane_ar, larch_bf_ar, larch_lane_b5, larch_bf_b5
+     - sign-off, all four levels
+     - +0.081 / +0.662 (flat +0.089); +0.095 / +0.372 (flat +0.075)
+     - 0
+     - +0.101 / +0.055 (flat +0.037); +0.095 / +0.095 (flat +0.073)
+     - 312; 61 (own draws)
+     - 0
+     - 270,620 / 227,098; 367,024 / 228,560
