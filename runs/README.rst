@@ -419,3 +419,13 @@ paths or report lines, the cause and what followed.
      - 312; 61 (own draws)
      - 0
      - 270,620 / 227,098; 367,024 / 228,560
+   * - `34 release 1.8 <34_release_18.rst>`_
+     - 4d4825a
+     - thirteen configurations
+     - SIGNOFF PASS at the first eleven with --release; the area-recovered revision's part still running at the time of the record
+     - as runs 09, 16, 19, 27, 33
+     - 0
+     - as runs 09, 16, 19, 27, 33
+     - as before
+     - 0
+     - as before
