@@ -16,7 +16,7 @@ releases' databases unchanged (same DEFs).
      - Run
      - Content
    * - 1.8
-     - 87c6a85
+     - 4d4825a
      - run 34
      - the area-recovered revision and the 5-beam product shipped again with
        two RTL repairs (``repair/``) and new layouts (run 33), and a Gray-bus
@@ -89,9 +89,14 @@ shipped again and keep both faults.
   slow and fast, in ``SHA256SUMS`` (R3). Releases 1.4 to 1.7 held only
   release 1.1's.
 
-Release 1.8 was made on a clean clone of 87c6a85 with an empty build folder
-(run 34). One ``make signoff SIGNOFF_ARGS=--release
-GRADE_SIGNOFF_ARGS=--release`` rebuilt all thirteen configurations.
+Release 1.8 was made on a clean clone of 4d4825a with an empty build folder
+(run 34), by one ``make signoff SIGNOFF_ARGS=--release
+GRADE_SIGNOFF_ARGS=--release``. Its first eleven
+configurations have SIGNOFF PASS with every record check passing, every
+committed view rebuilt and every DEF as released or as run 33's, and make's
+own checks fail only on listed rows. The area-recovered revision's part,
+which runs last, had not finished when these notes were written; run 33
+signed off both of its levels on the same DEFs (c5426f32, 7c84b4ea).
 
 Closed
 ~~~~~~

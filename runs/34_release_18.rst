@@ -39,7 +39,12 @@ Make's own checks fail only on listed rows:
 
 ::
 
+    failed: scripts/compare_model.sh(larch_bf_spare) scripts/compare_model.sh(larch_bf_eco2)
     failed: scripts/view_slews.sh(b5) scripts/spare_check.py(larch_lane_b5) scripts/spare_check.py(larch_bf_b5) tests/checks/test_spare_check.sh(larch_bf_b5)
+    failed: scripts/view_slews.sh(lp) scripts/spare_check.py(larch_bf_lp) tests/checks/test_spare_check.sh(larch_bf_lp)
+
+The low-power revision's model comparison, which now reads its own
+hand-off, passes.
 
 The view check's test and both repair checks pass in the 5-beam part.
 
