@@ -91,12 +91,14 @@ shipped again and keep both faults.
 
 Release 1.8 was made on a clean clone of 4d4825a with an empty build folder
 (run 34), by one ``make signoff SIGNOFF_ARGS=--release
-GRADE_SIGNOFF_ARGS=--release``. Its first eleven
-configurations have SIGNOFF PASS with every record check passing, every
-committed view rebuilt and every DEF as released or as run 33's, and make's
-own checks fail only on listed rows. The area-recovered revision's part,
-which runs last, had not finished when these notes were written; run 33
-signed off both of its levels on the same DEFs (c5426f32, 7c84b4ea).
+GRADE_SIGNOFF_ARGS=--release``. All thirteen configurations have SIGNOFF
+PASS with every record check passing, every committed view rebuilt and
+every DEF as released or as run 33's. Make's own checks fail only on listed
+rows in release 1.4's, the 5-beam and the low-power parts. The
+area-recovered revision's own checks, which run last, had not finished when
+these notes were written; run 33 ran them on the same DEFs (c5426f32,
+7c84b4ea), failing only on the listed view check once the two scripts that
+read the wrong product were mended.
 
 Closed
 ~~~~~~

@@ -16,10 +16,9 @@ run, refused them (``build/larch_bf_eco2/final.v is older than
 build/larch_bf_eco2/final.def``). The stage now writes the DEF first; the
 DEF (ace65e59) is unchanged.
 
-The first eleven configurations have SIGNOFF PASS with the release bars.
-The area-recovered revision's part runs last on cores 7 to 14, after
-release 1.4's own checks, and had not finished when this record was
-written:
+All thirteen configurations have SIGNOFF PASS with the release bars. The
+area-recovered revision's own checks run last, on cores 7 to 14 after
+release 1.4's, and had not finished when this record was written:
 
 ::
 
@@ -34,8 +33,10 @@ written:
     SIGNOFF PASS larch_bf_b5: 31 passed; not applicable: lock, frozen, faults
     SIGNOFF PASS larch_lane_lp: 30 passed; not applicable: lock, frozen, levels, faults
     SIGNOFF PASS larch_bf_lp: 31 passed; not applicable: lock, frozen, faults
+    SIGNOFF PASS larch_lane_ar: 30 passed; not applicable: lock, frozen, levels, faults
+    SIGNOFF PASS larch_bf_ar: 31 passed; not applicable: lock, frozen, faults
 
-Make's own checks fail only on listed rows:
+Make's own checks of release 1.4's, the 5-beam and the low-power parts fail only on listed rows:
 
 ::
 

@@ -422,7 +422,7 @@ paths or report lines, the cause and what followed.
    * - `34 release 1.8 <34_release_18.rst>`_
      - 4d4825a
      - thirteen configurations
-     - SIGNOFF PASS at the first eleven with --release; the area-recovered revision's part still running at the time of the record
+     - SIGNOFF PASS at all thirteen with --release; the area-recovered revision's own checks still running at the time of the record
      - as runs 09, 16, 19, 27, 33
      - 0
      - as runs 09, 16, 19, 27, 33

@@ -78,7 +78,7 @@ in the [release notes](doc/releases.rst).
 | 133 MHz ECO 2 | `larch_bf_eco2` | 1.4 | bf714ba | run 19 | SIGNOFF PASS; model comparison fails (listed) | `model_larch_bf_eco2` |
 | 5-beam product | `larch_lane_b5`, `larch_bf_b5` | 1.8 (first 1.5) | 4d4825a | run 34 | SIGNOFF PASS at both; view check in the routed top and spare check fail (listed) | `view_context_larch_bf_b5`, `overflow_larch_bf_b5`, `spare_larch_lane_b5`, `spare_larch_bf_b5` |
 | Low-power revision of the 133 MHz product | `larch_lane_lp`, `larch_bf_lp` | 1.6 | ff7810a | run 28 | SIGNOFF PASS at both, power goals met; view check and spare check fail (listed) | `view_context_larch_bf_lp`, `overflow_larch_bf_lp`, `spare_larch_bf_lp` |
-| Area-recovered revision of the low-power revision | `larch_lane_ar`, `larch_bf_ar` | 1.8 (first 1.7) | 4d4825a | run 34 | SIGNOFF PASS at both in run 33 on the same DEFs (run 34's part had not finished at this commit), area and power goals met; view check fails (listed); top's own cells 1,563 um2 over release 1.6's | `view_context_larch_bf_ar`, `overflow_larch_bf_ar` |
+| Area-recovered revision of the low-power revision | `larch_lane_ar`, `larch_bf_ar` | 1.8 (first 1.7) | 4d4825a | run 34 | SIGNOFF PASS at both (own checks of run 34 still running at this commit; run 33's on the same DEFs), area and power goals met; view check fails (listed); top's own cells 1,563 um2 over release 1.6's | `view_context_larch_bf_ar`, `overflow_larch_bf_ar` |
 
 Each verdict comes from a release run in which the sign-off command passes
 at every configuration and make fails only on the own checks of the listed
