@@ -638,7 +638,9 @@ Software
 
 Registers, the weight window and the outcome of colliding requests are given
 in the interface specification (sections Registers and Where requests meet).
-``ID`` reads 0x4C42_0104 at BEAMS = 4.
+``ID`` reads 0x4C42_0104 on release 1.1, the 150 MHz grade and the spared
+base, 0x4C42_0204 on ECO 2 and the low-power and area-recovered revisions,
+and 0x4C42_0205 on the 5-beam product.
 
 Weights are loaded into the inactive half while traffic runs:
 
@@ -673,8 +675,8 @@ can delay alignment by a marker period. The interface specification, section
 - The header's block sequence number counts blocks from 0 after reset,
   dropped blocks included, so a gap shows a drop. A block cut short by a
   hunt takes no number.
-- ``HUNTS`` reads 1 after every core reset. Unmapped addresses read 0 and
-  ignore writes, and every response is OKAY.
+- ``HUNTS`` reads 0 after a core reset and through the first alignment.
+  Unmapped addresses read 0 and ignore writes, and every response is OKAY.
 
 Test
 ----

@@ -13,7 +13,8 @@ Port                       Dir    Width   Clock      Function
 =========================  =====  ======  =========  ============================================
 ``core_clk``               in     1                  core clock, 133 or 150 MHz by grade, southwest corner
 ``core_rst_n``             in     1       async      core and cfg reset, at least 200 ns low
-``lane_clkN``              in     1                  lane N recovered clock, 50 MHz (N = 0 to 3)
+``lane_clkN``              in     1                  lane N recovered clock, 50 MHz at most and
+                                                     independent of the other lanes (N = 0 to 3)
 ``laneN_rst_n``            in     1       async      lane N reset from its PHY, at least 200 ns low
 ``laneN_data``             in     32      lane_clkN  lane word
 ``laneN_k``                in     4       lane_clkN  K flags, one per byte
@@ -179,11 +180,12 @@ but not the record of lockstep. Release 1.0 counted every rise of
 reset; release 1.1 changed only this count (``STATUS.LOCKSTEP`` and every
 other register and port are as in 1.0).
 
-Sequence numbers and ``DROPS`` advance when a block's 16th instant
-is released, whether the block is stored or dropped. A block cut short by a
-hunt takes no sequence number. The discontinuity bit stays pending until a
-block is stored, so if the first block after a hunt is dropped, the next
-stored block carries it. From release 1.8, the first block after a hunt is
+Sequence numbers and ``DROPS`` advance when a block's last partial sums reach
+the top's block writer, at most 32 + BEAMS cycles after its 16th instant is
+released, whether the block is stored or dropped. A block that a hunt cuts
+before then takes no sequence number and is not counted in ``DROPS``. The
+discontinuity bit stays pending until a block is stored, so if the first block
+after a hunt is dropped, the next stored block carries it. From release 1.8, the first block after a hunt is
 dropped only if both buffers are still full when its first samples arrive;
 earlier releases decide at the hunt, from the buffers' state then.
 
@@ -241,7 +243,9 @@ AXI4-Lite read and write presented together        The write is done first, so a
                                                    address returns the written value.
 Write and read address before their data           The slave waits for both address and data of a
                                                    write, and a read waits behind a write half that
-                                                   has arrived; one access is served at a time.
+                                                   has arrived; one access is served at a time. A
+                                                   read presented while no write half is pending is
+                                                   served first.
 Weight access and its MAC's read of the bank       The MAC goes first; the access waits for a free
                                                    cycle.
 Weight write to the active half during traffic     Order free: an instant in progress may use the

@@ -115,10 +115,12 @@ instant at ``head``, so two cycles after a go they already describe the
 following instant. The read pointer that goes back to the writer follows the
 words actually read or discarded.
 
-``dsk_fault`` is high while the lane side of the partition is in reset, and
-while the buffer holds more than 192 words. It is registered, so at each
-``core_clk`` edge it shows the fill of the cycle before, counting the words
-whose write pointer has reached the core side. With only idle words at the lane
+``dsk_fault`` is high from either reset of the buffer until the writer runs
+(lane edge 5, section Resets) and its running flag has crossed to the core
+side through a two-flop synchronizer, and while the buffer holds more than 192
+words. It is registered, so at each ``core_clk`` edge it shows the fill of the
+cycle before, counting the words whose write pointer has reached the core
+side. With only idle words at the lane
 pins from 100 ns before a hunt until ``dsk_fault`` falls, a buffer of F words
 (F above 192) at the edge t that samples ``dsk_hunt`` keeps ``dsk_fault`` high
 through edge t + F - 192, and ``dsk_fault`` is low from edge t + F - 191 on.
@@ -142,7 +144,9 @@ input registers, so a release takes one core cycle.
 
 After a hunt all lanes converge on one marker within one marker period plus
 the skew. The bench checks that lanes skewed by up to 48 lane words release
-the same sample instant.
+the same sample instant. Skew is counted between the lanes' first data words
+of one instant, so idle words between a marker and its instant count toward
+it.
 
 ``HUNTS`` counts losses of alignment. A rise of ``dsk_hunt`` counts only
 once lockstep has been reached since the last core reset, so the first
@@ -242,8 +246,8 @@ sums are aligned and added in the same way. The beam sample is ``(M, E)``
 with ``M`` 26 bits signed (I and Q) and ``E`` 0 to 15, value ``V = M * 2^E``.
 
 The normalizer computes the sample's output exponent
-``n = min(15, max(0, L + E - 26))``, where ``L`` is the number of bits that
-the larger of I and Q of ``M`` needs as a signed number (1 to 26). It writes
+``n = min(15, max(0, L + E - 26))``, where ``L`` is the larger of the numbers
+of bits that I and Q of ``M`` need as signed numbers (1 to 26). It writes
 ``M`` into the block buffer and ``E`` into the exponent history, and keeps for
 each beam the largest ``n`` of the block, which becomes the block exponent
 ``X``.
@@ -278,8 +282,9 @@ of the first block after reset and after each hunt.
 
 When a block completes while both buffers are full (the consumer stalls), the
 block that would follow is dropped whole: its samples are not stored, its
-sequence number is skipped and ``DROPS`` counts it. The stream itself is never
-cut inside a packet.
+sequence number is skipped and ``DROPS`` counts it. A buffer is full from the
+completion of its block until the stream has taken the block's last word at
+the port. The stream itself is never cut inside a packet.
 
 On a hunt the top discards the block in progress and every partial sum of an
 instant released before the hunt. A block whose 16th instant was released
