@@ -94,11 +94,10 @@ Release 1.8 was made on a clean clone of 4d4825a with an empty build folder
 GRADE_SIGNOFF_ARGS=--release``. All thirteen configurations have SIGNOFF
 PASS with every record check passing, every committed view rebuilt and
 every DEF as released or as run 33's. Make's own checks fail only on listed
-rows in release 1.4's, the 5-beam and the low-power parts. The
-area-recovered revision's own checks, which run last, had not finished when
-these notes were written; run 33 ran them on the same DEFs (c5426f32,
-7c84b4ea), failing only on the listed view check once the two scripts that
-read the wrong product were mended.
+rows in release 1.4's, the 5-beam and the low-power parts. Run 34 was
+stopped during the area-recovered revision's own checks, which run last;
+run 35 ran them on the same clone and build folder, and they fail only on
+the listed view check.
 
 Closed
 ~~~~~~

@@ -18,7 +18,8 @@ DEF (ace65e59) is unchanged.
 
 All thirteen configurations have SIGNOFF PASS with the release bars. The
 area-recovered revision's own checks run last, on cores 7 to 14 after
-release 1.4's, and had not finished when this record was written:
+release 1.4's; this run was stopped before they ended, and run 35 ran them
+on the same clone and build folder:
 
 ::
 

@@ -422,10 +422,20 @@ paths or report lines, the cause and what followed.
    * - `34 release 1.8 <34_release_18.rst>`_
      - 4d4825a
      - thirteen configurations
-     - SIGNOFF PASS at all thirteen with --release; the area-recovered revision's own checks still running at the time of the record
+     - SIGNOFF PASS at all thirteen with --release; the area-recovered revision's own checks stopped before they ended (run 35)
      - as runs 09, 16, 19, 27, 33
      - 0
      - as runs 09, 16, 19, 27, 33
      - as before
      - 0
      - as before
+   * - `35 release 1.8, area-recovered checks <35_ar_checks_18.rst>`_
+     - 4d4825a
+     - larch_lane_ar, larch_bf_ar
+     - SIGNOFF PASS at both with --release; own checks fail only on the listed view check
+     - as run 33
+     - 0
+     - as run 33
+     - as run 33
+     - 0
+     - as run 33

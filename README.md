@@ -78,7 +78,7 @@ in the [release notes](doc/releases.rst).
 | 133 MHz ECO 2 | `larch_bf_eco2` | 1.4 | bf714ba | run 19 | SIGNOFF PASS; model comparison fails (listed) | `model_larch_bf_eco2` |
 | 5-beam product | `larch_lane_b5`, `larch_bf_b5` | 1.8 (first 1.5) | 4d4825a | run 34 | SIGNOFF PASS at both; view check in the routed top and spare check fail (listed) | `view_context_larch_bf_b5`, `overflow_larch_bf_b5`, `spare_larch_lane_b5`, `spare_larch_bf_b5` |
 | Low-power revision of the 133 MHz product | `larch_lane_lp`, `larch_bf_lp` | 1.6 | ff7810a | run 28 | SIGNOFF PASS at both, power goals met; view check and spare check fail (listed) | `view_context_larch_bf_lp`, `overflow_larch_bf_lp`, `spare_larch_bf_lp` |
-| Area-recovered revision of the low-power revision | `larch_lane_ar`, `larch_bf_ar` | 1.8 (first 1.7) | 4d4825a | run 34 | SIGNOFF PASS at both (own checks of run 34 still running at this commit; run 33's on the same DEFs), area and power goals met; view check fails (listed); top's own cells 1,563 um2 over release 1.6's | `view_context_larch_bf_ar`, `overflow_larch_bf_ar` |
+| Area-recovered revision of the low-power revision | `larch_lane_ar`, `larch_bf_ar` | 1.8 (first 1.7) | 4d4825a | run 34 | SIGNOFF PASS at both; own checks (run 35, on run 34's build) fail only on the listed view check; area and power goals met; top's own cells 1,563 um2 over release 1.6's | `view_context_larch_bf_ar`, `overflow_larch_bf_ar` |
 
 Each verdict comes from a release run in which the sign-off command passes
 at every configuration and make fails only on the own checks of the listed
@@ -114,8 +114,8 @@ project's sign-off: only its SIGNOFF PASS at every level signs the design off.
   each own check's failing input, and the repair benches with each repair
   reversed. On a clean clone of 87c6a85 with an empty HOME it passed 89 of
   89 steps in 48 min 16 s on 7 cores, slowed by a sign-off run beside it.
-  Later commits change only the order in which ECO 2's layout stage writes
-  its DEF and netlist, which CI does not run, and documents.
+  CI passed again on 78e9f9f, in 25 min 34 s. Later commits change only
+  documents and run records.
 - `make signoff`: release 1.8's thirteen configurations from a clean
   checkout to GDS and hand-off, the sign-off command on each and the own
   scripts. Release 1.4's seven (`make signoff-released`) and then the
